@@ -2,7 +2,7 @@
 package tsn_pkg;
 
   // SIZING
-  localparam int NUM_QUEUES = 16;       // shaped queues per port, 8 to 20
+  localparam int NUM_QUEUES = 8;        // shaped queues per port, 8 to 20, set from the first synthesis
   localparam int QW = 5;                // queue number width
   localparam int NUM_PORTS = 8;
 
@@ -26,6 +26,7 @@ package tsn_pkg;
   localparam int TIME_LATENCY_CYCLES = 5;   // ptp_time pin to a copy's now_ns
   localparam int DECISION_DELAY_NS = 4;     // selection to transfer, 3 cycles rounded up
   localparam int HORIZON_NS = 4096;
+  localparam int MIN_INTERVAL_NS = 64;      // shortest entry with an exact look-ahead
 
   // RESET VALUES OF GLOBAL SETTINGS
   localparam logic [11:0] MAX_FRAME_RESET = 12'd1522;

@@ -1,0 +1,251 @@
+// APB4 slave that passes each access to the core clock over a toggle handshake.
+module apb_bridge (
+  // APB SIDE
+  input  logic        clk_apb,
+  input  logic        apb_rst_n,
+  input  logic        psel,
+  input  logic        pwrite,
+  input  logic [15:2] paddr,
+  input  logic [31:0] pwdata,
+  input  logic [3:0]  pstrb,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // CORE SIDE
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [15:2] req_addr,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_strb,
+  input  logic        rsp_valid,
+  input  logic [31:0] rsp_rdata,
+  input  logic        rsp_error
+);
+
+  // Link handshake. The core end raises core_up only after it has seen the
+  // APB end down since its own reset, and the APB end reports down for as long
+  // as it does not see core_up. Either reset therefore clears both ends of the
+  // request and acknowledge toggles before any further request is taken.
+  logic        core_up;        // core end out of reset and resynchronized
+  logic        core_linked;    // core end accepts requests
+  logic        apb_down;       // APB end does not see the core end up
+  logic        core_up_apb;
+  logic        apb_down_core;
+
+  logic        req_toggle;
+  logic        req_toggle_core;
+  logic        ack_toggle;
+  logic        ack_toggle_apb;
+
+  // HELD REQUEST, APB DOMAIN
+  logic        hold_write;
+  logic [15:2] hold_addr;
+  logic [31:0] hold_wdata;
+  logic [3:0]  hold_strb;
+
+  // HELD RESPONSE, CORE DOMAIN
+  logic [31:0] answer_rdata;
+  logic        answer_error;
+
+  // SYNCHRONIZERS
+  sync_2ff u_core_up_sync (
+    .clk   (clk_apb),
+    .rst_n (apb_rst_n),
+    .d     (core_up),
+    .q     (core_up_apb)
+  );
+
+  sync_2ff u_ack_sync (
+    .clk   (clk_apb),
+    .rst_n (apb_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_toggle_apb)
+  );
+
+  sync_2ff u_down_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_down),
+    .q     (apb_down_core)
+  );
+
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_toggle),
+    .q     (req_toggle_core)
+  );
+
+  // APB END
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    DONE
+  } apb_state_t;
+
+  apb_state_t state;
+  logic       pready_q;
+
+  always_ff @(posedge clk_apb) begin
+    if (!apb_rst_n) begin
+      apb_down <= 1'b1;
+    end else begin
+      apb_down <= !core_up_apb;
+    end
+  end
+
+  // An access starts on psel in IDLE, which is its SETUP phase, so PENABLE is
+  // not needed. An ACCESS phase left over from a reset of this end alone is
+  // then served as well. While the link is down an access ends in its first
+  // ACCESS cycle with an error.
+  always_ff @(posedge clk_apb) begin
+    if (!apb_rst_n) begin
+      state <= IDLE;
+      req_toggle <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (psel) begin
+            if (apb_down) begin
+              pready_q <= 1'b1;
+              pslverr <= 1'b1;
+              prdata <= '0;
+              state <= DONE;
+            end else begin
+              req_toggle <= !req_toggle;
+              state <= WAIT;
+            end
+          end
+        end
+        WAIT: begin
+          if (apb_down) begin
+            pready_q <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            state <= DONE;
+          end else if (ack_toggle_apb == req_toggle) begin
+            pready_q <= 1'b1;
+            pslverr <= answer_error;
+            prdata <= answer_rdata;
+            state <= DONE;
+          end
+        end
+        default: begin
+          pready_q <= 1'b0;
+          pslverr <= 1'b0;
+          state <= IDLE;
+        end
+      endcase
+      if (apb_down) begin
+        req_toggle <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (!apb_rst_n) begin
+      hold_write <= 1'b0;
+      hold_strb <= '0;
+    end else if ((state == IDLE) & psel) begin
+      hold_write <= pwrite;
+      hold_strb <= pstrb;
+    end
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if ((state == IDLE) & psel) begin
+      hold_addr <= paddr;
+      hold_wdata <= pwdata;
+    end
+  end
+
+  // The synchronized reset asserts without an edge, so no access completes
+  // while the APB end is going into reset.
+  assign pready = pready_q & apb_rst_n;
+
+  // CORE END LINK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_up <= 1'b0;
+      core_linked <= 1'b0;
+    end else if (!core_up) begin
+      if (apb_down_core) begin
+        core_up <= 1'b1;
+      end
+    end else if (!core_linked) begin
+      if (!apb_down_core) begin
+        core_linked <= 1'b1;
+      end
+    end else if (apb_down_core) begin
+      core_up <= 1'b0;
+      core_linked <= 1'b0;
+    end
+  end
+
+  // CORE END REQUEST
+  // The held fields are taken only on a new toggle, by which time they have
+  // been stable for two core cycles.
+  logic request_new;
+  logic busy;
+  logic answer_due;         // the pending request still belongs to this link
+
+  assign request_new = core_linked & !busy & (req_toggle_core != ack_toggle);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_strb <= '0;
+    end else begin
+      req_valid <= request_new;
+      if (request_new) begin
+        req_write <= hold_write;
+        req_strb <= hold_strb;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_new) begin
+      req_addr <= hold_addr;
+      req_wdata <= hold_wdata;
+    end
+  end
+
+  // CORE END RESPONSE
+  // A response that arrives after the link dropped is discarded, so a request
+  // that a reset interrupted is never acknowledged later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      answer_due <= 1'b0;
+      ack_toggle <= 1'b0;
+      answer_rdata <= '0;
+      answer_error <= 1'b0;
+    end else begin
+      if (request_new) begin
+        busy <= 1'b1;
+        answer_due <= 1'b1;
+      end else if (rsp_valid) begin
+        busy <= 1'b0;
+        answer_due <= 1'b0;
+      end
+      if (rsp_valid & busy & answer_due & core_linked) begin
+        ack_toggle <= !ack_toggle;
+        answer_rdata <= rsp_error ? 32'd0 : rsp_rdata;
+        answer_error <= rsp_error;
+      end
+      if (!core_linked) begin
+        answer_due <= 1'b0;
+        ack_toggle <= 1'b0;
+      end
+    end
+  end
+
+endmodule

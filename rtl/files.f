@@ -1,0 +1,30 @@
+rtl/tsn_pkg.sv
+rtl/apb_bridge.sv
+rtl/cfg_dist.sv
+rtl/clock_gate.sv
+rtl/clock_mux.sv
+rtl/credit_shaper.sv
+rtl/enq_ingress.sv
+rtl/gate_exec.sv
+rtl/gate_position_div.sv
+rtl/gate_walker.sv
+rtl/global_regs.sv
+rtl/lockstep_cmp.sv
+rtl/mac_egress.sv
+rtl/port_ingress.sv
+rtl/port_sched.sv
+rtl/quarantine_ctrl.sv
+rtl/queue_mgr.sv
+rtl/queue_store.sv
+rtl/queue_wire_time.sv
+rtl/reset_ctrl.sv
+rtl/reset_sync.sv
+rtl/secded_dec.sv
+rtl/secded_enc.sv
+rtl/shift_clock_ctrl.sv
+rtl/sram_256x64.sv
+rtl/sync_2ff.sv
+rtl/time_dist.sv
+rtl/tropicbird_tsn.sv
+rtl/tsn_port.sv
+rtl/tx_select.sv

@@ -1,0 +1,857 @@
+// Gate control list executor: list memory, registers, position calculation and per-queue gate state.
+module gate_exec
+  import tsn_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_mode,
+  input  logic [63:0]                 now_ns,
+
+  input  logic                        reload,
+  input  logic                        cfg_valid,
+  input  logic                        cfg_write,
+  input  logic [9:0]                  cfg_addr,
+  input  logic [31:0]                 cfg_wdata,
+  output logic [31:0]                 cfg_rdata,
+  output logic                        cfg_hit,
+  output logic                        cfg_ro_error,
+
+  input  logic                        inject_arm,
+  input  logic                        inject_double,
+
+  output logic [NUM_QUEUES-1:0]       gate_open,
+  output logic [NUM_QUEUES-1:0][15:0] gate_ttc,
+  output logic                        gate_busy,
+  output logic                        reload_done,
+  output logic                        err_corrected,
+  output logic                        err_uncorrectable,
+  output logic                        list_select,
+  output logic                        change_pending,
+  output logic                        list_running
+);
+
+  localparam int NQ = NUM_QUEUES;
+  localparam logic [12:0] HORIZON = 13'(HORIZON_NS);
+  localparam logic [31:0] LEAD_NS = 32'd512;   // position calculation targets now + LEAD_NS
+
+  // REGISTER ADDRESSES (words)
+  localparam logic [9:0] ADDR_CTRL       = 10'h004;
+  localparam logic [9:0] ADDR_ABASE_LO   = 10'h005;
+  localparam logic [9:0] ADDR_ABASE_HI   = 10'h006;
+  localparam logic [9:0] ADDR_ACYCLE     = 10'h007;
+  localparam logic [9:0] ADDR_ALEN       = 10'h008;
+  localparam logic [9:0] ADDR_OBASE_LO   = 10'h009;
+  localparam logic [9:0] ADDR_OBASE_HI   = 10'h00A;
+  localparam logic [9:0] ADDR_OCYCLE     = 10'h00B;
+  localparam logic [9:0] ADDR_OLEN       = 10'h00C;
+  localparam logic [9:0] ADDR_STAGE_MASK = 10'h010;
+  localparam logic [9:0] ADDR_STAGE_INT  = 10'h011;
+  localparam logic [9:0] ADDR_GCL_WRITE  = 10'h012;
+
+  // TIME TRACKING
+  logic [63:0] now_last;
+  logic [63:0] now_step;
+  logic        time_seen;
+  logic        advance;
+  logic        jump;
+
+  assign advance = now_ns[0] ^ now_last[0];
+  assign jump    = time_seen & (now_ns != now_last) & (now_ns != now_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_last  <= '0;
+      now_step  <= '0;
+      time_seen <= 1'b0;
+    end else begin
+      now_last  <= now_ns;
+      now_step  <= now_ns + 64'd1;
+      time_seen <= 1'b1;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic        gate_enable;
+  logic        admin_select;
+  logic [63:0] admin_base;
+  logic [31:0] admin_cycle;
+  logic [7:0]  admin_length;
+  logic [63:0] oper_base;
+  logic [31:0] oper_cycle;
+  logic [7:0]  oper_length;
+  logic        oper_list;
+  logic [19:0] stage_mask;
+  logic [31:0] stage_interval;
+
+  logic cfg_read;
+  logic cfg_store;
+  logic request;
+  logic table_write;
+  assign cfg_read    = cfg_valid & ~cfg_write;
+  assign cfg_store   = cfg_valid & cfg_write;
+  assign request     = cfg_store & (cfg_addr == ADDR_CTRL) & cfg_wdata[8] &
+                       (admin_cycle != '0) & (admin_length != '0);
+  assign table_write = cfg_store & (cfg_addr == ADDR_GCL_WRITE);
+
+  logic        address_hit;
+  logic        address_ro;
+  logic [31:0] read_value;
+
+  always_comb begin
+    address_hit = 1'b1;
+    address_ro  = 1'b0;
+    read_value  = '0;
+    case (cfg_addr)
+      ADDR_CTRL:       read_value = {30'd0, admin_select, gate_enable};
+      ADDR_ABASE_LO:   read_value = admin_base[31:0];
+      ADDR_ABASE_HI:   read_value = admin_base[63:32];
+      ADDR_ACYCLE:     read_value = admin_cycle;
+      ADDR_ALEN:       read_value = {24'd0, admin_length};
+      ADDR_OBASE_LO: begin
+        read_value = oper_base[31:0];
+        address_ro = 1'b1;
+      end
+      ADDR_OBASE_HI: begin
+        read_value = oper_base[63:32];
+        address_ro = 1'b1;
+      end
+      ADDR_OCYCLE: begin
+        read_value = oper_cycle;
+        address_ro = 1'b1;
+      end
+      ADDR_OLEN: begin
+        read_value = {24'd0, oper_length};
+        address_ro = 1'b1;
+      end
+      ADDR_STAGE_MASK: read_value = {12'd0, stage_mask};
+      ADDR_STAGE_INT:  read_value = stage_interval;
+      ADDR_GCL_WRITE:  read_value = '0;
+      default:         address_hit = 1'b0;
+    endcase
+  end
+
+  // REGISTER ANSWER, ONE CYCLE AFTER THE REQUEST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_rdata    <= '0;
+      cfg_hit      <= 1'b0;
+      cfg_ro_error <= 1'b0;
+    end else begin
+      cfg_hit      <= cfg_valid & address_hit;
+      cfg_ro_error <= cfg_store & address_ro;
+      cfg_rdata    <= (cfg_read && address_hit) ? read_value : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable    <= 1'b0;
+      admin_select   <= 1'b0;
+      admin_base     <= '0;
+      admin_cycle    <= '0;
+      admin_length   <= '0;
+      stage_mask     <= '0;
+      stage_interval <= '0;
+    end else if (cfg_store) begin
+      case (cfg_addr)
+        ADDR_CTRL: begin
+          gate_enable  <= cfg_wdata[0];
+          admin_select <= cfg_wdata[1];
+        end
+        ADDR_ABASE_LO:   admin_base[31:0]  <= cfg_wdata;
+        ADDR_ABASE_HI:   admin_base[63:32] <= cfg_wdata;
+        ADDR_ACYCLE:     admin_cycle       <= cfg_wdata;
+        ADDR_ALEN:       admin_length      <= cfg_wdata[7:0];
+        ADDR_STAGE_MASK: stage_mask        <= cfg_wdata[19:0];
+        ADDR_STAGE_INT:  stage_interval    <= cfg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // LIST MEMORY WRITE
+  logic [63:0]  staged_code;
+  logic         write_go;
+  logic [7:0]   write_address;
+  logic [63:0]  write_code;
+  logic         inject_armed;
+  logic         inject_two;
+  logic [255:0] written;
+
+  secded_enc u_enc (
+    .data ({4'd0, stage_mask, stage_interval}),
+    .code (staged_code)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_go      <= 1'b0;
+      write_address <= '0;
+      write_code    <= '0;
+      inject_armed  <= 1'b0;
+      inject_two    <= 1'b0;
+      written       <= '0;
+    end else begin
+      write_go <= table_write;
+      if (table_write) begin
+        write_address <= cfg_wdata[7:0];
+        write_code    <= staged_code ^ {62'd0, inject_armed & inject_two, inject_armed};
+      end
+      if (write_go)
+        written[write_address] <= 1'b1;
+      if (inject_arm) begin
+        inject_armed <= 1'b1;
+        inject_two   <= inject_double;
+      end else if (table_write) begin
+        inject_armed <= 1'b0;
+      end
+    end
+  end
+
+  // LIST MEMORY
+  logic        walk_request;
+  logic [7:0]  walk_address;
+  logic        read_grant;
+  logic        read_blank;
+  logic        read_go;
+  logic        memory_enable;
+  logic        memory_clock;
+  logic [7:0]  memory_address;
+  logic [63:0] memory_data;
+
+  assign read_grant     = walk_request & ~write_go;
+  assign read_blank     = ~written[walk_address];
+  assign read_go        = read_grant & ~read_blank;
+  assign memory_enable  = ~test_mode & (write_go | read_go);
+  assign memory_address = write_go ? write_address : walk_address;
+
+  clock_gate u_memory_gate (
+    .clk     (clk),
+    .en      (memory_enable),
+    .test_en (1'b0),
+    .gclk    (memory_clock)
+  );
+
+  sram_256x64 u_memory (
+    .clk   (memory_clock),
+    .ce    (memory_enable),
+    .we    (write_go),
+    .addr  (memory_address),
+    .wdata (write_code),
+    .rdata (memory_data)
+  );
+
+  // PENDING CHANGE
+  logic        pending;
+  logic        pending_known;   // pending_time holds the change time itself
+  logic [63:0] pending_time;
+  logic [63:0] pending_base;
+  logic [31:0] pending_cycle;
+  logic [7:0]  pending_length;
+  logic        pending_list;
+
+  // WALKER CONTROL
+  logic        walk_start;
+  logic        walk_abort;
+  logic        walk_locate;
+  logic        walk_new;
+  logic        walk_list;
+  logic [31:0] walk_cycle;
+  logic [7:0]  walk_length;
+  logic [6:0]  walk_index;
+  logic [31:0] walk_left_m1;
+  logic [33:0] walk_dist;
+  logic        walk_far;
+
+  logic                  next_ready;
+  logic                  walk_done;
+  logic [NQ-1:0]         next_mask;
+  logic [31:0]           next_length;
+  logic                  next_change;
+  logic [NQ-1:0][12:0]   next_rel;
+  logic [6:0]            after_index;
+  logic [31:0]           after_left_m1;
+  logic                  after_new;
+  logic [31:0]           seek_m1;
+
+  gate_walker u_walker (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (walk_start),
+    .abort             (walk_abort),
+    .locate            (walk_locate),
+    .start_index       (walk_index),
+    .start_left_m1     (walk_left_m1),
+    .start_new         (walk_new),
+    .list              (walk_list),
+    .cycle             (walk_cycle),
+    .length            (walk_length),
+    .target_m1         (seek_m1),
+    .change_dist       (walk_dist),
+    .change_far        (walk_far),
+    .new_cycle         (pending_cycle),
+    .read_request      (walk_request),
+    .read_address      (walk_address),
+    .read_grant        (read_grant),
+    .read_blank        (read_blank),
+    .read_data         (memory_data),
+    .next_ready        (next_ready),
+    .walk_done         (walk_done),
+    .next_mask         (next_mask),
+    .next_length       (next_length),
+    .next_change       (next_change),
+    .next_rel          (next_rel),
+    .after_index       (after_index),
+    .after_left_m1     (after_left_m1),
+    .after_new         (after_new),
+    .err_corrected     (err_corrected),
+    .err_uncorrectable (err_uncorrectable)
+  );
+
+  // DISTANCE TO THE CHANGE AFTER THE NEXT ENTRY
+  logic [63:0] change_dist;     // pending change minus end of the applied entry
+  logic        change_far;
+  logic [63:0] change_after;    // the same after the next entry
+  logic        after_far;
+  logic [1:0]  after_state;
+  logic [32:0] after_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_after <= '0;
+      after_far    <= 1'b1;
+      after_state  <= '0;
+      after_low    <= '0;
+    end else if (walk_start || !next_ready) begin
+      after_state <= '0;
+    end else begin
+      case (after_state)
+        2'd0: begin
+          after_low   <= {1'b0, change_dist[31:0]} - {1'b0, next_length};
+          after_state <= 2'd1;
+        end
+        2'd1: begin
+          change_after <= {change_dist[63:32] - {31'd0, after_low[32]}, after_low[31:0]};
+          after_far    <= change_far | next_change;
+          after_state  <= 2'd2;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  logic next_usable;
+  assign next_usable = next_ready & (after_state == 2'd2);
+
+  // APPLIED ENTRY, ONE STEP AHEAD OF THE OUTPUT CANDIDATES
+  logic                g_live;
+  logic [NQ-1:0]       g_mask;
+  logic [31:0]         g_rem;
+  logic [NQ-1:0][12:0] g_rel;
+  logic                g_change_next;  // the applied entry ends at the pending change
+  logic [1:0]          primed;
+
+  logic boundary;
+  logic apply;
+  logic underrun;
+  assign boundary = g_live & advance & (g_rem == 32'd1);
+  assign apply    = boundary & next_usable;
+  assign underrun = boundary & ~next_usable;
+
+  // OUTPUT CANDIDATES
+  logic [NQ-1:0]       step_open;
+  logic [NQ-1:0][15:0] step_ttc;
+  logic [NQ-1:0]       ahead_open;
+  logic [NQ-1:0][15:0] ahead_ttc;
+  logic [NQ-1:0]       base_open;
+  logic [NQ-1:0][15:0] base_ttc;
+  logic                rem_near;
+  logic [NQ-1:0][13:0] close_sum;
+
+  assign rem_near = (g_rem[31:13] == '0);
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      close_sum[q] = {1'b0, g_rem[12:0]} + {1'b0, g_rel[q]};
+      step_open[q] = g_mask[q];
+      if (!g_mask[q])
+        step_ttc[q] = '0;
+      else if (rem_near && close_sum[q] <= 14'(HORIZON))
+        step_ttc[q] = {2'b00, close_sum[q]};
+      else
+        step_ttc[q] = 16'hFFFF;
+    end
+  end
+
+  // POSITION CALCULATION
+  typedef enum logic [4:0] {
+    PC_IDLE,
+    PC_LEAD,
+    PC_LEAD_W,
+    PC_PEND,
+    PC_PEND_W,
+    PC_PEND_DIV,
+    PC_NEXT1,
+    PC_NEXT1_W,
+    PC_NEXT2,
+    PC_NEXT2_W,
+    PC_OPER,
+    PC_OPER_W,
+    PC_BACK_W,
+    PC_OPER_DIV,
+    PC_WAIT_W,
+    PC_SYNC_SET,
+    PC_SYNC_SET_W,
+    PC_DIST,
+    PC_DIST_W,
+    PC_LOCATE,
+    PC_LOCATE_W,
+    PC_ARM,
+    PC_SYNC,
+    PC_PRIME
+  } pc_state_t;
+
+  pc_state_t   pc_state;
+  logic [63:0] target_time;    // P
+  logic [63:0] sync_time;      // P - 2
+  logic [63:0] wait_time;      // first list starts LEAD_NS after this
+  logic        wait_armed;
+  logic        reload_seen;
+
+  // shared 64-bit adder, two stages
+  logic        alu_go;
+  logic        alu_sub;
+  logic [63:0] alu_a;
+  logic [63:0] alu_b;
+  logic [63:0] alu_b_in;
+  logic        alu_stage;
+  logic [32:0] alu_low;
+  logic [31:0] alu_a_high;
+  logic [31:0] alu_b_high;
+  logic        alu_sub_high;
+  logic        alu_done;
+  logic [63:0] alu_result;
+  logic        alu_negative;
+  logic [32:0] alu_high;
+
+  assign alu_b_in = alu_sub ? ~alu_b : alu_b;
+  assign alu_high = {1'b0, alu_a_high} + {1'b0, alu_b_high} + {32'd0, alu_low[32]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alu_stage    <= 1'b0;
+      alu_low      <= '0;
+      alu_a_high   <= '0;
+      alu_b_high   <= '0;
+      alu_sub_high <= 1'b0;
+      alu_done     <= 1'b0;
+      alu_result   <= '0;
+      alu_negative <= 1'b0;
+    end else begin
+      alu_stage <= alu_go;
+      alu_done  <= alu_stage;
+      if (alu_go) begin
+        alu_low      <= {1'b0, alu_a[31:0]} + {1'b0, alu_b_in[31:0]} + {32'd0, alu_sub};
+        alu_a_high   <= alu_a[63:32];
+        alu_b_high   <= alu_b_in[63:32];
+        alu_sub_high <= alu_sub;
+      end
+      if (alu_stage) begin
+        alu_result   <= {alu_high[31:0], alu_low[31:0]};
+        alu_negative <= alu_sub_high & ~alu_high[32];
+      end
+    end
+  end
+
+  // remainder of a distance by the cycle time
+  logic        div_start;
+  logic [63:0] div_dividend;
+  logic        div_negative;
+  logic [31:0] div_divisor;
+  logic        div_done;
+  logic [31:0] div_remainder;
+
+  gate_position_div u_div (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (div_start),
+    .dividend  (div_dividend),
+    .negative  (div_negative),
+    .divisor   (div_divisor),
+    .done      (div_done),
+    .remainder (div_remainder),
+    .left_m1   (seek_m1)
+  );
+
+  logic restart;
+  logic late;
+  logic sync_hit;
+  logic wait_hit;
+  logic pc_active;
+
+  assign pc_active = (pc_state != PC_IDLE);
+  assign late      = (pc_state == PC_SYNC) & (now_last >= sync_time);
+  assign sync_hit  = (pc_state == PC_SYNC) & ~late & (now_ns == sync_time);
+  assign wait_hit  = wait_armed & ~pc_active & (now_last >= wait_time);
+  assign restart   = reload | request | underrun | late | wait_hit |
+                     (jump & (list_running | pc_active));
+
+  // ADDER AND DIVIDER OPERANDS
+  always_comb begin
+    alu_go       = 1'b0;
+    alu_sub      = 1'b0;
+    alu_a        = target_time;
+    alu_b        = '0;
+    div_start    = 1'b0;
+    div_dividend = alu_result;
+    div_negative = 1'b0;
+    div_divisor  = oper_cycle;
+    if (!restart) begin
+      case (pc_state)
+        PC_LEAD: begin
+          alu_go = 1'b1;
+          alu_a  = now_last;
+          alu_b  = {32'd0, LEAD_NS};
+        end
+        PC_PEND: begin
+          alu_go  = 1'b1;
+          alu_sub = 1'b1;
+          alu_b   = pending_time;
+        end
+        PC_PEND_W: begin
+          div_start   = alu_done & ~alu_negative;
+          div_divisor = pending_cycle;
+        end
+        PC_NEXT1: begin
+          alu_go  = 1'b1;
+          alu_sub = 1'b1;
+          alu_b   = {32'd0, div_remainder};
+        end
+        PC_NEXT2: begin
+          alu_go = 1'b1;
+          alu_a  = alu_result;
+          alu_b  = {32'd0, pending_cycle};
+        end
+        PC_OPER: begin
+          alu_go  = list_running | pending;
+          alu_sub = 1'b1;
+          alu_a   = list_running ? target_time : pending_time;
+          alu_b   = list_running ? oper_base : {32'd0, LEAD_NS};
+        end
+        PC_OPER_W: begin
+          alu_go    = alu_done & alu_negative & list_running;
+          alu_sub   = 1'b1;
+          alu_a     = oper_base;
+          alu_b     = target_time;
+          div_start = alu_done & ~alu_negative & list_running;
+        end
+        PC_BACK_W: begin
+          div_start    = alu_done;
+          div_negative = 1'b1;
+        end
+        PC_SYNC_SET: begin
+          alu_go  = 1'b1;
+          alu_sub = 1'b1;
+          alu_b   = 64'd2;
+        end
+        PC_DIST: begin
+          alu_go  = pending;
+          alu_sub = 1'b1;
+          alu_a   = pending_time;
+          alu_b   = target_time;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // WALK STARTS
+  logic located;
+  assign located = (pc_state == PC_LOCATE_W) & walk_done & next_usable;
+
+  logic change_now;   // the entry being applied is the first of the new list
+  assign change_now = apply & g_change_next;
+
+  always_comb begin
+    walk_start   = 1'b0;
+    walk_abort   = restart;
+    walk_locate  = 1'b0;
+    walk_index   = after_index;
+    walk_left_m1 = after_left_m1;
+    walk_new     = after_new & ~change_now;
+    walk_list    = after_new ? pending_list : oper_list;
+    walk_cycle   = after_new ? pending_cycle : oper_cycle;
+    walk_length  = after_new ? pending_length : oper_length;
+    walk_dist    = (next_change || change_after[63:34] != '0) ? '1 : change_after[33:0];
+    walk_far     = after_far | next_change;
+    if (!restart) begin
+      if (pc_state == PC_LOCATE) begin
+        walk_start   = 1'b1;
+        walk_locate  = 1'b1;
+        walk_index   = '0;
+        walk_new     = 1'b0;
+        walk_list    = oper_list;
+        walk_cycle   = oper_cycle;
+        walk_length  = oper_length;
+        walk_dist    = (change_dist[63:34] != '0) ? '1 : change_dist[33:0];
+        walk_far     = change_far;
+      end else if (apply || located) begin
+        walk_start = 1'b1;
+      end
+    end
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pc_state       <= PC_IDLE;
+      target_time    <= '0;
+      sync_time      <= '0;
+      wait_time      <= '0;
+      wait_armed     <= 1'b0;
+      reload_seen    <= 1'b0;
+      reload_done    <= 1'b0;
+      gate_busy      <= 1'b0;
+      pending        <= 1'b0;
+      pending_known  <= 1'b0;
+      pending_time   <= '0;
+      pending_base   <= '0;
+      pending_cycle  <= '0;
+      pending_length <= '0;
+      pending_list   <= 1'b0;
+      oper_base      <= '0;
+      oper_cycle     <= '0;
+      oper_length    <= '0;
+      oper_list      <= 1'b0;
+      list_running   <= 1'b0;
+      change_dist    <= '0;
+      change_far     <= 1'b1;
+      g_live         <= 1'b0;
+      g_mask         <= '0;
+      g_rem          <= 32'd1;
+      g_rel          <= '0;
+      g_change_next  <= 1'b0;
+      primed         <= '0;
+      ahead_open     <= '0;
+      ahead_ttc      <= '0;
+      base_open      <= '0;
+      base_ttc       <= '0;
+    end else begin
+      reload_done <= 1'b0;
+      gate_busy   <= restart | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
+
+      // change request
+      if (request) begin
+        pending        <= 1'b1;
+        pending_known  <= 1'b0;
+        pending_time   <= admin_base;
+        pending_base   <= admin_base;
+        pending_cycle  <= admin_cycle;
+        pending_length <= (admin_length > 8'd128) ? 8'd128 : admin_length;
+        pending_list   <= cfg_wdata[1];
+      end
+
+      // applied entry and output candidates
+      if (g_live && advance) begin
+        base_open  <= ahead_open;
+        base_ttc   <= ahead_ttc;
+        ahead_open <= step_open;
+        ahead_ttc  <= step_ttc;
+        if (primed != 2'd2)
+          primed <= primed + 2'd1;
+        if (apply) begin
+          g_mask        <= next_mask;
+          g_rem         <= next_length;
+          g_rel         <= next_rel;
+          g_change_next <= next_change;
+          change_dist   <= change_after;
+          change_far    <= after_far;
+        end else begin
+          g_rem <= g_rem - 32'd1;
+        end
+      end
+
+      if (change_now) begin
+        oper_base    <= pending_base;
+        oper_cycle   <= pending_cycle;
+        oper_length  <= pending_length;
+        oper_list    <= pending_list;
+        pending      <= 1'b0;
+        list_running <= 1'b1;
+      end
+
+      if (restart) begin
+        pc_state    <= PC_LEAD;
+        reload_seen <= reload_seen | reload;
+        wait_armed  <= 1'b0;
+        g_live      <= 1'b0;
+      end else begin
+        case (pc_state)
+          PC_IDLE: ;
+
+          PC_LEAD: pc_state <= PC_LEAD_W;
+
+          PC_LEAD_W:
+            if (alu_done) begin
+              target_time <= alu_result;
+              pc_state    <= pending ? PC_PEND : PC_OPER;
+            end
+
+          PC_PEND: pc_state <= PC_PEND_W;
+
+          // a change time not yet reached stays where it is
+          PC_PEND_W:
+            if (alu_done) begin
+              if (alu_negative) begin
+                pending_known <= 1'b1;
+                pc_state      <= PC_OPER;
+              end else begin
+                pc_state <= PC_PEND_DIV;
+              end
+            end
+
+          // the change is applied here if a cycle start of the new list lies within the lead
+          PC_PEND_DIV:
+            if (div_done) begin
+              if (pending_known || div_remainder < LEAD_NS) begin
+                oper_base    <= pending_base;
+                oper_cycle   <= pending_cycle;
+                oper_length  <= pending_length;
+                oper_list    <= pending_list;
+                pending      <= 1'b0;
+                list_running <= 1'b1;
+                pc_state     <= PC_SYNC_SET;
+              end else begin
+                pc_state <= PC_NEXT1;
+              end
+            end
+
+          PC_NEXT1: pc_state <= PC_NEXT1_W;
+
+          PC_NEXT1_W:
+            if (alu_done)
+              pc_state <= PC_NEXT2;
+
+          PC_NEXT2: pc_state <= PC_NEXT2_W;
+
+          PC_NEXT2_W:
+            if (alu_done) begin
+              pending_time  <= alu_result;
+              pending_known <= 1'b1;
+              pc_state      <= PC_OPER;
+            end
+
+          PC_OPER:
+            if (list_running)
+              pc_state <= PC_OPER_W;
+            else if (pending)
+              pc_state <= PC_WAIT_W;
+            else begin
+              pc_state    <= PC_IDLE;
+              reload_done <= reload_seen;
+              reload_seen <= 1'b0;
+            end
+
+          PC_OPER_W:
+            if (alu_done)
+              pc_state <= alu_negative ? PC_BACK_W : PC_OPER_DIV;
+
+          PC_BACK_W:
+            if (alu_done)
+              pc_state <= PC_OPER_DIV;
+
+          PC_OPER_DIV:
+            if (div_done)
+              pc_state <= PC_SYNC_SET;
+
+          // no list yet: sleep until the first change is near
+          PC_WAIT_W:
+            if (alu_done) begin
+              wait_time   <= alu_result;
+              wait_armed  <= 1'b1;
+              pc_state    <= PC_IDLE;
+              reload_done <= reload_seen;
+              reload_seen <= 1'b0;
+            end
+
+          PC_SYNC_SET: pc_state <= PC_SYNC_SET_W;
+
+          PC_SYNC_SET_W:
+            if (alu_done) begin
+              sync_time <= alu_result;
+              pc_state  <= PC_DIST;
+            end
+
+          PC_DIST:
+            if (pending)
+              pc_state <= PC_DIST_W;
+            else begin
+              change_dist <= '0;
+              change_far  <= 1'b1;
+              pc_state    <= PC_LOCATE;
+            end
+
+          PC_DIST_W:
+            if (alu_done) begin
+              change_dist <= alu_result;
+              change_far  <= 1'b0;
+              pc_state    <= PC_LOCATE;
+            end
+
+          PC_LOCATE: pc_state <= PC_LOCATE_W;
+
+          // the located entry is applied at P while the walk for its successor runs
+          PC_LOCATE_W:
+            if (located) begin
+              g_mask        <= next_mask;
+              g_rem         <= next_length;
+              g_rel         <= next_rel;
+              g_change_next <= next_change;
+              change_dist   <= change_after;
+              change_far    <= after_far;
+              pc_state      <= PC_SYNC;
+            end
+
+          PC_SYNC:
+            if (sync_hit) begin
+              g_live   <= 1'b1;
+              primed   <= '0;
+              pc_state <= PC_PRIME;
+            end
+
+          PC_PRIME:
+            if (primed == 2'd2) begin
+              pc_state    <= PC_IDLE;
+              reload_done <= reload_seen;
+              reload_seen <= 1'b0;
+            end
+
+          default: pc_state <= PC_IDLE;
+        endcase
+      end
+    end
+  end
+
+  // OUTPUTS
+  logic shut;
+  assign shut = gate_busy | (gate_enable & ~g_live);
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      if (shut)
+        gate_open[q] = 1'b0;
+      else if (!gate_enable)
+        gate_open[q] = 1'b1;
+      else
+        gate_open[q] = advance ? ahead_open[q] : base_open[q];
+      if (!gate_enable)
+        gate_ttc[q] = 16'hFFFF;
+      else
+        gate_ttc[q] = advance ? ahead_ttc[q] : base_ttc[q];
+    end
+  end
+
+  assign list_select    = oper_list;
+  assign change_pending = pending;
+
+endmodule

@@ -1,0 +1,361 @@
+// Look-ahead walk of one gate list from a start entry to the next close of every queue.
+module gate_walker
+  import tsn_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // WALK START
+  input  logic                  start,          // aborts any walk in progress
+  input  logic                  abort,
+  input  logic                  locate,         // skip entries until the one holding the target
+  input  logic [6:0]            start_index,
+  input  logic [31:0]           start_left_m1,  // ns left in the cycle at the start entry, minus one
+  input  logic                  start_new,      // start entry belongs to the pending list
+  input  logic                  list,           // list of this walk (address bit 7)
+  input  logic [31:0]           cycle,          // cycle time of this walk's list
+  input  logic [7:0]            length,         // entries of this walk's list, 1..128
+  input  logic [31:0]           target_m1,      // locate: cycle minus one minus the position
+  input  logic [33:0]           change_dist,    // pending change minus start of the start entry
+  input  logic                  change_far,
+  input  logic [31:0]           new_cycle,      // cycle time of the pending list
+
+  // LIST MEMORY
+  output logic                  read_request,
+  output logic [7:0]            read_address,
+  input  logic                  read_grant,
+  input  logic                  read_blank,     // word never written: taken as an empty entry
+  input  logic [63:0]           read_data,
+
+  // NEXT ENTRY
+  output logic                  next_ready,
+  output logic                  walk_done,
+  output logic [NUM_QUEUES-1:0] next_mask,
+  output logic [31:0]           next_length,
+  output logic                  next_change,    // next entry is followed by the pending list
+  output logic [NUM_QUEUES-1:0][12:0] next_rel, // close minus end of the next entry, 8191 far
+  output logic [6:0]            after_index,
+  output logic [31:0]           after_left_m1,
+  output logic                  after_new,
+
+  output logic                  err_corrected,
+  output logic                  err_uncorrectable
+);
+
+  localparam logic [12:0] FAR = 13'h1FFF;
+  localparam logic [12:0] HORIZON = 13'(HORIZON_NS);
+
+  // WALK PARAMETERS
+  logic        active;
+  logic        seeking;
+  logic        first;
+  logic        walk_list;
+  logic        walk_new;
+  logic [31:0] cycle_m1;
+  logic [6:0]  last_index;
+  logic [31:0] seek_m1;      // cycle - 1 - target
+  logic [33:0] gap;
+  logic        gap_far;
+  logic [31:0] new_cycle_m1;
+
+  // PIPELINE VALIDS
+  logic        valid_a;
+  logic        valid_b;
+  logic        valid_c;
+  logic        valid_d;
+  logic        valid_e;
+  logic        kill;
+  logic        redirect;
+
+  // ISSUE
+  logic [6:0] read_index;
+  assign read_request = active;
+  assign read_address = {walk_list, read_index};
+
+  logic [6:0] index_a;
+  logic       blank_a;
+  logic [6:0] index_b;
+  logic       blank_b;
+  logic [63:0] word_b;
+
+  // DECODE
+  logic [55:0] decoded;
+  logic        single;
+  logic        double;
+
+  secded_dec u_dec (
+    .code   (word_b),
+    .data   (decoded),
+    .single (single),
+    .double (double)
+  );
+
+  logic [6:0]            index_c;
+  logic [NUM_QUEUES-1:0] mask_c;
+  logic [31:0]           interval_c;
+
+  // CYCLE POSITION
+  logic [31:0] left_m1;      // ns left in the cycle minus one
+  logic [32:0] after_c;
+  logic        cut_c;
+  logic        last_c;
+  assign after_c = {1'b0, left_m1} - {1'b0, interval_c};
+  assign last_c  = (index_c == last_index);
+  assign cut_c   = after_c[32] | last_c;
+  assign redirect = valid_c & cut_c & ~last_c;
+
+  logic [NUM_QUEUES-1:0] mask_d;
+  logic [31:0]           interval_d;
+  logic                  cut_d;
+  logic [31:0]           before_d;
+  logic [31:0]           after_d;
+  logic [6:0]            next_index_d;
+  logic [31:0]           next_left_d;
+
+  // ENTRY LENGTH AND LOCATE
+  logic [31:0] length_d;
+  logic        hit_d;
+  logic [31:0] rest_d;
+  assign length_d = cut_d ? before_d + 32'd1 : interval_d;
+  assign hit_d    = cut_d | (after_d < seek_m1);
+  assign rest_d   = cut_d ? seek_m1 + 32'd1 : seek_m1 - after_d;
+
+  logic [NUM_QUEUES-1:0] mask_e;
+  logic [31:0]           length_e;
+  logic [6:0]            next_index_e;
+  logic [31:0]           next_left_e;
+
+  // LOOK-AHEAD
+  logic [NUM_QUEUES-1:0] open_run;
+  logic [12:0]           offset;
+  logic [12:0]           cap;
+  logic [NUM_QUEUES-1:0][12:0] rel;
+
+  logic        zero_e;
+  logic        change_cut;
+  logic [33:0] gap_left;
+  logic [12:0] first_cap;
+  logic        cap_hit;
+  logic        beyond;
+  logic [NUM_QUEUES-1:0] closing;
+  logic [NUM_QUEUES-1:0] still_open;
+  logic [13:0] offset_sum;
+  logic [12:0] offset_next;
+
+  assign zero_e     = (length_e == '0);
+  assign change_cut = ~gap_far & (gap <= {2'b00, length_e});
+  assign gap_left  = gap - {2'b00, length_e};
+  assign first_cap  = (gap_far || gap_left > 34'(HORIZON)) ? FAR : gap_left[12:0];
+  assign cap_hit    = (cap != FAR) && (offset >= cap);
+  assign beyond     = offset > HORIZON;
+  assign closing    = open_run & ~mask_e;
+  assign still_open = open_run & mask_e;
+  assign offset_sum = {1'b0, offset} + {1'b0, length_e[12:0]};
+  assign offset_next = (length_e[31:13] != '0 || offset_sum[13]) ? FAR : offset_sum[12:0];
+
+  logic finish;
+  assign finish = valid_e & ~zero_e & ~seeking &
+                  (first ? (change_cut | (mask_e == '0))
+                         : (cap_hit | beyond | (still_open == '0)));
+  assign kill = start | abort | finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active       <= 1'b0;
+      seeking      <= 1'b0;
+      first        <= 1'b0;
+      walk_list    <= 1'b0;
+      walk_new     <= 1'b0;
+      cycle_m1     <= '0;
+      last_index   <= '0;
+      seek_m1      <= '0;
+      gap         <= '0;
+      gap_far     <= 1'b1;
+      new_cycle_m1 <= '0;
+      read_index   <= '0;
+      left_m1      <= '0;
+    end else begin
+      if (start) begin
+        active       <= 1'b1;
+        seeking      <= locate;
+        first        <= 1'b1;
+        walk_list    <= list;
+        walk_new     <= start_new;
+        cycle_m1     <= cycle - 32'd1;
+        last_index   <= 7'(length - 8'd1);
+        seek_m1      <= target_m1;
+        gap         <= change_dist;
+        gap_far     <= change_far;
+        new_cycle_m1 <= new_cycle - 32'd1;
+        read_index   <= start_index;
+        left_m1      <= locate ? cycle - 32'd1 : start_left_m1;
+      end else begin
+        if (abort || finish)
+          active <= 1'b0;
+        if (redirect)
+          read_index <= '0;
+        else if (active && read_grant)
+          read_index <= (read_index == last_index) ? 7'd0 : read_index + 7'd1;
+        if (valid_c)
+          left_m1 <= cut_c ? cycle_m1 : after_c[31:0];
+        if (valid_d && seeking && hit_d)
+          seeking <= 1'b0;
+        if (valid_e && !seeking && !zero_e)
+          first <= 1'b0;
+      end
+    end
+  end
+
+  // READ PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_a    <= 1'b0;
+      valid_b    <= 1'b0;
+      valid_c    <= 1'b0;
+      valid_d    <= 1'b0;
+      valid_e    <= 1'b0;
+      index_a    <= '0;
+      blank_a    <= 1'b0;
+      index_b    <= '0;
+      blank_b    <= 1'b0;
+      word_b     <= '0;
+      index_c    <= '0;
+      mask_c     <= '0;
+      interval_c <= '0;
+      mask_d     <= '0;
+      interval_d <= '0;
+      cut_d      <= 1'b0;
+      before_d   <= '0;
+      after_d    <= '0;
+      next_index_d <= '0;
+      next_left_d  <= '0;
+      mask_e       <= '0;
+      length_e     <= '0;
+      next_index_e <= '0;
+      next_left_e  <= '0;
+      err_corrected     <= 1'b0;
+      err_uncorrectable <= 1'b0;
+    end else begin
+      valid_a <= active & read_grant & ~kill & ~redirect;
+      valid_b <= valid_a & ~kill & ~redirect;
+      valid_c <= valid_b & ~kill & ~redirect;
+      valid_d <= valid_c & ~kill;
+      valid_e <= valid_d & ~kill & (~seeking | hit_d);
+      err_corrected     <= 1'b0;
+      err_uncorrectable <= 1'b0;
+
+      index_a <= read_index;
+      blank_a <= read_blank;
+
+      if (valid_a) begin
+        index_b <= index_a;
+        blank_b <= blank_a;
+        if (!blank_a)
+          word_b <= read_data;
+      end
+
+      if (valid_b) begin
+        index_c <= index_b;
+        if (blank_b) begin
+          mask_c     <= '0;
+          interval_c <= '0;
+        end else begin
+          // an uncorrectable entry keeps every gate closed
+          mask_c     <= double ? '0 : decoded[32 +: NUM_QUEUES];
+          interval_c <= decoded[31:0];
+          err_corrected     <= single & ~double;
+          err_uncorrectable <= double;
+        end
+      end
+
+      if (valid_c) begin
+        mask_d       <= mask_c;
+        interval_d   <= interval_c;
+        cut_d        <= cut_c;
+        before_d     <= left_m1;
+        after_d      <= after_c[31:0];
+        next_index_d <= cut_c ? 7'd0 : index_c + 7'd1;
+        next_left_d  <= cut_c ? cycle_m1 : after_c[31:0];
+      end
+
+      if (valid_d) begin
+        mask_e       <= mask_d;
+        length_e     <= (seeking && hit_d) ? rest_d : length_d;
+        next_index_e <= next_index_d;
+        next_left_e  <= next_left_d;
+      end
+    end
+  end
+
+  // RESULTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_ready  <= 1'b0;
+      walk_done   <= 1'b0;
+      next_mask   <= '0;
+      next_length <= '0;
+      next_change <= 1'b0;
+      after_index <= '0;
+      after_left_m1 <= '0;
+      after_new   <= 1'b0;
+      open_run    <= '0;
+      offset      <= '0;
+      cap         <= FAR;
+      rel         <= {NUM_QUEUES{FAR}};
+    end else if (start) begin
+      next_ready <= 1'b0;
+      walk_done  <= 1'b0;
+    end else if (valid_e && !zero_e && !seeking) begin
+      if (first) begin
+        next_ready  <= 1'b1;
+        next_mask   <= mask_e;
+        offset      <= '0;
+        if (change_cut) begin
+          next_length <= gap[31:0];
+          next_change <= 1'b1;
+          after_index <= '0;
+          after_left_m1 <= new_cycle_m1;
+          after_new   <= 1'b1;
+          open_run    <= '0;
+          walk_done   <= 1'b1;
+          rel         <= '0;
+        end else begin
+          next_length <= length_e;
+          next_change <= 1'b0;
+          after_index <= next_index_e;
+          after_left_m1 <= next_left_e;
+          after_new   <= walk_new;
+          open_run    <= mask_e;
+          cap         <= first_cap;
+          walk_done   <= (mask_e == '0);
+          rel         <= {NUM_QUEUES{FAR}};
+        end
+      end else if (cap_hit) begin
+        for (int q = 0; q < NUM_QUEUES; q++)
+          if (open_run[q])
+            rel[q] <= cap;
+        open_run  <= '0;
+        walk_done <= 1'b1;
+      end else if (beyond) begin
+        walk_done <= 1'b1;
+      end else begin
+        for (int q = 0; q < NUM_QUEUES; q++)
+          if (closing[q])
+            rel[q] <= offset;
+        open_run  <= still_open;
+        offset    <= offset_next;
+        walk_done <= (still_open == '0);
+      end
+    end
+  end
+
+  // an unfinished walk reports the first entry it has not seen as the close
+  logic [12:0] partial;
+  assign partial = (offset < cap) ? offset : cap;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++)
+      next_rel[q] = (!walk_done && open_run[q]) ? partial : rel[q];
+  end
+
+endmodule
