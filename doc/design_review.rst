@@ -1,0 +1,203 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported the faults they could show. Every finding below held, and the
+plan now carries its fix. Rows 1 to 17 come from the first review. Rows 18 to
+23 come from a second review of the revised plan.
+
+Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
+says what each one drives and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The guard band looked one gate entry ahead. A queue open through four
+       500 ns entries never got a 1,522-byte frame (1,234 ns), and a frame
+       judged against a 50 us entry ran into a list change 300 ns away.
+     - serious
+     - A look-ahead walker finds each queue's next close up to the horizon, and
+       a pending list change counts as a close. The shortest entry for an exact
+       look-ahead is stated (64 ns planned).
+     - ``test=gates``
+   * - 2
+     - MAC ready to grant took seven registers, which met the limit of seven
+       with no margin.
+     - serious
+     - The partition boundary register is also the copy's input register, one
+       per copy, which gives six. No stage may be added to this path.
+     - ``test=latency`` (``ready_to_grant_cycles``, limit 7)
+   * - 3
+     - The comparator compared unqualified and unreset state. Runs from random
+       start states mismatched at once, a corrected single-bit error
+       quarantined a port, and merging a gate entry read an unwritten word.
+     - serious
+     - Fields are compared under their valid, every register reaching the
+       comparator is reset, only uncorrectable errors are compared, decode
+       latency is fixed, and gate entries are written whole.
+     - sign-off gate-level runs from random starts, ``test=ecc``
+   * - 4
+     - Release and reload were not sequenced. A flipped slope in copy B survived
+       the reload and diverged again, and a release 20 ns after quarantine
+       opened the port before its reload had finished.
+     - serious
+     - Software rewrites the configuration, and its release starts a second
+       reload. The port opens only when both copies report it done and agree.
+     - ``test=lockstep``
+   * - 5
+     - The APB handshake did not survive a reset of one domain. A write cut by
+       a core reset ended with an error but was performed after the reset, and
+       an APB reset after an odd number of transfers made a phantom request.
+     - serious
+     - Each domain's reset clears both ends of the handshake, the bridge
+       answers with an error until the ends agree, and an access that ends
+       with an error has no effect.
+     - ``test=resets``
+   * - 6
+     - Port handshakes lagged the reset pipeline. ``enq_ready`` took descriptors
+       for several cycles after the reset fell and lost them, and at release an
+       enqueue could reach a copy still in reset.
+     - serious
+     - The asynchronously asserted reset forces ``enq_ready`` and
+       ``mac_grant_valid`` low, and ``enq_ready`` rises after the last
+       partition stage leaves reset.
+     - ``test=resets``
+   * - 7
+     - A grant held across a fall of MAC ready could overrun its gate. A frame
+       that fitted with 3 cycles to spare went out ten cycles late.
+     - serious
+     - The MAC holds ready until a transfer, so the transfer comes a fixed delay
+       after the decision and the fit check adds it. A later transfer counts as
+       a protocol error.
+     - MAC rule assertions in every run, ``test=latency``, ``test=gates``
+   * - 8
+     - Clock gates held open by case analysis left every top register and
+       partition clock pin unclocked in the flow, and registers behind
+       functional gates in shift.
+     - serious
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, and the
+       partition's timing views are written with them free.
+     - CI check for unconstrained endpoints, sign-off ``constrained`` and
+       ``slack`` in both modes
+   * - 9
+     - The outline was sized from the unscanned cell area (4,800 um² for
+       32,000 cells), so a core at 63% after synthesis ended at 72 to 78% on
+       the final layout.
+     - serious
+     - The outline is sized from the scanned area plus about 15%, plus the
+       SRAMs: 165 um by 103 um, and a top of about 735 um by 250 um.
+     - floorplan check of utilization, die area goal
+   * - 10
+     - SRAM shift power could not come to 0.4 mW. The Liberty charges 1.345 pJ
+       an edge, about 1 mW at 312.5 MHz, and ``macro_mw`` can only add to it.
+     - serious
+     - A clock gate stops the SRAM clocks in test mode, and ``macro_mw`` is the
+       specified power less the Liberty power.
+     - power report per SRAM in each mode's sign-off run
+   * - 11
+     - Global settings had no path into the copies. A 64-byte CAN XL frame with
+       16 bytes of overhead took 100 cycles but was timed as 84, and error
+       injection could not reach one copy.
+     - serious
+     - Global settings are broadcast to shadow registers in every copy, and
+       injection carries a copy select.
+     - ``test=canxl``, ``test=lockstep``
+   * - 12
+     - A queue number at or above ``NUM_QUEUES`` could address an SRAM with an
+       unknown value.
+     - minor
+     - Such a descriptor is dropped and counted.
+     - ``test=queues``
+   * - 13
+     - Changing ``test_mode`` moves the APB domain between two asynchronous
+       clocks and can glitch it.
+     - minor
+     - ``test_mode`` changes only while both resets are asserted.
+     - ``test=shift``
+   * - 14
+     - A positive credit cleared whenever the queue emptied would also clear
+       during the queue's own transmission.
+     - minor
+     - A positive credit is cleared only when the queue is empty and not
+       transmitting.
+     - ``test=shapers``
+   * - 15
+     - The plan did not say whether the time offset or the fit check carries
+       the decision delay, so a frame could be judged with the delay counted
+       twice or not at all.
+     - minor
+     - The fit check uses 0.8 ns a byte plus the fixed decision delay, and the
+       offset covers only the time distribution.
+     - ``test=gates``
+   * - 16
+     - A separate macro clock tree would put its offset on every SRAM input
+       path and cost hold buffers beyond 7%.
+     - minor
+     - The SRAM clock pins hang on the register tree.
+     - hold-buffer share check
+   * - 17
+     - At 16 queues the partition may exceed 32,000 cells, and the top may come
+       well under 24,000.
+     - minor
+     - ``NUM_QUEUES`` is set from the first synthesis, and an estimate still
+       missed is corrected in the specification.
+     - sign-off ``size`` check at first synthesis
+   * - 18
+     - Sign-off's mode SDCs set ``test_mode`` and ``scan_en`` by case analysis,
+       so clock gates held open pass no edge and the registers behind them go
+       unclocked in the analysis.
+     - serious
+     - The timer used at sign-off times registers behind such gates (to be
+       confirmed by a run), and the flow's SDC leaves the pins free.
+     - sign-off ``constrained`` and ``slack`` in both modes, in the sign-off run
+       of each mode (pending)
+   * - 19
+     - One stored close time per queue lost closes that the walker had passed.
+       With open, closed, open, closed entries of 200 ns and a 1.2 us horizon,
+       the second close was gone once the first had passed.
+     - serious
+     - The executor keeps the walked entries over the horizon and derives each
+       queue's next close from the applied entry onward.
+     - ``test=gates``
+   * - 20
+     - Counting the horizon's end and cycle ends as closes blocked legal frames
+       for good. A 1,522-byte CAN XL frame with 60 bytes of overhead never fitted
+       the horizon, and no long frame fitted an always-open list with a
+       1,000 ns cycle.
+     - serious
+     - The horizon (4096 ns) covers the longest wire time with overhead, the
+       decision delay and the walk latency. A cycle end is not a close.
+     - ``test=gates``
+   * - 21
+     - A quarantined port could stop enqueue for all eight ports, by holding its
+       back-pressure on the shared enqueue interface.
+     - serious
+     - Descriptors for a disabled, quarantined or reloading port are taken,
+       dropped and counted at the top, whatever that partition's
+       back-pressure.
+     - ``test=lockstep``
+   * - 22
+     - A step in network time, or a change time already past, left the
+       executor walking entry by entry for minutes (a change time a few hours
+       back with 64 ns entries).
+     - serious
+     - A backward step, a forward step over 65,536 ns in one cycle, or a past
+       change time blocks selection and reruns the position calculation in
+       both copies, without flushing queues.
+     - ``test=gates``
+   * - 23
+     - The scan ports run on divided clocks whose phase was not visible at the
+       boundary, so a tester could not tell which edge clocks a chain.
+     - serious
+     - The new output ``scan_phase`` shows the ring phase, and the scan ports
+       are specified and timed against the group clocks.
+     - ``test=shift``, shift-mode SDC
