@@ -1,0 +1,56 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE TOOLS
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+
+SYNTH_EFFORT     ?= high
+SYNTH_LEAK_PRICE ?= 0.3
+EQUIV_WALL_S     ?= 1800
+SIGNOFF_HOME     ?= /opt/signoff
+
+tool_versions = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1); $(shell $(LAYOUT_TOOL) --version 2>/dev/null | tail -1)
+
+# SYNTHESIS
+# $(call synthesize,LEVEL): netlist, stages and hints under build/LEVEL/synth
+define synthesize
+	@SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(BUILD)/$(1)/synth \
+	SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
+	SYNTH_BLACKBOX="$(BLACKBOX_$(1))" \
+	SYNTH_KEEP="$(KEEP_$(1))" \
+	SYNTH_RESETS="$(RESETS_$(1))" \
+	SYNTH_SDC=$(FLOW_SDC_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	THREADS=$(THREADS) \
+	$(SYNTH_TOOL) --run-record $(BUILD)/$(1)/logs/synth.run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+endef
+
+# LAYOUT
+# $(call layout,LEVEL,STAGE): runs flow/STAGE.tcl, or any script given as STAGE
+define layout
+	@$(call layout_env,$(1)) LEVEL=$(1) STAGE=$(notdir $(basename $(2))) \
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
+	  -log $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log $(2) \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log; exit 1; }
+endef
+
+# EQUIVALENCE
+# $(call prove,LEVEL,NETLIST): the netlist against the RTL, in build/LEVEL/eqcheck
+define prove
+	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(BUILD)/$(1)/eqcheck \
+	EQ_FILES="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
+	EQ_BLACKBOX="$(BLACKBOX_$(1))" EQ_CLOCKS="$(CLOCKS_$(1))" \
+	EQ_STAGES=$(BUILD)/$(1)/synth/stages EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
+	tools/eqcheck.sh
+endef
+
+# LAYOUT CHECKS
+# $(call check_layout,LEVEL,SCRIPT,CHANGES): a check script on the placed design,
+# after the changes of a test case, if one is given
+check_layout = $(call layout_env,$(1)) LEVEL=$(1) CHECK_CHANGES=$(3) \
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2)
