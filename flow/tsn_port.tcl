@@ -1,0 +1,228 @@
+set top tsn_port
+
+# FLOORPLAN
+set aspect_ratio 1.6              ;# core width over height
+set target_utilization 0.63       ;# on the final layout, SRAMs included
+set buffer_growth 0.15            ;# tree, repair and hold buffers after the scan swap
+set core_margin 1.08              ;# die edge to core, four rows
+set tap_distance 25.0
+
+# SRAMS
+set sram_master fakeram_256x64
+set copy_sides {u_copy_a west u_copy_b east}
+set sram_pin_channel 6.48         ;# routing only, 139 signal pins on M4
+set sram_halo 1.08
+
+# PINS
+set south_pins {mac_grant_valid mac_grant_ready mac_grant_data*}
+set south_span 48.0               ;# middle of the south edge
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# ROUTING
+set signal_layers M2-M6
+set top_signal_layer M6
+
+# POWER
+set rail_width 0.018
+set m5_strap {width 0.216 spacing 0.24 pitch 5.4}
+set m6_strap {width 0.288 spacing 0.32 pitch 10.8}
+
+# SCAN
+# Partition flops are all scan flops: its reset comes synchronous from the top.
+set non_scan_patterns {}
+
+# OUTLINE
+# Scanned cell area, plus the buffers still to come, plus taps and SRAMs, at
+# the target utilization and aspect ratio.
+proc core_size {} {
+  global aspect_ratio target_utilization buffer_growth tap_distance sram_master sram_pin_channel copy_sides
+  set cells 0.0
+  set scan_growth 0.0
+  set srams 0.0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+      set srams [expr {$srams + $area}]
+      continue
+    }
+    set cells [expr {$cells + $area}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavor]} {
+      set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavor]
+      set scan_growth [expr {$scan_growth + [master_area $twin] - $area}]
+      incr flops
+    }
+  }
+  set final_cells [expr {($cells + $scan_growth) * (1.0 + $buffer_growth)}]
+
+  # Taps: two end caps a row and one tap each tap_distance, so a second pass.
+  set tap_area [master_area [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]]
+  set taps 0.0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set core_area [expr {($final_cells + $taps + $srams) / $target_utilization}]
+    set width [expr {sqrt($core_area * $aspect_ratio)}]
+    set height [expr {$core_area / $width}]
+    set rows [expr {ceil($height / 0.27)}]
+    set taps [expr {$rows * (2 + ceil($width / $tap_distance)) * $tap_area}]
+  }
+
+  # Both rows of SRAMs, with their channels and a channel's width of logic
+  # between them, must fit side by side.
+  set sram [[ord::get_db] findMaster $sram_master]
+  set srams_per_copy [expr {round($srams / [master_area $sram] / ([llength $copy_sides] / 2))}]
+  set least_width [expr {2 * $srams_per_copy * ([ord::dbu_to_microns [$sram getWidth]] + $sram_pin_channel) + 2 * $sram_pin_channel}]
+  if {$width < $least_width} {
+    puts "core width held at $least_width um, the width of the SRAM rows"
+    set width $least_width
+    set height [expr {$core_area / $width}]
+  }
+
+  write_report floorplan_size.txt [format {core size of %s
+  synthesized cells    %9.1f um2
+  scan swap            %9.1f um2 (%d flops)
+  buffers to come      %9.1f um2 (%.0f%%)
+  taps                 %9.1f um2
+  SRAMs                %9.1f um2
+  sum                  %9.1f um2
+  core at %.0f%%         %9.1f um2
+  core                 %9.2f um x %.2f um (%.2f:1)} \
+    [[ord::get_db_block] getName] $cells $scan_growth $flops \
+    [expr {$final_cells - $cells - $scan_growth}] [expr {100 * $buffer_growth}] \
+    $taps $srams [expr {$final_cells + $taps + $srams}] \
+    [expr {100 * $target_utilization}] $core_area $width $height $aspect_ratio]
+  return [list $width $height]
+}
+
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Each copy's SRAMs stand side by side along the south edge of its half, with
+# their pin edge towards the middle, and a routing channel beside each pin edge.
+# Copy A's are mirrored so that their pins, on the west edge of the cell, face east.
+proc place_macros {} {
+  global copy_sides sram_master sram_pin_channel core_llx core_lly core_urx
+  foreach {copy side} $copy_sides {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_master && [string match $copy/* [$inst getName]]} {
+        lappend srams [$inst getName]
+      }
+    }
+    set index 0
+    foreach name [lsort $srams] {
+      set inst [[ord::get_db_block] findInst $name]
+      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      set step [expr {$index * ($width + $sram_pin_channel)}]
+      if {$side eq "west"} {
+        place_macro -macro_name $name -orientation MY -location [list [expr {$core_llx + $step}] $core_lly]
+      } else {
+        place_macro -macro_name $name -orientation R0 -location [list [expr {$core_urx - $width - $step}] $core_lly]
+      }
+      $inst setPlacementStatus FIRM
+      incr index
+    }
+  }
+}
+
+# Rows stop a pin channel short of every SRAM side, so the channels hold
+# wires only, and a halo short of their north edge.
+set row_halo_x $sram_pin_channel
+set row_halo_y $sram_halo
+
+# MAC pins in the middle of the south edge, in bit order; all others north.
+proc place_ports {} {
+  global south_pins south_span core_llx core_urx pin_layer_vertical pin_layer_horizontal
+  set south {}
+  foreach pattern $south_pins {
+    foreach port [lsort -dictionary [lmap object [get_ports $pattern] {get_name $object}]] {
+      lappend south $port
+    }
+  }
+  set north {}
+  foreach port [lmap object [get_ports *] {get_name $object}] {
+    if {$port ni $south} {
+      lappend north $port
+    }
+  }
+  set middle [expr {($core_llx + $core_urx) / 2.0}]
+  set from [expr {$middle - $south_span / 2.0}]
+  set to [expr {$middle + $south_span / 2.0}]
+  set_io_pin_constraint -pin_names $south -region bottom:$from-$to
+  set_io_pin_constraint -pin_names $south -group -order
+  set_io_pin_constraint -pin_names $north -region top:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
+
+# Each copy's cells stay in their half. Regions are closed to all other cells,
+# so a strip down the middle, sized from the area of the boundary registers and
+# the comparator, stays open for them and for the buffers of the ports.
+proc make_regions {} {
+  global copy_sides core_llx core_lly core_urx core_ury buffer_growth target_utilization sram_pin_channel
+  set block [ord::get_db_block]
+  set shared 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set in_copy 0
+    foreach {copy side} $copy_sides {
+      if {[string match $copy/* [$inst getName]]} {
+        set in_copy 1
+      }
+    }
+    if {!$in_copy} {
+      set shared [expr {$shared + [master_area $master]}]
+    }
+  }
+  set height [expr {$core_ury - $core_lly}]
+  set strip [expr {max(2 * $sram_pin_channel, $shared * (1.0 + $buffer_growth) / ($target_utilization * $height))}]
+  set strip [expr {ceil($strip / 0.054) * 0.054}]
+  set middle [expr {round(($core_llx + $core_urx) / 2.0 / 0.054) * 0.054}]
+  write_report floorplan_regions.txt [format {middle strip for %.1f um2 of shared cells: %.2f um wide} $shared $strip]
+
+  foreach {copy side} $copy_sides {
+    if {$side eq "west"} {
+      set box [list $core_llx $core_lly [expr {$middle - $strip / 2.0}] $core_ury]
+    } else {
+      set box [list [expr {$middle + $strip / 2.0}] $core_lly $core_urx $core_ury]
+    }
+    set region [odb::dbRegion_create $block $copy]
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    set group [odb::dbGroup_create $region $copy]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $copy/* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts "region $copy: $count cells in [join $box { }]"
+  }
+}
+
+# Rails on M1 and M2, M5 straps that also cross the SRAMs' M4 supply
+# stripes, and M6 straps, which are the partition's supply pins.
+proc define_grid {} {
+  global rail_width m5_strap m6_strap sram_master sram_halo
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] \
+    -spacing [dict get $m5_strap spacing] -pitch [dict get $m5_strap pitch] -offset 1.0
+  add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] \
+    -spacing [dict get $m6_strap spacing] -pitch [dict get $m6_strap pitch] -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
+    -halo [lrepeat 4 $sram_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# PLACEMENT
+set place_density 0.66

@@ -1,0 +1,317 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source [file join [file dirname [info script]] .. flow $level.tcl]
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $build_dir/4_place.odb
+set block [ord::get_db_block]
+
+# A test case may change the design before it is checked.
+if {[info exists ::env(CHECK_CHANGES)] && $::env(CHECK_CHANGES) ne ""} {
+  source $::env(CHECK_CHANGES)
+}
+
+set failures 0
+set checks 0
+proc check {name ok detail} {
+  incr ::checks
+  if {$ok} {
+    puts "pass  $name: $detail"
+  } else {
+    incr ::failures
+    puts "FAIL  $name: $detail"
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+
+# UTILIZATION
+# Cells, taps and macros over the core; the tree and repair of later stages
+# still have to fit under the target.
+set area 0.0
+set cells 0
+set macros {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {$area + double([$box dx]) * [$box dy]}]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    incr cells
+  }
+}
+set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+if {![info exists utilization_range]} {
+  set utilization_range [list [expr {$target_utilization - 0.15}] $target_utilization]
+}
+lassign $utilization_range lowest highest
+check utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  [format "%.1f%% of the core, between %.0f%% and %.0f%% before the tree and repair" \
+     [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+
+# MACROS
+foreach inst $macros {
+  set box [$inst getBBox]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  check "macro grid [$inst getName]" [expr {$on_grid && [$inst isFixed]}] \
+    "at [um [$box xMin]] [um [$box yMin]], [$inst getPlacementStatus]"
+  check "macro inside [$inst getName]" [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                                              [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "within the core"
+}
+
+# KEEP-OUTS
+# No standard cell may stand on a macro, in its halo or in its pin channel.
+proc keepout_of {inst} {
+  global row_halo_x row_halo_y
+  set box [$inst getBBox]
+  set x [ord::microns_to_dbu $row_halo_x]
+  set y [ord::microns_to_dbu $row_halo_y]
+  return [list [expr {[$box xMin] - $x}] [$box yMin] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    lassign [keepout_of $macro] x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend intruders "[$inst getName] near [$macro getName]"
+    }
+  }
+}
+check keep-outs [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells in macro halos or pin channels [lrange $intruders 0 4]"
+
+# PLACEMENT
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+check placed [expr {$unplaced == 0}] "$unplaced of [llength [$block getInsts]] instances unplaced"
+
+# PINS
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+proc pin_layer {bterm} {
+  set layer ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+    }
+  }
+  return $layer
+}
+
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set wrong_side {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [pin_side $bterm]
+  set wanted [expr {[info exists pin_sides] ? [pin_side_wanted $name] : ([string match mac_* $name] ? "south" : "north")}]
+  if {$side ne $wanted} {
+    lappend wrong_side "$name $side"
+  }
+  set layer [pin_layer $bterm]
+  if {$layer eq "" || [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
+    lappend wrong_layer "$name $layer"
+  }
+}
+check "pin sides" [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 5]"
+check "pin layers" [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] pins above $top_signal_layer [lrange $wrong_layer 0 5]"
+
+# ROUTING LAYERS
+set most [$block getMaxRoutingLayer]
+check "routing layers" [expr {$most == $top_level}] "signals routed up to level $most, $top_signal_layer is level $top_level"
+
+# SCAN
+# The port behind a pin, through buffers and an even number of inverters
+proc source_port {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {$inversions % 2 ? "" : [$bterm getName]}]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    if {[regexp {INV} $master]} {
+      incr inversions
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+
+# Every flop is a scan flop with its enable on scan_en, but those the level exempts.
+set plain {}
+set loose {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set exempt 0
+  foreach pattern $non_scan_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set exempt 1
+    }
+  }
+  if {[regexp {^DFF} $master] && !$exempt} {
+    lappend plain [$inst getName]
+  }
+  if {[regexp {^SDF} $master] && [source_port [$inst findITerm SE]] ne "scan_en"} {
+    lappend loose [$inst getName]
+  }
+}
+check "scan flops" [expr {[llength $plain] == 0}] "[llength $plain] plain flops left [lrange $plain 0 4]"
+check "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] scan flops off scan_en [lrange $loose 0 4]"
+
+# PARTITION
+# Copy A's SRAMs mirrored in the west half, copy B's upright in the east half,
+# all on the south edge of the core; each copy's cells in their own region.
+if {$level eq "tsn_port"} {
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach {copy side} $copy_sides {
+    set orient [expr {$side eq "west" ? "MY" : "R0"}]
+    set count 0
+    foreach inst $macros {
+      if {![string match $copy/* [$inst getName]]} {
+        continue
+      }
+      incr count
+      set box [$inst getBBox]
+      set in_half [expr {$side eq "west" ? [$box xMax] <= $middle : [$box xMin] >= $middle}]
+      set flush [expr {[$box yMin] - [$core yMin] < [ord::microns_to_dbu 0.1]}]
+      check "sram [$inst getName]" [expr {[$inst getOrient] eq $orient && $in_half && $flush}] \
+        "[$inst getOrient] (wanted $orient), [expr {$in_half ? "in" : "out of"}] the $side half, [expr {$flush ? "on" : "off"}] the south edge"
+    }
+    check "srams of $copy" [expr {$count == 3}] "$count SRAMs"
+    set group [$block findGroup $copy]
+    set outside 0
+    if {$group ne "NULL"} {
+      set region [$group getRegion]
+      set box [lindex [$region getBoundaries] 0]
+      foreach inst [$group getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
+          incr outside
+        }
+      }
+    }
+    check "region $copy" [expr {$group ne "NULL" && $outside == 0}] "$outside cells outside the region"
+  }
+  # Cells that repair made take the hierarchy of their net and stand where
+  # repair put them, so only the synthesized cells are held to their group.
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[regexp {/(rebuffer|load_slew|split|remap|clone|wire|gain|hold|fanout|max_)[a-z_]*\d+$} [$inst getName]]} {
+      continue
+    }
+    foreach {copy side} $copy_sides {
+      if {[string match $copy/* [$inst getName]] && ![[$inst getMaster] isBlock] &&
+          ([$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne $copy)} {
+        incr strays
+      }
+    }
+  }
+  check "copy groups" [expr {$strays == 0}] "$strays cells of a copy outside its group"
+}
+
+# TOP
+# Port 2c in the bottom row and 2c+1 in the top row of column c, upright,
+# channels within a row at most 12 um and free of cells, each band's cells
+# inside its band.
+if {$level eq "tropicbird_tsn"} {
+  set origins [dict create]
+  foreach inst $macros {
+    if {[regexp {^u_port(\d)$} [$inst getName] -> port]} {
+      dict set origins $port [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [$inst getOrient]]
+    }
+  }
+  check "partitions" [expr {[dict size $origins] == 8}] "[dict size $origins] of 8 placed"
+  for {set port 0} {$port < 8 && [dict size $origins] == 8} {incr port} {
+    lassign [dict get $origins $port] x y right orient
+    set partner [dict get $origins [expr {$port ^ 1}]]
+    set in_row [expr {$port % 2 ? $y > [lindex $partner 1] : $y < [lindex $partner 1]}]
+    set in_column [expr {$x == [lindex $partner 0]}]
+    set ordered 1
+    if {$port >= 2} {
+      set west [dict get $origins [expr {$port - 2}]]
+      set ordered [expr {$x > [lindex $west 0]}]
+      set channel [um [expr {$x - [lindex $west 2]}]]
+      check "channel west of u_port$port" [expr {$channel >= 0 && $channel <= 12.0}] "$channel um"
+    }
+    check "u_port$port" [expr {$orient eq "R0" && $in_row && $in_column && $ordered}] \
+      "$orient, column [expr {$port / 2}], [expr {$port % 2 ? "top" : "bottom"}] row"
+  }
+
+  set in_channels 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] &&
+          [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+        incr in_channels
+      }
+    }
+  }
+  check "channels empty" [expr {$in_channels == 0}] "$in_channels cells in channels"
+
+  foreach band $closed_bands {
+    set group [$block findGroup $band]
+    set outside 0
+    if {$group ne "NULL"} {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      foreach inst [$group getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+          incr outside
+        }
+      }
+    }
+    check "band $band" [expr {$group ne "NULL" && $outside == 0}] "$outside cells outside the band"
+  }
+}
+
+puts "check_floorplan $level: $checks checks, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
