@@ -4,6 +4,7 @@ module apb_bridge (
   input  logic        clk_apb,
   input  logic        apb_rst_n,
   input  logic        psel,
+  input  logic        penable,
   input  logic        pwrite,
   input  logic [15:2] paddr,
   input  logic [31:0] pwdata,
@@ -87,7 +88,17 @@ module apb_bridge (
   } apb_state_t;
 
   apb_state_t state;
-  logic       pready_q;
+  logic       reset_left;     // first cycle after this end's reset
+  logic       start;
+
+  // An access starts in its SETUP phase. In the first cycle after this end's
+  // reset an ACCESS phase starts one too, because its SETUP may have fallen
+  // within the two edges the synchronizer holds the reset.
+  assign start = psel & (!penable | reset_left);
+
+  always_ff @(posedge clk_apb) begin
+    reset_left <= !apb_rst_n;
+  end
 
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
@@ -97,23 +108,22 @@ module apb_bridge (
     end
   end
 
-  // An access starts on psel in IDLE, which is its SETUP phase, so PENABLE is
-  // not needed. An ACCESS phase left over from a reset of this end alone is
-  // then served as well. While the link is down an access ends in its first
-  // ACCESS cycle with an error.
+  // PREADY is a register, high for one cycle after SETUP or after the answer
+  // returned, which is always an ACCESS cycle. While the link is down an
+  // access ends in its first ACCESS cycle with an error.
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       state <= IDLE;
       req_toggle <= 1'b0;
-      pready_q <= 1'b0;
+      pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (psel) begin
+          if (start) begin
             if (apb_down) begin
-              pready_q <= 1'b1;
+              pready <= 1'b1;
               pslverr <= 1'b1;
               prdata <= '0;
               state <= DONE;
@@ -125,19 +135,19 @@ module apb_bridge (
         end
         WAIT: begin
           if (apb_down) begin
-            pready_q <= 1'b1;
+            pready <= 1'b1;
             pslverr <= 1'b1;
             prdata <= '0;
             state <= DONE;
           end else if (ack_toggle_apb == req_toggle) begin
-            pready_q <= 1'b1;
+            pready <= 1'b1;
             pslverr <= answer_error;
             prdata <= answer_rdata;
             state <= DONE;
           end
         end
         default: begin
-          pready_q <= 1'b0;
+          pready <= 1'b0;
           pslverr <= 1'b0;
           state <= IDLE;
         end
@@ -152,22 +162,18 @@ module apb_bridge (
     if (!apb_rst_n) begin
       hold_write <= 1'b0;
       hold_strb <= '0;
-    end else if ((state == IDLE) & psel) begin
+    end else if ((state == IDLE) & start) begin
       hold_write <= pwrite;
       hold_strb <= pstrb;
     end
   end
 
   always_ff @(posedge clk_apb) begin
-    if ((state == IDLE) & psel) begin
+    if ((state == IDLE) & start) begin
       hold_addr <= paddr;
       hold_wdata <= pwdata;
     end
   end
-
-  // The synchronized reset asserts without an edge, so no access completes
-  // while the APB end is going into reset.
-  assign pready = pready_q & apb_rst_n;
 
   // CORE END LINK
   always_ff @(posedge clk) begin

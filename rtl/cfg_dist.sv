@@ -18,15 +18,15 @@ module cfg_dist (
   input  logic [1:0]       bcast_index,
   input  logic [31:0]      bcast_data,
 
-  // PARTITIONS
+  // PARTITION BANDS
   output logic [7:0]       cfg_valid,
-  output logic [7:0]       cfg_write,
-  output logic [7:0]       cfg_global,
-  output logic [7:0][9:0]  cfg_addr,
-  output logic [7:0][31:0] cfg_wdata,
+  output logic             cfg_write,
+  output logic             cfg_global,
+  output logic [9:0]       cfg_addr,
+  output logic [31:0]      cfg_wdata,
   input  logic [7:0]       cfg_rvalid,
-  input  logic [7:0][31:0] cfg_rdata,
-  input  logic [7:0]       cfg_error
+  input  logic [7:0][31:0] cfg_rdata,        // zero outside an answer
+  input  logic [7:0]       cfg_error         // zero outside an answer
 );
 
   localparam logic [7:0] SHADOW_BASE = 8'h80;   // word 0x200 upwards
@@ -42,91 +42,50 @@ module cfg_dist (
   assign strobe_error = req_write & (req_strb != 4'hF);
   assign port_issue = req_valid & port_space & !strobe_error;
 
-  // OUTBOUND, SHARED STAGE
-  logic [7:0]  near_valid;
-  logic        near_write;
-  logic        near_global;
-  logic [9:0]  near_addr;
-  logic [31:0] near_wdata;
-
+  // OUTBOUND
+  // One stage in the west band. The bands hold the next one beside each
+  // partition, so these outputs cross the die with a whole cycle to do it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_valid <= '0;
-      near_write <= 1'b0;
-      near_global <= 1'b0;
+      cfg_valid <= '0;
+      cfg_write <= 1'b0;
+      cfg_global <= 1'b0;
     end else begin
-      near_valid <= '0;
+      cfg_valid <= '0;
       if (bcast_valid) begin
-        near_valid <= '1;
-        near_write <= 1'b1;
-        near_global <= 1'b1;
+        cfg_valid <= '1;
+        cfg_write <= 1'b1;
+        cfg_global <= 1'b1;
       end else if (port_issue) begin
-        near_valid <= 8'(1) << port_index;
-        near_write <= req_write;
-        near_global <= 1'b0;
+        cfg_valid <= 8'(1) << port_index;
+        cfg_write <= req_write;
+        cfg_global <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (bcast_valid) begin
-      near_addr <= {SHADOW_BASE, bcast_index};
-      near_wdata <= bcast_data;
+      cfg_addr <= {SHADOW_BASE, bcast_index};
+      cfg_wdata <= bcast_data;
     end else if (port_issue) begin
-      near_addr <= req_addr[11:2];
-      near_wdata <= req_wdata;
+      cfg_addr <= req_addr[11:2];
+      cfg_wdata <= req_wdata;
     end
   end
 
-  // OUTBOUND, PER PARTITION
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_valid <= '0;
-      cfg_write <= '0;
-      cfg_global <= '0;
-    end else begin
-      cfg_valid <= near_valid;
-      cfg_write <= {8{near_write}};
-      cfg_global <= {8{near_global}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (near_valid[p]) begin
-        cfg_addr[p] <= near_addr;
-        cfg_wdata[p] <= near_wdata;
-      end
-    end
-  end
-
-  // RETURN STAGES
-  logic [7:0]       back_valid;
-  logic [7:0][31:0] back_rdata;
-  logic [7:0]       back_error;
-  logic [7:0]       seen_valid;
-  logic [31:0]      seen_rdata;
-  logic             seen_error;
-  logic [31:0]      back_merged;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      back_valid <= '0;
-      back_error <= '0;
-    end else begin
-      back_valid <= cfg_rvalid;
-      back_error <= cfg_error;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    back_rdata <= cfg_rdata;
-  end
+  // RETURN
+  // The bands register each answer and clear it outside its valid, so the
+  // merge here is a plain OR.
+  logic [7:0]  seen_valid;
+  logic [31:0] seen_rdata;
+  logic        seen_error;
+  logic [31:0] merged_rdata;
 
   always_comb begin
-    back_merged = '0;
+    merged_rdata = '0;
     for (int p = 0; p < 8; p++) begin
-      back_merged = back_merged | (back_rdata[p] & {32{back_valid[p]}});
+      merged_rdata = merged_rdata | cfg_rdata[p];
     end
   end
 
@@ -136,9 +95,9 @@ module cfg_dist (
       seen_rdata <= '0;
       seen_error <= 1'b0;
     end else begin
-      seen_valid <= back_valid;
-      seen_rdata <= back_merged;
-      seen_error <= |(back_valid & back_error);
+      seen_valid <= cfg_rvalid;
+      seen_rdata <= merged_rdata;
+      seen_error <= |cfg_error;
     end
   end
 

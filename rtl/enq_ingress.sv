@@ -1,13 +1,14 @@
 // Enqueue skid buffer at the north pins and the descriptor split by port.
 module enq_ingress (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            rst_far_n,       // core reset, one stage out of the west band
+  input  logic            rst_core_n,      // reset pin, asynchronous
+  input  logic            test_mode,
 
   // PINS
   input  logic            enq_valid,
   input  logic [63:0]     enq_data,
-  input  logic            enq_ready,       // as driven on the pin
-  output logic            enq_ready_q,
+  output logic            enq_ready,
 
   // PORT STATE
   input  logic [7:0]      port_live,
@@ -18,6 +19,35 @@ module enq_ingress (
   output logic [60:0]     port_data,
   input  logic [7:0]      port_ready
 );
+
+  // RESET
+  // Two local stages bring this unit out of reset in the same cycle as the
+  // partitions' last stage, so enq_ready_q rises one cycle after it.
+  logic rst_near_n;
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_near_n <= rst_far_n;
+    rst_n <= rst_near_n;
+  end
+
+  // OUTPUT FORCE
+  // The local synchronizer asserts with the pin and forces enq_ready low at
+  // once. Its release, two or three edges after the pin rises, never changes
+  // enq_ready: a reset of the minimum length has cleared enq_ready_q by then,
+  // and enq_ready_q stays clear until the fourth edge after the central
+  // synchronizer releases.
+  logic force_n;
+  logic enq_ready_q;
+
+  reset_sync u_force_sync (
+    .clk       (clk),
+    .arst_n    (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (force_n)
+  );
+
+  assign enq_ready = enq_ready_q & force_n & !test_mode;
 
   // BUFFER
   // Two entries written straight from the pins. enq_ready_q is set only if
@@ -71,8 +101,11 @@ module enq_ingress (
   end
 
   // PORT STATE AND BACK-PRESSURE
-  // A partition's enq_ready is seen one cycle late and a sent descriptor
-  // reaches it one cycle later, so at most two are on the way when it falls.
+  // A partition's enq_ready passes its band register and ready_seen, and a
+  // descriptor passes port_valid and the band register. After the partition
+  // pin falls, descriptors sent in the next two cycles and the two already
+  // on the way still arrive. That is four, the number a partition takes after
+  // its enq_ready falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live_q <= '0;

@@ -11,6 +11,7 @@ rtl/gate_walker.sv
 rtl/global_regs.sv
 rtl/lockstep_cmp.sv
 rtl/mac_egress.sv
+rtl/port_band.sv
 rtl/port_ingress.sv
 rtl/port_sched.sv
 rtl/quarantine_ctrl.sv

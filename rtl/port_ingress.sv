@@ -55,12 +55,27 @@ module port_ingress (
   output logic        b_mac_ready,
 
   // COMPARATOR
-  output logic        cmp_reload
+  output logic        cmp_reload,
+
+  // RESETS
+  output logic        a_rst_n,
+  output logic        b_rst_n,
+  output logic        cmp_rst_n
 );
+
+  // RESET STAGE
+  // The pin drives only these three registers, and each of them the
+  // synchronous reset of its copy or of the comparator, so the partition's
+  // reset has a whole cycle to spread over its flops.
+  always_ff @(posedge clk) begin
+    a_rst_n <= rst_n;
+    b_rst_n <= rst_n;
+    cmp_rst_n <= rst_n;
+  end
 
   // CONTROL, COPY A
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!a_rst_n) begin
       a_cfg_valid <= 1'b0;
       a_cfg_write <= 1'b0;
       a_cfg_global <= 1'b0;
@@ -87,7 +102,7 @@ module port_ingress (
 
   // CONTROL, COPY B
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!b_rst_n) begin
       b_cfg_valid <= 1'b0;
       b_cfg_write <= 1'b0;
       b_cfg_global <= 1'b0;
@@ -133,7 +148,7 @@ module port_ingress (
 
   // COMPARATOR RELOAD
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!cmp_rst_n)
       cmp_reload <= 1'b0;
     else
       cmp_reload <= ctl_reload;

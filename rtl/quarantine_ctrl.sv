@@ -28,25 +28,20 @@ module quarantine_ctrl (
   output logic [7:0] ctl_inject_double
 );
 
-  // RETURN STAGES
-  // Two registers between each partition and the west band. Mismatch and
-  // reload done take the same path, so they are seen in the order they left.
-  logic [7:0] mismatch_near;
+  // RETURN STAGE
+  // The partition's band registers mismatch and reload done first, and these
+  // registers take them after the crossing. Both take the same path, so they
+  // are seen in the order they left.
   logic [7:0] mismatch_seen;
-  logic [7:0] done_near;
   logic [7:0] done_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mismatch_near <= '0;
       mismatch_seen <= '0;
-      done_near <= '0;
       done_seen <= '0;
     end else begin
-      mismatch_near <= ctl_mismatch;
-      mismatch_seen <= mismatch_near;
-      done_near <= ctl_reload_done;
-      done_seen <= done_near;
+      mismatch_seen <= ctl_mismatch;
+      done_seen <= ctl_reload_done;
     end
   end
 
@@ -122,29 +117,14 @@ module quarantine_ctrl (
     end
   end
 
-  // OUTBOUND STAGES
-  // Two registers per partition, so no wire crosses the die in one cycle.
-  logic [5:0][7:0] out_west;
-  logic [5:0][7:0] out_near;
-  logic [5:0][7:0] out_port;
-
-  assign out_west = {inject_double_q, inject_target_q, inject_copy_q, inject_q, reload_q, block_q};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_near <= {40'd0, 8'hFF};
-      out_port <= {40'd0, 8'hFF};
-    end else begin
-      out_near <= out_west;
-      out_port <= out_near;
-    end
-  end
-
-  assign ctl_block = out_port[0];
-  assign ctl_reload = out_port[1];
-  assign ctl_inject = out_port[2];
-  assign ctl_inject_copy = out_port[3];
-  assign ctl_inject_target = out_port[4];
-  assign ctl_inject_double = out_port[5];
+  // OUTBOUND
+  // These registers drive the die-wide wires to the bands, which hold the
+  // last stage before each partition.
+  assign ctl_block = block_q;
+  assign ctl_reload = reload_q;
+  assign ctl_inject = inject_q;
+  assign ctl_inject_copy = inject_copy_q;
+  assign ctl_inject_target = inject_target_q;
+  assign ctl_inject_double = inject_double_q;
 
 endmodule

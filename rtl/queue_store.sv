@@ -72,8 +72,9 @@ module queue_store (
   end
 
   // WRITE PICK
-  // One entry a cycle leaves for its bank, never for a bank that is read in
-  // this cycle, and none in the cycle before a claimed entry is read out.
+  // One entry a cycle leaves for its bank. The bank of a lookup takes no write
+  // in that cycle, hit or miss, to keep the lookup compare off the pick path,
+  // and no entry leaves in the cycle before a claimed entry is read out.
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] pick;
   logic               pick_valid;
@@ -81,7 +82,7 @@ module queue_store (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      candidate[i] = entry_valid[i] & !claim_valid_1 & !(read_request & (entry_slot[i][0] == lookup_slot[0]));
+      candidate[i] = entry_valid[i] & !claim_valid_1 & !(lookup_valid & (entry_slot[i][0] == lookup_slot[0]));
     end
     pick = candidate & (~candidate + 1'b1);
     pick_slot = '0;
@@ -107,7 +108,7 @@ module queue_store (
     end else begin
       for (int b = 0; b < 2; b++) begin
         bank_ce[b] <= (read_request & (lookup_slot[0] == 1'(b))) | (pick_valid & (pick_slot[0] == 1'(b)));
-        bank_we[b] <= !(read_request & (lookup_slot[0] == 1'(b))) & pick_valid & (pick_slot[0] == 1'(b));
+        bank_we[b] <= pick_valid & (pick_slot[0] == 1'(b));
         bank_addr[b] <= (read_request & (lookup_slot[0] == 1'(b))) ? lookup_slot[8:1] : pick_slot[8:1];
       end
       write_select <= pick;

@@ -1,4 +1,4 @@
-// Reset synchronizers, the core reset pipeline and the output force.
+// Reset synchronizers, the west end of the core reset pipeline and the flag force.
 module reset_ctrl (
   input  logic       clk,
   input  logic       clk_apb,
@@ -8,20 +8,14 @@ module reset_ctrl (
 
   // SYNCHRONIZED RESETS
   output logic       apb_rst_n,
+  output logic       rst_far_n,          // to the stages beside the bands, the egress slices and enqueue
   output logic       rst_bridge_n,
   output logic       rst_regs_n,
   output logic       rst_cfg_n,
   output logic       rst_quarantine_n,
-  output logic       rst_egress_n,
-  output logic       rst_enq_n,
-  output logic [7:0] rst_port_n,
 
-  // OUTPUT FORCE
-  input  logic       enq_ready_q,
-  input  logic [7:0] grant_valid_q,
+  // FLAG FORCE
   input  logic [7:0] quarantine_q,
-  output logic       enq_ready,
-  output logic [7:0] mac_grant_valid,
   output logic [7:0] safety_quarantine
 );
 
@@ -43,39 +37,28 @@ module reset_ctrl (
   );
 
   // CORE RESET PIPELINE
-  // Stage 1 sits in the west band. Stage 2 has one register per unit and per
-  // partition, placed near its loads, so every partition and every top unit
-  // leaves reset in the same cycle. Stage 3 holds enq_ready one cycle longer.
-  logic rst_west_n;
-
+  // Stage 1 sits in the west band and crosses the die. Stage 2 is one
+  // register beside each group of loads: the west units here, one per band
+  // (which also resets its partition), one per egress slice and one at the
+  // enqueue pins. Stage 3 is each partition's own boundary register, and the
+  // enqueue unit has a matching third stage, so enq_ready rises only after
+  // every partition has left reset.
   always_ff @(posedge clk) begin
-    rst_west_n <= core_sync_n;
+    rst_far_n <= core_sync_n;
   end
 
   always_ff @(posedge clk) begin
-    rst_bridge_n <= rst_west_n;
-    rst_regs_n <= rst_west_n;
-    rst_cfg_n <= rst_west_n;
-    rst_quarantine_n <= rst_west_n;
-    rst_egress_n <= rst_west_n;
-    rst_port_n <= {8{rst_west_n}};
+    rst_bridge_n <= rst_far_n;
+    rst_regs_n <= rst_far_n;
+    rst_cfg_n <= rst_far_n;
+    rst_quarantine_n <= rst_far_n;
   end
 
-  logic rst_enq_early_n;
-
-  always_ff @(posedge clk) begin
-    rst_enq_early_n <= rst_west_n;
-    rst_enq_n <= rst_enq_early_n;
-  end
-
-  // OUTPUT FORCE
-  // The synchronizer output asserts without a clock edge, so no transfer is
-  // offered while the pipeline above is still on its way into reset.
-  logic outputs_on;
-
-  assign outputs_on = core_sync_n & !test_mode;
-  assign enq_ready = enq_ready_q & outputs_on;
-  assign mac_grant_valid = grant_valid_q & {8{outputs_on}};
-  assign safety_quarantine = quarantine_q & {8{outputs_on}};
+  // FLAG FORCE
+  // The quarantine flags are west pins beside this synchronizer, which asserts
+  // without a clock edge. The quarantine register is cleared by the third edge
+  // of a reset and stays clear until at least the third edge after this
+  // synchronizer releases, so the release never changes a pin.
+  assign safety_quarantine = quarantine_q & {8{core_sync_n & !test_mode}};
 
 endmodule

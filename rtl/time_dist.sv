@@ -1,14 +1,14 @@
-// Network time input register and its distribution to the partitions.
+// Network time input register and the row registers that feed the partition bands.
 module time_dist (
-  input  logic            clk,
-  input  logic [63:0]     ptp_time,
-  output logic [7:0][63:0] time_now
+  input  logic             clk,
+  input  logic [63:0]      ptp_time,
+  output logic [1:0][63:0] time_row     // 0 bottom row in the middle band, 1 top row in the north band
 );
 
-  // Time is reloaded every cycle, so these registers need no reset. Every
-  // partition sees exactly three registers here before its own boundary one.
-  logic [63:0]      time_in;
-  logic [1:0][63:0] time_row;    // 0 bottom row in the middle band, 1 top row in the north band
+  // Time is reloaded every cycle, so these registers need no reset. Each band
+  // adds the third top register, so every partition sees exactly three before
+  // its own boundary one.
+  logic [63:0] time_in;
 
   always_ff @(posedge clk) begin
     time_in <= ptp_time;
@@ -17,13 +17,6 @@ module time_dist (
   always_ff @(posedge clk) begin
     time_row[0] <= time_in;
     time_row[1] <= time_in;
-  end
-
-  // Port 2c is in the bottom row and port 2c+1 in the top row.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      time_now[p] <= time_row[p % 2];
-    end
   end
 
 endmodule

@@ -80,6 +80,9 @@ module tsn_port (
   logic        b_mac_ready;
 
   logic        cmp_reload;
+  logic        a_rst_n;
+  logic        b_rst_n;
+  logic        cmp_rst_n;
 
   port_ingress u_ingress (
     .clk              (clk),
@@ -129,7 +132,10 @@ module tsn_port (
     .b_inject_target  (b_inject_target),
     .b_inject_double  (b_inject_double),
     .b_mac_ready      (b_mac_ready),
-    .cmp_reload       (cmp_reload)
+    .cmp_reload       (cmp_reload),
+    .a_rst_n          (a_rst_n),
+    .b_rst_n          (b_rst_n),
+    .cmp_rst_n        (cmp_rst_n)
   );
 
   // COPY A
@@ -148,7 +154,7 @@ module tsn_port (
 
   port_sched u_copy_a (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (a_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .cfg_valid        (a_cfg_valid),
@@ -196,7 +202,7 @@ module tsn_port (
 
   port_sched u_copy_b (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (b_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .cfg_valid        (b_cfg_valid),
@@ -231,7 +237,7 @@ module tsn_port (
   // COMPARATOR
   lockstep_cmp u_cmp (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (cmp_rst_n),
     .reload             (cmp_reload),
     .a_grant_valid      (a_grant_valid),
     .a_grant_data       (a_grant_data),
