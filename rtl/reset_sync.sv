@@ -19,7 +19,19 @@ module reset_sync (
     end
   end
 
+  logic functional;
+
+  assign functional = !test_mode;
+
   // In test mode the pin drives the reset directly, so the tester controls it.
-  assign rst_n_out = test_mode ? arst_n : stage2;
+  // One kit cell selects, because a mapped multiplexer adds a term that joins
+  // the raw pin to the output in functional mode too.
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (arst_n),
+    .A2 (test_mode),
+    .B1 (stage2),
+    .B2 (functional),
+    .Y  (rst_n_out)
+  );
 
 endmodule
