@@ -68,8 +68,19 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=gates",
+      "+test=steps",
+      "+test=shapers",
+      "+test=queues",
+      "+test=safety",
+      "+test=apb",
+      "+test=resets",
+      "+test=shift"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20
   },
   "spec": "doc/spec.rst",
   "model": "tb/port_model.sv",

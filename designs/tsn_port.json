@@ -56,9 +56,20 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=gates",
+      "+test=steps",
+      "+test=shapers",
+      "+test=queues",
+      "+test=safety",
+      "+test=apb",
+      "+test=resets",
+      "+test=shift"
     ],
-    "instance": "dut.u_port0"
+    "instance": "dut.u_port0",
+    "timescale": "1ns/1ps",
+    "seconds": 20
   },
   "spec": "doc/spec.rst",
   "model": "tb/port_model.sv",

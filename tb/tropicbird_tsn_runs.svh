@@ -1,0 +1,854 @@
+  // WORKLOAD
+  // Every queue of every port is shaped to an equal share, with idle slopes that
+  // add up to the line rate. The credits then sum to a constant while the port
+  // sends, so one of them is never negative and the port never waits. More than
+  // the line rate would starve the lowest queue under strict priority.
+  task automatic run_workload();
+    real gap_sum = 0.0;
+    real from_ns;
+    int  least;
+    int  idle = (256 + NQ - 1) / NQ;
+    start_up();
+    if (debug)
+      model[1].trace_queue = 0;
+    apb_fast(1);
+    for (int p = 0; p < NP; p++)
+      for (int q = 0; q < NQ; q++)
+        queue_setup(p, q, q * (512 / NQ), 512 / NQ, 1, idle);
+    enable_ports(8'hFF);
+    apb_fast(0);
+    for (int p = 0; p < NP; p++)
+      for (int q = 0; q < NQ; q++)
+        fill_enable[p][q] = 1;
+    fill_length = 64;
+    fill_depth = 3;
+
+    // Warm up, then measure
+    do begin
+      core_cycles(84);
+      least = 1 << 30;
+      for (int p = 0; p < NP; p++)
+        if (model[p].grant_count < least)
+          least = int'(model[p].grant_count);
+    end while (least < 16);
+    from_ns = $realtime;
+    if (debug)
+      for (int q = 0; q < NQ; q++)
+        $display("port 1 queue %0d size %0d held %0d credit %0d..%0d",
+                 q, model[1].q_size[q], model[1].fifo[q].size(), model[1].cmin[q], model[1].cmax[q]);
+    gap_window = 1;
+    do begin
+      core_cycles(84);
+      least = 1 << 30;
+      for (int p = 0; p < NP; p++)
+        if (gap_count[p] < least)
+          least = gap_count[p];
+    end while (least < 49);
+    gap_window = 0;
+    for (int p = 0; p < NP; p++)
+      gap_sum += real'(gap_last[p] - gap_first[p]) / real'(gap_count[p] - 1);
+    $display("FIGURE steady_from_ns %0d", longint'(from_ns));
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    $display("FIGURE grant_gap_cycles %0.2f", gap_sum / NP);
+    if (gap_sum / NP > 84.4 || gap_sum / NP < 84.0)
+      fail($sformatf("mean grant gap %0.2f cycles", gap_sum / NP));
+    for (int p = 0; p < NP; p++)
+      for (int q = 0; q < NQ; q++)
+        if (grant_count[p][q] == 0)
+          fail($sformatf("port %0d queue %0d was never granted", p, q));
+    fill_depth = 0;
+    drain(8'hFF);
+    for (int p = 0; p < NP; p++)
+      reg_expect(p, 'h410, model[p].grant_count);
+  endtask
+
+  // LATENCY AND THE MAC RULE
+  task automatic run_latency();
+    int worst = 0;
+    int latency;
+    for (int p = 0; p < NP; p++)
+      mac_mode[p] = 2;
+    start_up();
+    apb_fast(1);
+    for (int p = 0; p < NP; p++)
+      queue_setup(p, 0, 0, 8);
+    enable_ports(8'hFF);
+
+    // Ready rises with a frame cached and nothing else running
+    for (int round = 0; round < 1; round++)
+      for (int p = 0; p < NP; p++) begin
+        push_enqueue(p, 0, 0, 64 + 100 * round);
+        core_cycles(120);
+        mac_mode[p] = 3;
+        core_cycles(16);
+        latency = int'(grant_first[p] - ready_rise[p]);
+        if (model[p].grant_count != round + 1)
+          fail($sformatf("port %0d made no grant after ready rose", p));
+        else if (latency > worst)
+          worst = latency;
+        core_cycles(100);
+      end
+    $display("FIGURE ready_to_grant_cycles %0d", worst);
+    if (worst > 7)
+      fail($sformatf("ready to grant took %0d cycles", worst));
+
+    // A MAC that drops ready while a grant is on its way: the late transfer counts
+    push_enqueue(0, 0, 0, 64);
+    core_cycles(120);
+    mac_mode[0] = 0;
+    core_cycles(2);
+    mac_force_low[0] = 1;
+    core_cycles(20);
+    if (!grant_wait[0])
+      fail("port 0 grant not waiting while ready was low");
+    mac_force_low[0] = 0;
+    core_cycles(20);
+    if (proto_expected[0] != 1)
+      fail($sformatf("expected one late transfer on port 0, saw %0d", proto_expected[0]));
+    reg_expect(-1, 'h0C0, 1, 32'hFFFF);
+    reg_write(-1, 'h0C0, 0);
+    proto_expected[0] = 0;
+    reg_expect(-1, 'h0C0, 0, 32'hFFFF);
+
+    // Random ready, held until a transfer, under load on every port
+    for (int p = 0; p < NP; p++) begin
+      mac_mode[p] = 1;
+      fill_enable[p][0] = 1;
+    end
+    fill_depth = 2;
+    core_cycles(1500);
+    fill_depth = 0;
+    drain(8'hFF);
+  endtask
+
+  // GATE LISTS
+  task automatic run_gates();
+    entry_t list[$];
+    longint base;
+    int p = 1;
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++)
+      queue_setup(p, q, q * 16, 16);
+    enable_ports(8'h02);
+    reg_write(p, 'h010, 1);
+
+    // A 1522-byte frame through four open 500 ns entries, then one that fits the rest
+    list = '{'{20'h00080, 500}, '{20'h00080, 500}, '{20'h00080, 500}, '{20'h00080, 500},
+             '{20'h00000, 500}};
+    load_list(p, 0, list);
+    push_enqueue(p, 7, 0, 1522);
+    push_enqueue(p, 7, 0, 600);
+    push_enqueue(p, 7, 0, 400);
+    base = copy_now() + 500;
+    change_list(p, 0, base, 2500, 5);
+    wait_time(base + 2000);
+    if (grant_count[p][7] != 2)
+      fail($sformatf("queue 7 sent %0d of 2 frames through its open window", grant_count[p][7]));
+    reg_expect(p, 'h004, 32'h4, 32'h7);
+    reg_expect(p, 'h024, base[31:0]);
+    reg_expect(p, 'h028, base[63:32]);
+    reg_expect(p, 'h02C, 2500);
+    reg_expect(p, 'h030, 5, 32'hFF);
+
+    // Always open with a 1000 ns cycle: long frames still go
+    list = '{'{20'hFFFFF, 1000}};
+    load_list(p, 1, list);
+    push_enqueue(p, 3, 0, 1522);
+    push_enqueue(p, 3, 0, 1522);
+    base = copy_now() + 400;
+    change_list(p, 1, base, 1000, 1);
+    wait_time(base + 3000);
+    if (grant_count[p][3] != 2)
+      fail($sformatf("queue 3 sent %0d of 2 long frames on an always-open list", grant_count[p][3]));
+
+    // A list change that closes queue 3 stops the frame that would cross it
+    list = '{'{20'h000E0, 1000}};
+    load_list(p, 0, list);
+    for (int i = 0; i < 3; i++)
+      push_enqueue(p, 3, 0, 700 + 100 * i);
+    base = copy_now() + 1800;
+    change_list(p, 0, base, 1000, 1);
+    wait_time(base + 200);
+    if (model[p].fifo[3].size() == 0)
+      fail("queue 3 sent every frame across a list change that closes it");
+
+    // Entries at the shortest interval
+    list = '{'{20'h00004, 64}, '{20'h00004, 64}, '{20'h00002, 64}, '{20'h00001, 64},
+             '{20'h00001, 64}, '{20'h00001, 64}, '{20'h00010, 64}, '{20'h00000, 64}};
+    load_list(p, 1, list);
+    for (int i = 0; i < 3; i++) begin
+      push_enqueue(p, 0, 0, 64);
+      push_enqueue(p, 2, 0, 64);
+    end
+    push_enqueue(p, 1, 0, 64);
+    push_enqueue(p, 4, 0, 46);
+    base = copy_now() + 600;
+    change_list(p, 1, base, 512, 8);
+    wait_time(base + 3 * 512 + 100);
+    if (model[p].fifo[1].size() != 1 || model[p].fifo[4].size() != 1)
+      fail("a frame went through a single 64 ns entry");
+    if (model[p].fifo[0].size() != 0 || model[p].fifo[2].size() != 0)
+      fail("queues 0 and 2 did not empty through their short windows");
+
+    // Open, closed, open, closed: the close at 600 ns holds after the reopen at 400 ns
+    list = '{'{20'h00060, 200}, '{20'h00000, 200}, '{20'h00060, 200}, '{20'h00000, 200}};
+    load_list(p, 0, list);
+    push_enqueue(p, 6, 0, 230);
+    for (int i = 0; i < 3; i++)
+      push_enqueue(p, 5, 0, 190);
+    base = copy_now() + 600;
+    change_list(p, 0, base, 800, 4);
+    wait_time(base + 2 * 800 + 100);
+    if (model[p].fifo[6].size() != 1)
+      fail("queue 6 sent a 230-byte frame into a 200 ns window");
+    if (model[p].fifo[5].size() != 0)
+      fail("queue 5 did not send its 190-byte frames");
+
+    // Open everything to drain what is left
+    list = '{'{20'hFFFFF, 1000}};
+    load_list(p, 1, list);
+    base = copy_now() + 400;
+    change_list(p, 1, base, 1000, 1);
+    drain(8'h02);
+    reg_expect(p, 'h004, 32'h5, 32'h7);
+  endtask
+
+  // TIME STEPS AND A CHANGE TIME ALREADY PAST
+  task automatic run_steps();
+    entry_t list[$];
+    longint base;
+    int p = 1;
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++)
+      queue_setup(p, q, q * 16, 16);
+    enable_ports(8'h02);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h0000F, 300}, '{20'h000F0, 300}, '{20'h00000, 200}};
+    load_list(p, 0, list);
+    base = copy_now() + 500;
+    change_list(p, 0, base, 800, 3);
+    for (int q = 0; q < 8; q++)
+      fill_enable[p][q] = 1;
+    fill_depth = 2;
+    fill_random = 1;
+    fill_span = 200;
+    wait_time(base + 4000);
+
+    // Backward step
+    step_time(-3000);
+    core_cycles(2000);
+
+    // Forward step beyond 16 bits of ns
+    step_time(100_000);
+    core_cycles(2000);
+
+    // A change whose base has passed starts at the next cycle boundary after now
+    list = '{'{20'h000FF, 400}, '{20'h00000, 100}};
+    load_list(p, 1, list);
+    reg_write(p, 'h01C, 500);
+    reg_write(p, 'h020, 2);
+    base = copy_now() - 10 * 500 - 100;
+    reg_write(p, 'h014, base[31:0]);
+    reg_write(p, 'h018, base[63:32]);
+    reg_write(p, 'h010, 32'h103);
+    core_cycles(2500);
+    fill_depth = 0;
+    fill_random = 0;
+    drain(8'h02);
+  endtask
+
+  task automatic step_time(input longint delta);
+    @(posedge clk_core);
+    time_step_ns += delta;
+    for (int p = 0; p < NP; p++) begin
+      model[p].gate_unsure_from = cyc;
+      model[p].gate_unsure_to = cyc + 1000;
+    end
+  endtask
+
+  // CREDIT SHAPERS
+  task automatic run_shapers();
+    entry_t list[$];
+    longint base;
+    longint total;
+    logic [31:0] status;
+    int p = 2;
+    start_up();
+    apb_fast(1);
+    queue_setup(p, 0, 0, 16);
+    queue_setup(p, 1, 16, 16, 1, 128);
+    queue_setup(p, 2, 32, 16, 1, 32);
+    queue_setup(p, 3, 48, 16, 1, 64);
+    reg_write(p, 'h134, 2000);
+    reg_write(p, 'h158, 32'hFF_EC78);    // -5000
+    enable_ports(8'h04);
+    for (int q = 0; q < 4; q++)
+      fill_enable[p][q] = 1;
+    fill_depth = 3;
+    core_cycles(84 * 100);
+    total = model[p].grant_count;
+    for (int q = 0; q < 4; q++)
+      $display("port %0d queue %0d share %0.3f", p, q, real'(grant_count[p][q]) / real'(total));
+    if (grant_count[p][3] * 4 > total + 8)
+      fail("queue 3 took more than a quarter of the line");
+
+    // Credit frozen while the gate is closed
+    list = '{'{20'hFFFF7, 1000}, '{20'hFFFFF, 1000}};
+    load_list(p, 0, list);
+    reg_write(p, 'h010, 1);
+    base = copy_now() + 500;
+    change_list(p, 0, base, 2000, 2);
+    wait_time(base + 2000 + 300);
+    reg_read(p, 'h17C, status);
+    check_credit(p, 3, status);
+    wait_time(base + 4000);
+    fill_depth = 0;
+    drain(8'h04);
+    core_cycles(600);
+    for (int q = 1; q < 4; q++) begin
+      reg_read(p, 'h11C + 'h20 * q, status);
+      if (status[9:0] != 0)
+        fail($sformatf("queue %0d reports %0d held after draining", q, status[9:0]));
+      check_credit(p, q, status);
+    end
+  endtask
+
+  task automatic check_credit(input int p, input int q, input logic [31:0] status);
+    int low = model[p].cmin[q] >>> 8;
+    int high = model[p].cmax[q] >>> 8;
+    int seen = int'(signed'(status[31:16]));
+    if (seen < low || seen > high)
+      fail($sformatf("port %0d queue %0d credit reads %0d (x256), model %0d..%0d", p, q, seen, low, high));
+  endtask
+
+  // QUEUES
+  task automatic run_queues();
+    int p = 3;
+    logic [31:0] status;
+    start_up();
+    apb_fast(1);
+    queue_setup(p, 0, 2, 64);
+    queue_setup(p, 1, 66, 64);
+    queue_setup(p, 2, 130, 64);
+    queue_setup(p, 3, 194, 64);
+    queue_setup(p, 5, 260, 8);
+    queue_setup(p, 6, 270, 4);
+    queue_setup(p, 7, 508, 6);
+    enable_ports(8'h08);
+
+    // Full: gates closed until the queue holds its size
+    reg_write(p, 'h010, 1);
+    for (int i = 0; i < 6; i++)
+      push_enqueue(p, 6, 0, 64);
+    core_cycles(100);
+    reg_expect(p, 'h400, 2, 32'hFFFF);
+    reg_expect(p, 'h1DC, 4, 32'h3FF);
+    reg_write(p, 'h010, 0);
+    drain(8'h08);
+    reg_write(p, 'h400, 0);
+    reg_expect(p, 'h400, 0, 32'hFFFF);
+
+    // Wrap through slot 511 into slot 0
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int i = 0; i < 5; i++)
+        push_enqueue(p, 7, 0, 64 + i);
+      drain(8'h08);
+    end
+
+    // Bank conflicts: a burst to four queues while grants run
+    enq_pause = 1;
+    for (int i = 0; i < 48; i++)
+      push_enqueue(p, i % 4, 0, 46 + (i * 37) % 40);
+    @(posedge clk_core);
+    enq_pause = 0;
+    drain(8'h08, 60000);
+
+    // Refill straight from the write buffer: two frames a few cycles apart
+    for (int gap = 0; gap < 6; gap++) begin
+      enq_pause = 1;
+      push_enqueue(p, 5, 0, 64);
+      @(posedge clk_core);
+      enq_pause = 0;
+      core_cycles(gap + 1);
+      push_enqueue(p, 5, 0, 80);
+      push_enqueue(p, 5, 0, 96);
+      drain(8'h08);
+    end
+
+    // Queue number out of range and frames too long
+    push_enqueue(p, NQ, 0, 64);
+    push_enqueue(p, 31, 0, 64);
+    push_enqueue(p, 0, 0, 1523);
+    push_enqueue(p, 0, 1, 1523);
+    push_enqueue(p, 0, 0, 1522);
+    drain(8'h08);
+    reg_expect(p, 'h404, 2, 32'hFFFF);
+    reg_expect(p, 'h408, 2, 32'hFFFF);
+    reg_write(-1, 'h014, 2000);
+    push_enqueue(p, 0, 0, 1600);
+    push_enqueue(p, 0, 0, 2001);
+    drain(8'h08);
+    reg_expect(p, 'h408, 3, 32'hFFFF);
+    reg_write(-1, 'h014, 1522);
+    reg_expect(p, 'h804, 1522, 32'hFFF);
+
+    // CAN XL with 16 bytes of tunnel overhead: 64 bytes take 100 cycles
+    reg_write(-1, 'h010, 16);
+    reg_expect(p, 'h800, 16, 32'hFF);
+    enq_pause = 1;
+    for (int i = 0; i < 5; i++)
+      push_enqueue(p, 1, 1, 64);
+    push_enqueue(p, 1, 1, 40);
+    push_enqueue(p, 1, 1, 200);
+    @(posedge clk_core);
+    enq_pause = 0;
+    drain(8'h08);
+    reg_write(-1, 'h010, 0);
+    reg_expect(p, 'h404, 2, 32'hFFFF);
+    reg_expect(p, 'h408, 3, 32'hFFFF);
+    reg_expect(p, 'h410, model[p].grant_count);
+  endtask
+
+  // SEC-DED AND LOCKSTEP
+  task automatic wait_quarantine(input int p, input bit level, input int limit = 20000);
+    int n = 0;
+    while (safety_quarantine[p] !== level && n < limit) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (safety_quarantine[p] !== level)
+      fail($sformatf("port %0d quarantine did not become %0b", p, level));
+  endtask
+
+  task automatic wait_reload(input int p);
+    logic [31:0] busy;
+    int n = 0;
+    do begin
+      reg_read(-1, 'h020, busy);
+      n++;
+    end while (busy[p] && n < 100);
+    if (busy[p])
+      fail($sformatf("port %0d reload did not finish", p));
+  endtask
+
+  task automatic inject(input int p, input bit copy, input bit gate_list, input bit double_bit);
+    reg_write(-1, 'h01C, 32'h100 | p | (copy << 3) | (gate_list << 4) | (double_bit << 5));
+  endtask
+
+  task automatic run_safety();
+    entry_t list[$];
+    longint base;
+    logic [31:0] value;
+    int flushed;
+    start_up();
+    apb_fast(1);
+    for (int p = 4; p < 7; p++)
+      for (int q = 0; q < 2; q++)
+        queue_setup(p, q, q * 16, 16);
+    enable_ports(8'h70);
+
+    // Single-bit error in copy A's descriptor store: corrected and counted
+    reg_write(4, 'h010, 1);
+    for (int i = 0; i < 2; i++)
+      push_enqueue(4, 0, 0, 64);
+    core_cycles(60);
+    inject(4, 0, 0, 0);
+    for (int i = 0; i < 3; i++)
+      push_enqueue(4, 0, 0, 100 + i);
+    core_cycles(60);
+    reg_write(4, 'h010, 0);
+    drain(8'h10);
+    reg_expect(-1, 'h060 + 16, 1, 32'hFFFF);
+    reg_expect(-1, 'h080 + 16, 0, 32'hFFFF);
+    if (safety_quarantine[4])
+      fail("port 4 quarantined for a corrected error");
+
+    // Single-bit error in copy B's gate list
+    inject(4, 1, 1, 0);
+    list = '{'{20'hFFFFF, 300}, '{20'h00001, 300}};
+    load_list(4, 0, list);
+    reg_write(4, 'h010, 1);
+    base = copy_now() + 1000;
+    change_list(4, 0, base, 600, 2);
+    fill_enable[4][0] = 1;
+    fill_enable[4][1] = 1;
+    fill_depth = 2;
+    wait_time(base + 2000);
+    reg_read(-1, 'h080 + 16, value);
+    if (value[15:0] == 0)
+      fail("copy B's corrected gate list error was not counted");
+    if (safety_quarantine[4])
+      fail("port 4 quarantined for a corrected gate list error");
+
+    // Double-bit error in copy A's descriptor store: quarantine, flush, release
+    reg_write(5, 'h010, 1);
+    for (int i = 0; i < 2; i++)
+      push_enqueue(5, 0, 0, 64);
+    core_cycles(60);
+    inject(5, 0, 0, 1);
+    for (int i = 0; i < 3; i++)
+      push_enqueue(5, 0, 0, 100 + i);
+    core_cycles(60);
+    reg_write(5, 'h010, 0);
+    wait_quarantine(5, 1);
+    push_enqueue(5, 1, 0, 64);          // dropped at the top while quarantined
+    reg_write(-1, 'h00C, 32'h20);      // release while the first reload may still run
+    flushed = model[5].flush();
+    model[5].judge_from = cyc + 200;
+    wait_reload(5);
+    reg_read(-1, 'h008, value);
+    if (value[5])
+      $display("port 5 release written during the first reload was ignored");
+    else
+      $display("port 5 release landed after the first reload and acted");
+    if (value[5])
+      reg_write(-1, 'h00C, 32'h20);
+    wait_reload(5);
+    wait_quarantine(5, 0, 2000);
+    reg_expect(-1, 'h008, 0, 32'h20);
+    reg_read(-1, 'h040 + 20, value);
+    if (value[15:0] == 0)
+      fail("port 5 mismatch not counted");
+    reg_read(5, 'h40C, value);
+    if (value[15:0] != flushed)
+      fail($sformatf("port 5 flushed %0d, model held %0d", value[15:0], flushed));
+    for (int i = 0; i < 4; i++)
+      push_enqueue(5, 1, 0, 64 + i);
+    drain(8'h20);
+
+    // Double-bit error in copy B's gate list survives a reload until rewritten
+    list = '{'{20'h00003, 500}, '{20'h00001, 500}};
+    load_list(6, 0, list);
+    reg_write(6, 'h010, 1);
+    reg_write(6, 'h040, 32'h3);
+    reg_write(6, 'h044, 500);
+    inject(6, 1, 1, 1);
+    reg_write(6, 'h048, 0);
+    base = copy_now() + 1000;
+    change_list(6, 0, base, 1000, 2);
+    wait_quarantine(6, 1, 4000);
+    core_cycles(10);
+    void'(model[6].flush());
+    model[6].judge_from = NEVER;
+
+    // The reload reads the bad entry again: still quarantined, counted again,
+    // and a release is ignored
+    core_cycles(1500);
+    reg_write(-1, 'h00C, 32'h40);
+    core_cycles(200);
+    reg_expect(-1, 'h008, 32'h40, 32'h40);
+    reg_read(-1, 'h040 + 24, value);
+    if (value[15:0] < 2)
+      fail($sformatf("port 6 counted %0d differences with its gate list fault", value[15:0]));
+
+    // Rewrite the entry in both copies, then release
+    reg_write(6, 'h048, 0);
+    base = copy_now() + 1000;
+    change_list(6, 0, base, 1000, 2);
+    wait_time(base + 100);
+    wait_reload(6);
+    reg_write(-1, 'h00C, 32'h40);
+    wait_reload(6);
+    wait_quarantine(6, 0, 2000);
+    model[6].judge_from = cyc + 400;
+    for (int i = 0; i < 4; i++)
+      push_enqueue(6, 1, 0, 64 + i);
+    push_enqueue(6, 0, 0, 64);
+    core_cycles(3000);
+    if (model[6].held() != 0)
+      fail("port 6 did not resume after release");
+    fill_depth = 0;
+    drain(8'h70);
+    if (safety_quarantine[4])
+      fail("port 4 quarantined");
+  endtask
+
+  // REGISTER MAP
+  task automatic run_apb();
+    int unmapped[5] = '{'h024, 'h03C, 'h0E4, 'h100, 'hFFC};
+    logic [31:0] value;
+    start_up();
+    reg_expect(-1, 'h000, 32'h54534E01);
+    reg_expect(-1, 'h004, 0);
+    reg_expect(-1, 'h014, 1522);
+    reg_expect(-1, 'h018, 4);
+    reg_expect(-1, 'h0E0, 0);
+    reg_write(-1, 'h000, 32'h1234, 1);
+    reg_write(-1, 'h008, 32'hFF, 1);
+    reg_write(-1, 'h020, 32'hFF, 1);
+    reg_expect(-1, 'h000, 32'h54534E01);
+    reg_expect(-1, 'h008, 0);
+
+    // Byte lanes on a global register
+    reg_write(-1, 'h0E0, 32'hA5A5_5A5A);
+    reg_write(-1, 'h0E0, 32'h1122_3344, 0, 4'b0101);
+    reg_expect(-1, 'h0E0, 32'hA522_5A44);
+    reg_write(-1, 'h0E0, 32'h1122_3344, 0, 4'b1000);
+    reg_expect(-1, 'h0E3, 32'h1122_5A44);
+    reg_write(-1, 'h0E0, 32'hFFFF_FFFF, 0, 4'b0000);
+    reg_expect(-1, 'h0E0, 32'h1122_5A44);
+
+    // Settings and their shadows in every port
+    reg_write(-1, 'h010, 32'hFFFF_FF17);
+    reg_expect(-1, 'h010, 32'h17, 32'hFF);
+    reg_write(-1, 'h018, 32'h0000_0009);
+    for (int p = 0; p < NP; p += 7) begin
+      reg_expect(p, 'h800, 32'h17, 32'hFF);
+      reg_expect(p, 'h808, 32'h9, 32'hFFFF);
+    end
+    reg_write(-1, 'h010, 0);
+    reg_write(-1, 'h018, 4);
+    reg_expect(-1, 'h01C, 0, 32'h1FF);
+    reg_expect(-1, 'h00C, 0);
+
+    // Unmapped global and port addresses
+    foreach (unmapped[i]) begin
+      int offset = unmapped[i];
+      reg_read(-1, offset, value, 1);
+      if (value != 0)
+        fail($sformatf("unmapped global %h read %h", offset, value));
+      reg_write(-1, offset, 32'hFFFF_FFFF, 1);
+    end
+    for (int a = 'h9000; a <= 'hF000; a += 'h6000) begin
+      reg_read(-1, a, value, 1);
+      reg_write(-1, a, 32'h1, 1);
+    end
+    reg_read(0, 'h100 + 'h20 * NQ, value, 1);
+    reg_write(0, 'h100 + 'h20 * NQ, 1, 1);
+    reg_read(0, 'h008, value, 1);
+    reg_read(0, 'h418, value, 1);
+    reg_read(0, 'h80C, value, 1);
+    reg_read(0, 'hFFC, value, 1);
+
+    // Port registers: read-only, partial strobes, field widths, paddr[1:0]
+    for (int p = 0; p < NP; p += 7) begin
+      reg_expect(p, 'h000, 0);
+      reg_write(p, 'h004, 1, 1);
+      reg_write(p, 'h000, 1, 1);
+      reg_write(p, 'h024, 1, 1);
+      reg_write(p, 'h800, 1, 1);
+      reg_write(p, 'h100, 32'h1FF, 0);
+      reg_write(p, 'h100, 32'h0AA, 1, 4'b0001);
+      reg_expect(p, 'h100, 32'h1FF, 32'h1FF);
+      reg_write(p, 'h100, 0);
+    end
+    reg_write(2, 'h114, 32'hFFFF_FFFF);
+    reg_expect(2, 'h114, 32'hFF_FFFF);
+    reg_write(2, 'h114, 32'h7F_FFFF);
+    reg_write(2, 'h046, 32'h0001_2345);
+    reg_expect(2, 'h044, 32'h0001_2345);
+    reg_write(2, 'h040, 32'hFFFF_FFFF);
+    reg_expect(2, 'h040, 32'h000F_FFFF);
+    reg_expect(2, 'h018, 0);
+    reg_write(2, 'h014, 32'hDEAD_BEEF);
+    reg_expect(2, 'h014, 32'hDEAD_BEEF);
+    reg_write(2, 'h014, 0);
+    reg_write(2, 'h400, 5);
+    reg_write(2, 'h404, 5, 1, 4'b0011);    // port rule: full words only
+    reg_write(-1, 'h0A8, 5, 0, 4'b0001);   // global counters clear on any write
+
+    // A disabled port drops at the top while the others run
+    for (int p = 0; p < NP; p++)
+      queue_setup(p, 0, 0, 8);
+    enable_ports(8'h7F);
+    for (int p = 0; p < NP; p++)
+      fill_enable[p][0] = 1;
+    fill_depth = 2;
+    core_cycles(1200);
+    fill_depth = 0;
+    drain(8'h7F);
+    if (enq_drop_top[7] == 0)
+      fail("no descriptor for the disabled port was sent");
+    for (int p = 0; p < 7; p++)
+      if (model[p].grant_count == 0)
+        fail($sformatf("port %0d made no grants", p));
+  endtask
+
+  // RESETS
+  // Each access across a reset must either have acted or have ended with PSLVERR.
+  task automatic scratch_cross(input bit core, input real delay_ns, input logic [31:0] value,
+                               input logic [31:0] held_before);
+    logic [31:0] rdata;
+    logic [31:0] after;
+    bit err;
+    bit done;
+    fork
+      apb_xfer(1, 16'h0E0, value, 4'hF, rdata, err, done);
+      begin
+        #(delay_ns);
+        if (core) begin
+          rst_core_n = 0;
+          reset_active = 1;
+          #(CORE_RESET_MIN_NS);
+          core_reset_model();
+          @(posedge clk_core);
+          rst_core_n = 1;
+          core_release_cycle = cyc;
+          reset_active = 0;
+        end
+        else begin
+          rst_apb_n = 0;
+          #(APB_RESET_MIN_NS);
+          @(negedge clk_apb);
+          rst_apb_n = 1;
+        end
+      end
+    join
+    #100;
+    reg_read(-1, 'h0E0, after);
+    if (core) begin
+      if (done && err && after != 0)
+        fail($sformatf("write ended with PSLVERR across a core reset but acted (%h)", after));
+      if (after != 0 && after != value)
+        fail($sformatf("SCRATCH %h after a core reset, wrote %h", after, value));
+    end
+    else if (after != held_before && after != value)
+      fail($sformatf("SCRATCH %h after an APB reset, held %h and wrote %h", after, held_before, value));
+    if (!core && done && err && after != held_before)
+      fail("write ended with PSLVERR across an APB reset but acted");
+    #100;
+    reg_expect(-1, 'h0E0, after);
+  endtask
+
+  task automatic configure_traffic();
+    for (int p = 0; p < NP; p++)
+      queue_setup(p, 0, 0, 16);
+    enable_ports(8'hFF);
+    for (int p = 0; p < NP; p++)
+      fill_enable[p][0] = 1;
+    fill_depth = 3;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit err;
+    bit done;
+    start_up();
+    configure_traffic();
+    core_cycles(1000);
+
+    // Core reset alone in mid-traffic, then an enqueue and an access at once
+    #(real'($urandom % 800) / 1000.0);
+    rst_core_n = 0;
+    reset_active = 1;
+    fill_depth = 0;
+    #(CORE_RESET_MIN_NS);
+    core_reset_model();
+    @(posedge clk_core);
+    rst_core_n = 1;
+    core_release_cycle = cyc;
+    reset_active = 0;
+    push_enqueue(2, 0, 0, 64);
+    apb_xfer(1, 16'h0E0, 32'h0000_C0DE, 4'hF, value, err, done);
+    core_cycles(200);
+    reg_read(-1, 'h0E0, value);
+    if (err && value != 0)
+      fail("access after core reset ended with PSLVERR but acted");
+    if (!err && value != 32'hC0DE)
+      fail("access after core reset ended OKAY but did not act");
+    reg_expect(-1, 'h0A0 + 8, 1, 32'hFFFF);
+    reg_write(-1, 'h0A0 + 8, 0);
+    enq_drop_top[2] = 0;
+    reg_expect(2, 'h104, 0);
+
+    // APB reset alone in mid-traffic: the core keeps running and keeps its settings
+    configure_traffic();
+    core_cycles(1000);
+    reg_write(-1, 'h0E0, 32'h600D);
+    @(negedge clk_apb);
+    rst_apb_n = 0;
+    #(APB_RESET_MIN_NS);
+    @(negedge clk_apb);
+    rst_apb_n = 1;
+    apb_xfer(1, 16'h0E0, 32'h0000_BEEF, 4'hF, value, err, done);
+    core_cycles(300);
+    reg_read(-1, 'h0E0, value);
+    if (err && value != 32'h600D)
+      fail("access after APB reset ended with PSLVERR but acted");
+    if (!err && value != 32'hBEEF)
+      fail("access after APB reset ended OKAY but did not act");
+    reg_expect(3, 'h104, 16);
+    reg_expect(-1, 'h004, 32'hFF);
+    fill_depth = 0;
+    drain(8'hFF);
+    for (int p = 0; p < NP; p++)
+      if (model[p].grant_count == 0)
+        fail($sformatf("port %0d made no grants after the APB reset", p));
+
+    // Both at their minimum lengths together
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    reset_active = 1;
+    #(CORE_RESET_MIN_NS);
+    core_reset_model();
+    rst_apb_n = 1;
+    @(posedge clk_core);
+    rst_core_n = 1;
+    reset_active = 0;
+    wait_enq_ready();
+    #(CORE_RESET_MIN_NS);
+    reg_expect(-1, 'h000, 32'h54534E01);
+    reg_expect(-1, 'h0E0, 0);
+
+    // Each reset in each cycle of a transfer across the clocks
+    for (int k = 0; k < 7; k++)
+      scratch_cross(1, 10.0 * k + 2.5, 32'h1000 + k, 0);
+    reg_write(-1, 'h0E0, 32'h5A5A);
+    for (int k = 0; k < 7; k++) begin
+      logic [31:0] held;
+      reg_read(-1, 'h0E0, held);
+      scratch_cross(0, 10.0 * k + 7.5, 32'h2000 + k, held);
+    end
+
+    // Traffic after all of it
+    wait_enq_ready();
+    configure_traffic();
+    core_cycles(1000);
+    fill_depth = 0;
+    drain(8'hFF);
+  endtask
+
+  // SCAN SHIFT
+  task automatic run_shift();
+    int phase_high = 0;
+    int last_high = -1;
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    reset_active = 1;
+    #100;
+    test_mode = 1;
+    scan_en = 1;
+    #20;
+    rst_core_n = 1;
+    rst_apb_n = 1;
+    for (int i = 0; i < 2000; i++) begin
+      @(negedge clk_core);
+      scan_in = {$urandom, $urandom};
+      if (enq_ready !== 1'b0 || mac_grant_valid !== 8'h00 || safety_quarantine !== 8'h00)
+        fail("functional outputs active in shift");
+      if (i > 16 && scan_phase === 1'b1) begin
+        if (last_high >= 0 && i - last_high != 4)
+          fail($sformatf("scan_phase high %0d cycles after the last", i - last_high));
+        last_high = i;
+        phase_high++;
+      end
+      else if (i > 16 && scan_phase !== 1'b0)
+        fail("scan_phase unknown");
+    end
+    if (phase_high < 450)
+      fail($sformatf("scan_phase high in %0d of 2000 cycles", phase_high));
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    #20;
+    scan_en = 0;
+    test_mode = 0;
+    #20;
+    rst_apb_n = 1;
+    @(posedge clk_core);
+    rst_core_n = 1;
+    core_cycles(20);
+    if (scan_phase !== 1'b0)
+      fail("scan_phase high outside test mode");
+  endtask
