@@ -37,7 +37,7 @@ set_design_rules -same_polarity
 # flavor goes only where a path needs it.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-# The constraints source the sign-off helper for port delays at the mean clock arrival.
+# The constraints source the sign-off procedures for port delays at the mean clock arrival.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # BUILD

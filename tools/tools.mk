@@ -31,18 +31,21 @@ define synthesize
 endef
 
 # LAYOUT
-# $(call layout,LEVEL,STAGE): runs flow/STAGE.tcl, or any script given as STAGE
+# $(call layout,LEVEL,STAGE,CORNER): runs flow/STAGE.tcl, or any script given
+# as STAGE, with the libraries of CORNER (slow if none is given)
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 define layout
-	@$(call layout_env,$(1)) LEVEL=$(1) STAGE=$(notdir $(basename $(2))) \
+	@$(call layout_env,$(1),$(3)) LEVEL=$(1) STAGE=$(notdir $(basename $(2))) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
-	  -log $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log $(2) \
-	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log; exit 1; }
+	  -log $(BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(if $(3),_$(3)).log $(2) \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(if $(3),_$(3)).log; exit 1; }
 endef
 
 # EQUIVALENCE
-# $(call prove,LEVEL,NETLIST): the netlist against the RTL, in build/LEVEL/eqcheck
+# $(call prove,LEVEL,NETLIST): the netlist against the RTL, in build/LEVEL/equiv
 define prove
-	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(BUILD)/$(1)/eqcheck \
+	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(BUILD)/$(1)/equiv \
 	EQ_FILES="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
 	EQ_BLACKBOX="$(BLACKBOX_$(1))" EQ_CLOCKS="$(CLOCKS_$(1))" \
 	EQ_STAGES=$(BUILD)/$(1)/synth/stages EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
@@ -52,5 +55,5 @@ endef
 # LAYOUT CHECKS
 # $(call check_layout,LEVEL,SCRIPT,CHANGES): a check script on the placed design,
 # after the changes of a test case, if one is given
-check_layout = $(call layout_env,$(1)) LEVEL=$(1) CHECK_CHANGES=$(3) \
+check_layout = $(call layout_env,$(1)) LEVEL=$(1) CHECK_CHANGES=$(3) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2)
