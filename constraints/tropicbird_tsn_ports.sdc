@@ -58,10 +58,6 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_max_delay 1600 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 
-# The APB reset also forces apb_pready low without a clock edge, and the bound
-# to that pin counts its output delay too, so it gets the APB budget on top.
-set_max_delay [expr {$apb_budget + 800}] -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
-
 # APB TO CORE
 # The request toggle and the link state cross through two-flop synchronizers,
 # and the held request fields are taken two core cycles after they settle.

@@ -10,11 +10,14 @@ global_placement -timing_driven -density $place_density -random_seed $::env(SEED
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Pins are not swapped and logic is not rebuilt, because that moved loads of
+# one lockstep copy onto an equivalent net of the other. The layout tool's
+# settings keep the netlist's logic in every other step too.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
 # LEGALIZATION
-adopt_new_cells
-detailed_placement
+regroup_new_cells
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -30,9 +33,11 @@ write_report place_summary.txt [format {placement of %s at the slow corner
   standard cells     %8d
   SLVT share         %8.1f %%
   LVT share          %8.1f %%
+  largest move       %8.1f um in legalization
   die                %.2f um x %.2f um} \
   $top [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {100 * [utilization]}] $cells \
   [expr {100.0 * [dict get $counts SL] / $cells}] [expr {100.0 * [dict get $counts L] / $cells}] \
+  [lindex $::largest_move 0] \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 
 save_stage 4_place

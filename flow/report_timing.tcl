@@ -9,7 +9,9 @@ report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} -di
   > [report_file place_paths.txt]
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
   > [report_file place_ends.txt]
-report_failing_paths -format tsv -max_count 200 -file [report_file place_failing.tsv]
+if {[llength [info procs tool_timing_reports]] > 0} {
+  tool_timing_reports $reports_dir
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_limits.txt]
 check_setup -verbose > [report_file place_check_setup.txt]
 

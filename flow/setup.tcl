@@ -8,8 +8,19 @@ file mkdir $reports_dir
 source $flow_dir/$level.tcl
 
 # LIBRARIES
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# A stage that repairs hold as well sets timing_corners before it sources
+# this file, and gets each corner's libraries.
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib $::env(LIB_FILES_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # CHECKPOINTS
@@ -36,6 +47,12 @@ proc set_up_timing {{sdc ""}} {
   # A fanout bound makes repair build trees for the wide nets (scan_en, the
   # resets) in place of long chains.
   set_max_fanout $::max_fanout [current_design]
+
+  # Settings that the layout tool needs beyond these commands come from the
+  # tool's own folder.
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 set max_fanout 24
@@ -81,9 +98,21 @@ proc utilization {} {
 }
 
 # REGIONS
-# New buffers join no group, and would be legalized outside every region. Each
-# joins the group of the region in which repair put it.
-proc adopt_new_cells {} {
+# Repair names a new buffer after the hierarchy of its net and may put it in
+# that module's group, wherever it stands, and it moves existing cells towards
+# their loads without regard to regions. A buffer on a net that both copies
+# share (scan_en, test_mode, the inputs), or an inverter behind a boundary
+# register, then stood in a region that was not its own, and legalization
+# dragged it back by up to 115 um. So every cell that the layout made, and
+# every cell that the floorplan gave no region, joins the group of the region
+# in which it stands, or no group outside all regions.
+set layout_cell_pattern {^(rebuffer|load_slew|split|remap|clone|wire|gain|hold|fanout|input|output|max_[a-z]+)\d+$}
+
+proc made_by_layout {inst} {
+  return [regexp $::layout_cell_pattern [lindex [split [$inst getName] /] end]]
+}
+
+proc regroup_new_cells {} {
   set block [ord::get_db_block]
   set boxes {}
   foreach region [$block getRegions] {
@@ -95,22 +124,63 @@ proc adopt_new_cells {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
   }
-  set adopted 0
+  set joined 0
+  set freed 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set group [$inst getGroup]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ($group ne "NULL" && ![made_by_layout $inst])} {
       continue
     }
     set cell [$inst getBBox]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set wanted NULL
     foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
+      lassign $box x0 y0 x1 y1 owner
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
+        set wanted $owner
         break
       }
     }
+    if {$group eq $wanted} {
+      continue
+    }
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    if {$wanted ne "NULL"} {
+      $wanted addInst $inst
+      incr joined
+    } else {
+      incr freed
+    }
   }
-  puts "adopt_new_cells: $adopted cells joined the group of their region"
+  puts "regroup_new_cells: $joined cells joined the group of their region, $freed left a group"
+}
+
+# LEGALIZATION
+# Largest move of a cell in detailed placement, so that a region or channel
+# that pushes cells far away shows in the summary.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      dict set before $inst [$inst getLocation]
+    }
+  }
+  detailed_placement
+  set largest 0
+  set mover ""
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$move > $largest} {
+      set largest $move
+      set mover [$inst getName]
+    }
+  }
+  set ::largest_move [list [ord::dbu_to_microns $largest] $mover]
+  puts [format "legalize: largest move %.1f um (%s)" [ord::dbu_to_microns $largest] $mover]
 }

@@ -5,110 +5,255 @@ set partition_master tsn_port
 set channel_width 6.48            ;# between partitions of a row, no logic, 12 um at most
 set band_utilization 0.5          ;# the bands' own logic with its buffers
 set buffer_growth 0.15
-set least_band 10.8               ;# 40 rows
+set least_slice 2.16              ;# 8 rows of registers along a partition edge
+set least_lane 4.32               ;# 16 rows for the repeaters of the long wires
 set least_west_band 21.6          ;# rows beside the partitions keep 14 um past the halo, for taps
 set core_margin 1.08
 set tap_distance 25.0
 set utilization_range {0.5 0.95}  ;# partitions count in full
 
-# BANDS
-# The first pattern that matches a cell's name gives its band. The middle band
-# is left open: distribution stages of the bottom row, the group clock gates
-# and every buffer that no band takes go there.
-set band_patterns {
-  middle {u_time_dist.time_row\[0\]* u_shift_clock.g_group*}
-  north  {u_enq_ingress.* u_time_dist.* u_cfg_dist.*}
-  south  {u_mac_egress.*}
-  west   {u_apb_bridge.* u_global_regs.* u_quarantine.* u_reset.* u_shift_clock.*}
-}
-set closed_bands {north south west}
+# A lane carries every wire that runs along its band on M4 and M6, the
+# horizontal layers above the cells, with half of their tracks taken.
+set lane_layers {M4 M6}
+set lane_track_use 0.5
 
-# PINS
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
+# GROUPS
+# Each port's band registers (u_bandP) stand in a slice of the band directly
+# north of partition P: the north band for the top row (odd ports), the middle
+# band for the bottom row (even ports). Each port's grant stage (a generate
+# slice of u_mac_egress, or a bit of its output registers) stands in the south
+# band under the port's pins. The enqueue buffer and the time input register
+# sit under their pins at the centre of the north edge. The APB, register,
+# reset and test logic goes to the west band, beside its pins. The register
+# distribution and the quarantine control talk to all eight bands, and stay
+# free with the time row registers, the port clock gates and the repeaters,
+# so that placement puts them amid their loads: fenced in the west band, the
+# request bus missed by up to 180 ps at the eastern ports.
+set west_units {u_apb_bridge[/.]* u_global_regs[/.]* u_reset[/.]* u_shift_clock[/.]*}
+set free_units {u_shift_clock[/.]g_port_gate* u_shift_clock[/.]u_gate_top*}
 
-# ROUTING
-# The top row's MAC wires run south over the bottom row on M7.
-set signal_layers M2-M7
-set top_signal_layer M7
-
-# POWER
-# VDD and VSS bumps stand 50 um apart for each net, so the M9 and M8 straps
-# alternate every 25 um; M7 straps join M8 to every partition's M6 straps.
-set rail_width 0.018
-set m5_strap {width 0.216 spacing 0.24 pitch 5.4}
-set m6_strap {width 0.288 spacing 0.32 pitch 10.8}
-set m7_strap {width 0.544 spacing 0.576 pitch 10.8}
-set m8_strap {width 1.6 spacing 23.4 pitch 50.0}
-set m9_strap {width 1.6 spacing 23.4 pitch 50.0}
-
-# SCAN
-# The reset synchronizers have asynchronous flops, which no scan flop replaces.
-# The four-phase ring makes the shift clocks and stays out of the chains.
-set non_scan_patterns {u_shift_clock.ring* u_reset.u_*_sync.*}
-
-# PLACEMENT
-set place_density 0.6
-
-# OUTLINE
-proc band_of {name} {
-  foreach {band patterns} $::band_patterns {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $band
-      }
+proc group_by_name {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_band(\d)[/.]} $name -> port]} {
+    return band$port
+  }
+  if {[regexp {^u_mac_egress[/.]g_slice\[(\d)\]} $name -> port]} {
+    return egress$port
+  }
+  if {[regexp {^u_mac_egress[/.](port_ready|protocol_error_event)\[(\d)\]} $name -> register port]} {
+    return egress$port
+  }
+  if {[regexp {^u_mac_egress[/.]mac_grant_data\[(\d+)\]} $name -> bit]} {
+    return egress[expr {$bit / 64}]
+  }
+  if {[string match {u_enq_ingress[/.]*} $name] || [string match {u_time_dist[/.]time_in*} $name]} {
+    return centre
+  }
+  foreach unit $::free_units {
+    if {[string match $unit $name]} {
+      return ""
     }
   }
-  return middle
+  foreach unit $::west_units {
+    if {[string match $unit $name]} {
+      return west
+    }
+  }
+  return ""
 }
 
-# Two rows of four partitions with narrow channels, a west band for the
-# register, reset and test logic, and bands south, between and north of the
-# rows, each sized from the area of the units it holds.
-proc core_size {} {
-  global partition_master channel_width band_utilization buffer_growth least_band least_west_band partition_width partition_height band_size
-  set master [[ord::get_db] findMaster $partition_master]
-  set partition_width [ord::dbu_to_microns [$master getWidth]]
-  set partition_height [ord::dbu_to_microns [$master getHeight]]
-  set area [dict create west 0.0 north 0.0 middle 0.0 south 0.0]
-  foreach inst [[ord::get_db_block] getInsts] {
+# The grant stage's gates carry no port in their names. Each takes the slice of
+# a neighbour a few gates away: first the MAC pin or register that it feeds,
+# then one that feeds it. Nets that reach several slices (test_mode, the reset
+# pin) say nothing about the port and are passed over.
+proc port_of_pin {name} {
+  if {[regexp {^mac_grant_(valid|ready)\[(\d)\]$} $name -> kind port]} {
+    return $port
+  }
+  if {[regexp {^mac_grant_data\[(\d+)\]$} $name -> bit]} {
+    return [expr {$bit / 64}]
+  }
+  return ""
+}
+
+proc neighbour_slice {inst groups outputs} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != $outputs} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set port [port_of_pin [$bterm getName]]
+      if {$port ne ""} {
+        return egress$port
+      }
+    }
+    set slices {}
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {[dict exists $groups $name] && [string match egress* [dict get $groups $name]]} {
+        lappend slices [dict get $groups $name]
+      }
+    }
+    if {[llength [lsort -unique $slices]] == 1} {
+      return [lindex $slices 0]
+    }
+  }
+  return ""
+}
+
+proc assign_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    dict set area [band_of [$inst getName]] [expr {[dict get $area [band_of [$inst getName]]] + [master_area [$inst getMaster]]}]
+    set group [group_by_name [$inst getName]]
+    if {$group ne ""} {
+      dict set groups [$inst getName] $group
+    } elseif {[string match u_mac_egress* [$inst getName]]} {
+      lappend open $inst
+    }
   }
-  set row_width [expr {4 * $partition_width + 3 * $channel_width}]
-  set band_size [dict create]
-  foreach band {north middle south} {
-    dict set band_size $band [expr {max($least_band, [dict get $area $band] * (1.0 + $buffer_growth) / ($band_utilization * $row_width))}]
+  foreach outputs {1 1 1 1 0 1 0} {
+    set left {}
+    foreach inst $open {
+      set found [neighbour_slice $inst $groups $outputs]
+      if {$found ne ""} {
+        dict set groups [$inst getName] $found
+      } else {
+        lappend left $inst
+      }
+    }
+    set open $left
   }
-  set height [expr {2 * $partition_height + [dict get $band_size north] + [dict get $band_size middle] + [dict get $band_size south]}]
-  dict set band_size west [expr {max($least_west_band, [dict get $area west] * (1.0 + $buffer_growth) / ($band_utilization * $height))}]
-  set width [expr {$row_width + [dict get $band_size west]}]
-  foreach band {north middle south west} {
-    dict set band_size $band [expr {ceil([dict get $band_size $band] / 0.27) * 0.27}]
-  }
-  set height [expr {2 * $partition_height + [dict get $band_size north] + [dict get $band_size middle] + [dict get $band_size south]}]
-  set width [expr {ceil($row_width / 0.054) * 0.054 + [dict get $band_size west]}]
-
-  write_report floorplan_size.txt [format {core size of %s
-  partition            %8.2f um x %.2f um
-  channels             %8.2f um, three in a row
-  west band            %8.2f um wide for %.1f um2 of cells
-  north band           %8.2f um high for %.1f um2
-  middle band          %8.2f um high for %.1f um2
-  south band           %8.2f um high for %.1f um2
-  bands at %.0f%% with %.0f%% buffers to come
-  core                 %8.2f um x %.2f um} \
-    [[ord::get_db_block] getName] $partition_width $partition_height $channel_width \
-    [dict get $band_size west] [dict get $area west] [dict get $band_size north] [dict get $area north] \
-    [dict get $band_size middle] [dict get $area middle] [dict get $band_size south] [dict get $area south] \
-    [expr {100 * $band_utilization}] [expr {100 * $buffer_growth}] $width $height]
-  return [list $width $height]
+  set ::group_of $groups
+  return $groups
 }
 
 proc master_area {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# OUTLINE
+# Two rows of four partitions with narrow channels, and bands south, between
+# and north of the rows and west of them. A band holds a row of slices along
+# the partition edge, sized from the area of the largest slice, and a lane
+# sized from the wires that run along it. The north band also holds the
+# centre block under the enqueue and time pins.
+proc lane_height {nets} {
+  set tracks_per_um 0.0
+  foreach layer $::lane_layers {
+    set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+  }
+  return [expr {max($::least_lane, $nets / ($tracks_per_um * $::lane_track_use))}]
+}
+
+proc core_size {} {
+  global partition_master channel_width band_utilization buffer_growth least_slice least_west_band
+  global partition_width partition_height band_size centre_width north_span
+  set master [[ord::get_db] findMaster $partition_master]
+  set partition_width [ord::dbu_to_microns [$master getWidth]]
+  set partition_height [ord::dbu_to_microns [$master getHeight]]
+  set row_width [expr {4 * $partition_width + 3 * $channel_width}]
+
+  # Area of each group
+  set groups [assign_groups]
+  set area [dict create west 0.0 centre 0.0 free 0.0]
+  for {set port 0} {$port < 8} {incr port} {
+    dict set area band$port 0.0
+    dict set area egress$port 0.0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group free
+    if {[dict exists $groups [$inst getName]]} {
+      set group [dict get $groups [$inst getName]]
+    }
+    dict set area $group [expr {[dict get $area $group] + [master_area [$inst getMaster]]}]
+  }
+  set grow [expr {(1.0 + $buffer_growth) / $band_utilization}]
+
+  # Wires along each band: nets that reach a slice of the row and anything
+  # that is not in that slice.
+  set along [dict create north 0 middle 0 south 0]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set seen {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [$inst getName]
+      lappend seen [expr {[dict exists $groups $name] ? [dict get $groups $name] : "free"}]
+    }
+    set seen [lsort -unique $seen]
+    if {[llength $seen] < 2} {
+      continue
+    }
+    foreach {band pattern} {north {band[1357]} middle {band[0246]} south egress*} {
+      if {[llength [lsearch -all -glob $seen $pattern]] > 0} {
+        dict incr along $band
+      }
+    }
+  }
+
+  # Slices and lanes
+  set slice_area 0.0
+  set egress_area 0.0
+  for {set port 0} {$port < 8} {incr port} {
+    set slice_area [expr {max($slice_area, [dict get $area band$port])}]
+    set egress_area [expr {max($egress_area, [dict get $area egress$port])}]
+  }
+  set slice [expr {max($least_slice, $slice_area * $grow / $partition_width)}]
+  set egress_slice [expr {max($least_slice, $egress_area * $grow / ($partition_width / 2.0))}]
+
+  # Centre block: as wide as its pins at least, as high as a lane.
+  set north_pins [llength [lsearch -all -regexp [lmap port [get_ports *] {get_name $port}] {^(enq_|ptp_)}]]
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $::pin_layer_vertical] getPitch]]
+  set north_span [expr {$north_pins * $::north_pin_tracks * $pitch}]
+  set centre_height $::least_lane
+  set centre_width [expr {max($north_span, [dict get $area centre] * $grow / $centre_height)}]
+
+  set band_size [dict create \
+    north_slice $slice north_lane [lane_height [dict get $along north]] north_centre $centre_height \
+    middle_slice $slice middle_lane [lane_height [dict get $along middle]] \
+    south_slice $egress_slice south_lane [lane_height [dict get $along south]]]
+  set halo $::row_halo_y
+  dict set band_size north [expr {$halo + $slice + [dict get $band_size north_lane] + $centre_height}]
+  dict set band_size middle [expr {2 * $halo + $slice + [dict get $band_size middle_lane]}]
+  dict set band_size south [expr {$egress_slice + [dict get $band_size south_lane] + $halo}]
+  foreach band {north middle south} {
+    dict set band_size $band [expr {ceil([dict get $band_size $band] / 0.27) * 0.27}]
+  }
+  set height [expr {2 * $partition_height + [dict get $band_size north] + [dict get $band_size middle] + [dict get $band_size south]}]
+  set west [expr {max($least_west_band, [dict get $area west] * $grow / $height)}]
+  dict set band_size west [expr {ceil($west / 0.054) * 0.054}]
+  set width [expr {ceil($row_width / 0.054) * 0.054 + [dict get $band_size west]}]
+
+  set lines [list "core size of [[ord::get_db_block] getName]" \
+    [format "  partition        %8.2f um x %.2f um, channels %.2f um" $partition_width $partition_height $channel_width]]
+  foreach band {north middle south} {
+    lappend lines [format "  %-6s band      %8.2f um: slices %.2f um, lane %.2f um for %d wires along it" \
+      $band [dict get $band_size $band] [dict get $band_size ${band}_slice] [dict get $band_size ${band}_lane] [dict get $along $band]]
+  }
+  lappend lines [format "  centre block     %8.2f um x %.2f um for %.1f um2, %d pins over %.2f um" \
+    $centre_width $centre_height [dict get $area centre] $north_pins $north_span]
+  lappend lines [format "  west band        %8.2f um wide for %.1f um2" [dict get $band_size west] [dict get $area west]]
+  lappend lines [format "  largest slice    %8.1f um2 (band), %.1f um2 (grant stage)" $slice_area $egress_area]
+  lappend lines [format "  free cells       %8.1f um2" [dict get $area free]]
+  lappend lines [format "  groups at %.0f%% with %.0f%% buffers to come" [expr {100 * $band_utilization}] [expr {100 * $buffer_growth}]]
+  lappend lines [format "  core             %8.2f um x %.2f um" $width $height]
+  write_report floorplan_size.txt [join $lines \n]
+  return [list $width $height]
 }
 
 # Column c holds port 2c in the bottom row and port 2c+1 in the top row, so the
@@ -125,7 +270,7 @@ proc partition_origin {port} {
 }
 
 proc place_macros {} {
-  global partition_master
+  global partition_master partition_width partition_height channel_width
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} {
       continue
@@ -136,7 +281,6 @@ proc place_macros {} {
   }
 
   # Channels between partitions carry wires only.
-  global partition_width partition_height channel_width
   foreach port {0 1 2 3 4 5} {
     lassign [partition_origin $port] x y
     set x [expr {$x + $partition_width}]
@@ -149,7 +293,14 @@ proc place_macros {} {
 set row_halo_x $channel_width
 set row_halo_y 1.08
 
-# Enqueue and time north, each port's MAC pins south under its column, all else west.
+# PINS
+# Enqueue and time at the centre of the north edge, each port's MAC pins south
+# under its column, all else west. The north pins stand four tracks apart, so
+# the centre block's span follows from their count.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set north_pin_tracks 4
+
 proc pin_side_wanted {name} {
   if {[regexp {^(enq_|ptp_)} $name]} {
     return north
@@ -160,8 +311,13 @@ proc pin_side_wanted {name} {
 }
 set pin_sides 1
 
+proc north_centre {} {
+  global core_llx core_urx band_size
+  return [expr {round(($core_llx + [dict get $band_size west] + $core_urx) / 2.0 / 0.054) * 0.054}]
+}
+
 proc place_ports {} {
-  global partition_width pin_layer_vertical pin_layer_horizontal
+  global partition_width pin_layer_vertical pin_layer_horizontal north_span core_lly band_size
   set groups [dict create north {} west {}]
   foreach port [lmap object [get_ports *] {get_name $object}] {
     set side [pin_side_wanted $port]
@@ -180,34 +336,99 @@ proc place_ports {} {
     set_io_pin_constraint -pin_names $pins -region bottom:$from-$to
     set_io_pin_constraint -pin_names $pins -group -order
   }
-  set_io_pin_constraint -pin_names [dict get $groups north] -region top:*
-  set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
+  set middle [north_centre]
+  set from [expr {$middle - $north_span / 2.0}]
+  set to [expr {$middle + $north_span / 2.0}]
+  set_io_pin_constraint -pin_names [dict get $groups north] -region top:$from-$to
+  # The core reset pin clears the grant stages' synchronizers along the south
+  # band asynchronously, so it stands at the south end of the west edge. Mid
+  # way up, its tree ran along the bands twice and missed by 850 ps.
+  set south [list $core_lly [expr {$core_lly + [dict get $band_size south]}]]
+  set_io_pin_constraint -pin_names rst_core_n -region left:[join $south -]
+  set_io_pin_constraint -pin_names [lsearch -all -inline -not [dict get $groups west] rst_core_n] -region left:*
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 }
 
-# Closed regions for the north, south and west bands.
-proc make_regions {} {
-  global closed_bands core_llx core_lly core_urx core_ury band_size
-  set block [ord::get_db_block]
+# REGIONS
+# Every group is fenced. The band slices lie along the partition edges, the
+# grant stages along the south pins, and the lanes between them stay open for
+# the repeaters of the wires that pass.
+proc region_boxes {} {
+  global core_llx core_lly core_urx core_ury band_size partition_width partition_height centre_width
+  set boxes [dict create]
   set west_edge [expr {$core_llx + [dict get $band_size west]}]
-  set boxes [dict create \
-    west [list $core_llx $core_lly $west_edge $core_ury] \
-    south [list $west_edge $core_lly $core_urx [expr {$core_lly + [dict get $band_size south]}]] \
-    north [list $west_edge [expr {$core_ury - [dict get $band_size north]}] $core_urx $core_ury]]
-  foreach band $closed_bands {
-    set region [odb::dbRegion_create $block $band]
-    odb::dbBox_create $region {*}[lmap value [dict get $boxes $band] {ord::microns_to_dbu $value}]
-    set group [odb::dbGroup_create $region $band]
+  dict set boxes west [list $core_llx $core_lly $west_edge $core_ury]
+  for {set port 0} {$port < 8} {incr port} {
+    lassign [placed_box u_port$port] x0 y0 x1 y1
+    set band [expr {$port % 2 ? "north" : "middle"}]
+    set top [expr {$y1 + $::row_halo_y + [dict get $band_size ${band}_slice]}]
+    dict set boxes band$port [list $x0 $y1 $x1 $top]
+    lassign [placed_box u_port[expr {$port & 6}]] x0 y0 x1 y1
+    set middle [expr {round(($x0 + $x1) / 2.0 / 0.054) * 0.054}]
+    set south [expr {$core_lly + [dict get $band_size south_slice]}]
+    if {$port % 2} {
+      dict set boxes egress$port [list $middle $core_lly $x1 $south]
+    } else {
+      dict set boxes egress$port [list $x0 $core_lly $middle $south]
+    }
+  }
+  set middle [north_centre]
+  set half [expr {round($centre_width / 2.0 / 0.054) * 0.054}]
+  dict set boxes centre [list [expr {$middle - $half}] [expr {$core_ury - [dict get $band_size north_centre]}] \
+                              [expr {$middle + $half}] $core_ury]
+  return $boxes
+}
+
+proc placed_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc make_regions {} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  dict for {name group} [assign_groups] {
+    dict lappend members $group $name
+  }
+  set report {}
+  dict for {group box} [region_boxes] {
+    set region [odb::dbRegion_create $block $group]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    set dbgroup [odb::dbGroup_create $region $group]
     set count 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [band_of [$inst getName]] eq $band} {
-        $group addInst $inst
+    if {[dict exists $members $group]} {
+      foreach name [dict get $members $group] {
+        $dbgroup addInst [$block findInst $name]
         incr count
       }
     }
-    puts "band $band: $count cells in [join [dict get $boxes $band] { }]"
+    lappend report [format "%-8s %5d cells in %s" $group $count [join [lmap value $box {format %.2f $value}] { }]]
   }
+  write_report floorplan_regions.txt [join $report \n]
 }
+
+# SCAN
+# The reset synchronizers have asynchronous flops, which no scan flop replaces.
+# The four-phase ring makes the shift clocks and stays out of the chains.
+set non_scan_patterns {u_shift_clock*ring* u_reset*u_*_sync* *u_force_sync*}
+
+# ROUTING
+# The top row's MAC wires run south over the bottom row on M7, the one layer
+# that the partitions leave free.
+set signal_layers M2-M7
+set top_signal_layer M7
+set partition_layers {M1 M2 M3 M4 M5 M6}
+
+# POWER
+# VDD and VSS bumps stand 50 um apart for each net, so the M9 and M8 straps
+# alternate every 25 um; M7 straps join M8 to every partition's M6 straps.
+set rail_width 0.018
+set m5_strap {width 0.216 spacing 0.24 pitch 5.4}
+set m6_strap {width 0.288 spacing 0.32 pitch 10.8}
+set m7_strap {width 0.544 spacing 0.576 pitch 10.8}
+set m8_strap {width 1.6 spacing 23.4 pitch 50.0}
+set m9_strap {width 1.6 spacing 23.4 pitch 50.0}
 
 # Rails in the bands, M5 and M6 straps that bring them up, M7 straps over the
 # whole core, which also meet each partition's M6 straps, and M8 and M9 straps
@@ -232,3 +453,6 @@ proc define_grid {} {
   define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
+
+# PLACEMENT
+set place_density 0.6

@@ -156,9 +156,10 @@ proc place_ports {} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 }
 
-# Each copy's cells stay in their half. Regions are closed to all other cells,
-# so a strip down the middle, sized from the area of the boundary registers and
-# the comparator, stays open for them and for the buffers of the ports.
+# Each copy's cells stay in their half. The regions are fences, as
+# legalization treats them anyway, so a strip down the middle, sized from the
+# area of the boundary registers and the comparator, stays open for them and
+# for the buffers of the ports.
 proc make_regions {} {
   global copy_sides core_llx core_lly core_urx core_ury buffer_growth target_utilization sram_pin_channel
   set block [ord::get_db_block]
@@ -191,6 +192,7 @@ proc make_regions {} {
       set box [list [expr {$middle + $strip / 2.0}] $core_lly $core_urx $core_ury]
     }
     set region [odb::dbRegion_create $block $copy]
+    $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
     set group [odb::dbGroup_create $region $copy]
     set count 0
@@ -226,3 +228,15 @@ proc define_grid {} {
 
 # PLACEMENT
 set place_density 0.66
+
+# CLOCK TREE
+# LVT buffers on M5, whose resistance is a third of the platform's clock wire
+# estimate. The skew bound is the share of the 120 ps hierarchy budget that
+# the partition keeps, and the hold margin covers the few ps that flat timing
+# with the top adds.
+set tree_root BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_layer M5
+set tree_skew 30                  ;# ps
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set hold_margin 10                ;# ps

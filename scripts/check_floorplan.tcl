@@ -204,6 +204,40 @@ check "scan flops" [expr {[llength $plain] == 0}] "[llength $plain] plain flops 
 check "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] scan flops off scan_en [lrange $loose 0 4]"
 
 # PARTITION
+# Layout cells carry the hierarchy of their net, so they belong to no copy.
+set layout_cell_pattern {^(rebuffer|load_slew|split|remap|clone|wire|gain|hold|fanout|input|output|max_[a-z]+)\d+$}
+
+proc copy_of {inst} {
+  set name [$inst getName]
+  if {[regexp $::layout_cell_pattern [lindex [split $name /] end]]} {
+    return ""
+  }
+  if {[regexp {^(u_copy_[ab])/} $name -> copy]} {
+    return $copy
+  }
+  return "-"
+}
+
+proc sinks_through_repeaters {net depth} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[copy_of $inst] ne "" || $depth > 40} {
+      lappend sinks $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_through_repeaters [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $sinks
+}
+
 # Copy A's SRAMs mirrored in the west half, copy B's upright in the east half,
 # all on the south edge of the core; each copy's cells in their own region.
 if {$level eq "tsn_port"} {
@@ -252,6 +286,28 @@ if {$level eq "tsn_port"} {
     }
   }
   check "copy groups" [expr {$strays == 0}] "$strays cells of a copy outside its group"
+
+  # No cell of one copy may drive a cell of the other, directly or through
+  # buffers and inverters that the layout added.
+  set crossings {}
+  foreach inst [$block getInsts] {
+    set copy [copy_of $inst]
+    if {$copy eq "" || $copy eq "-"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [sinks_through_repeaters [$iterm getNet] 0] {
+        set other [copy_of $sink]
+        if {$other ne "" && $other ne "-" && $other ne $copy} {
+          lappend crossings "[$inst getName] -> [$sink getName]"
+        }
+      }
+    }
+  }
+  check "copy separation" [expr {[llength $crossings] == 0}] "[llength $crossings] connections from one copy into the other [lrange $crossings 0 2]"
 }
 
 # TOP
@@ -295,20 +351,99 @@ if {$level eq "tropicbird_tsn"} {
   }
   check "channels empty" [expr {$in_channels == 0}] "$in_channels cells in channels"
 
-  foreach band $closed_bands {
-    set group [$block findGroup $band]
-    set outside 0
-    if {$group ne "NULL"} {
-      set box [lindex [[$group getRegion] getBoundaries] 0]
-      foreach inst [$group getInsts] {
-        set cell [$inst getBBox]
-        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-          incr outside
-        }
+  # Band registers of port P in the band directly north of u_portP, the grant
+  # stages under their column in port order, enqueue and time pins at the
+  # centre of the north edge.
+  foreach inst $macros {
+    if {![regexp {^u_port(\d)$} [$inst getName] -> port]} {
+      continue
+    }
+    set part [$inst getBBox]
+    set group [$block findGroup band$port]
+    if {$group eq "NULL"} {
+      check "band$port" 0 "no group"
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set above [expr {abs([$box yMin] - [$part yMax]) < [ord::microns_to_dbu 0.1]}]
+    set over [expr {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]}]
+    check "band$port" [expr {$above && $over}] \
+      "slice [um [$box xMin]] to [um [$box xMax]] at [um [$box yMin]], u_port$port [um [$part xMin]] to [um [$part xMax]] up to [um [$part yMax]]"
+  }
+  set last ""
+  for {set port 0} {$port < 8} {incr port} {
+    set group [$block findGroup egress$port]
+    if {$group eq "NULL"} {
+      check "egress$port" 0 "no group"
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lassign [dict get $origins [expr {$port & 6}]] x y right
+    set column [expr {[$box xMin] >= $x && [$box xMax] <= $right && ([$box xMin] == $x || [$box xMax] == $right)}]
+    set ordered [expr {$last eq "" || [$box xMin] >= $last}]
+    set south [expr {[$box yMin] == [$core yMin]}]
+    check "egress$port" [expr {$column && $ordered && $south}] \
+      "[um [$box xMin]] to [um [$box xMax]] on the south edge of the core, column [expr {$port / 2}]"
+    set last [$box xMax]
+  }
+  set centre ""
+  if {[$block findGroup centre] ne "NULL"} {
+    set centre [lindex [[[$block findGroup centre] getRegion] getBoundaries] 0]
+  }
+  set strays {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(enq_|ptp_)} [$bterm getName]]} {
+      set box [$bterm getBBox]
+      if {$centre eq "" || [$box xMin] < [$centre xMin] || [$box xMax] > [$centre xMax]} {
+        lappend strays [$bterm getName]
       }
     }
-    check "band $band" [expr {$group ne "NULL" && $outside == 0}] "$outside cells outside the band"
   }
+  check "north pins" [expr {[llength $strays] == 0}] "[llength $strays] enqueue and time pins outside the centre block [lrange $strays 0 4]"
+
+  # The partitions route up to M6 only: their abstract closes M1 to M6 over the
+  # whole block and leaves M7 and up to the top's wires.
+  set master [[lindex $macros 0] getMaster]
+  set closed {}
+  set open_above 1
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 &&
+        [$obstruction xMax] >= [$master getWidth] && [$obstruction yMax] >= [$master getHeight]} {
+      lappend closed [$layer getName]
+    }
+    if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer [lindex $partition_layers end]] getRoutingLevel]} {
+      set open_above 0
+    }
+  }
+  set missing {}
+  foreach layer $partition_layers {
+    if {$layer ni $closed} {
+      lappend missing $layer
+    }
+  }
+  check "partition layers" [expr {[llength $missing] == 0 && $open_above}] \
+    "[$master getName] closes [lsort -unique $closed], leaves open [list $missing], obstructs above [lindex $partition_layers end]: [expr {!$open_above}]"
+}
+
+# GROUPS
+# Every cell of a group inside its region.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set outside 0
+  if {$region ne "NULL"} {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  check "group [$group getName]" [expr {$region ne "NULL" && $outside == 0}] "$outside of [llength [$group getInsts]] cells outside its region"
 }
 
 puts "check_floorplan $level: $checks checks, $failures failed"

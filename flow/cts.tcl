@@ -1,0 +1,110 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 4_place
+set_up_timing
+set block [ord::get_db_block]
+
+# SRAM CLOCKS
+# Each SRAM's clock comes from a clock gate of its own. The pins are taken off
+# those nets while the tree is built, so that the gates stand among the
+# registers' leaves instead of on a tree of the SRAMs alone, and are put back
+# after.
+# Placement put each gate near its enable logic, up to 100 um from the SRAM,
+# and its clock then came 390 ps after the registers'. So each gate moves to
+# the first row above its SRAM, level with the clock pin, before the tree.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+      set y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu $sram_halo]}]
+      $gate setLocation $x $y
+    }
+  }
+  lappend sram_clocks $pin $net
+  $pin disconnect
+}
+detailed_placement
+
+# TREE
+set_wire_rc -clock -layer $tree_layer
+set tree_options {}
+if {[llength [info procs tool_tree_options]] > 0} {
+  set tree_options [tool_tree_options $tree_skew]
+}
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
+
+# The gates are ICGx1 cells, too weak for the SRAM's 25 fF clock pin (216 ps),
+# so a tree buffer beside each gate drives the pin.
+foreach {pin net} $sram_clocks {
+  $pin connect $net
+  set sram [$pin getInst]
+  set x [ord::dbu_to_microns [[$pin getBBox] xMin]]
+  set y [expr {[ord::dbu_to_microns [[$sram getBBox] yMax]] + $sram_halo}]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
+    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [report_file cts_skew.txt]
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival at the registers once the
+# tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+regroup_new_cells
+legalize
+check_placement -verbose
+estimate_parasitics -placement
+
+# RESULTS
+set counts [flavor_counts]
+set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+set hold_cells 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *hold* [lindex [split [$inst getName] /] end]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+write_report cts_summary.txt [format {clock tree of %s, repaired at the slow and fast corners
+  worst setup slack  %8.1f ps
+  total negative     %8.1f ps
+  worst hold slack   %8.1f ps
+  utilization        %8.1f %%
+  standard cells     %8d
+  hold cells         %8d (%.1f %% of cell area)
+  SLVT share         %8.1f %%
+  largest move       %8.1f um in legalization} \
+  $top [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+  [expr {100 * [utilization]}] $cells $hold_cells [expr {100 * $hold_area / $cell_area}] [expr {100.0 * [dict get $counts SL] / $cells}] \
+  [lindex $::largest_move 0]]
+report_clock_skew -digits 1 >> [report_file cts_skew.txt]
+report_checks -path_delay min -group_path_count 10 -digits 1 > [report_file cts_hold_paths.txt]
+report_checks -path_delay max -group_path_count 10 -digits 1 > [report_file cts_setup_paths.txt]
+
+save_stage 5_cts
+write_def $build_dir/5_cts.def
+write_verilog $build_dir/5_cts.v
