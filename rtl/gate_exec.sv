@@ -32,7 +32,9 @@ module gate_exec
 
   localparam int NQ = NUM_QUEUES;
   localparam logic [12:0] HORIZON = 13'(HORIZON_NS);
-  localparam logic [31:0] LEAD_NS = 32'd512;   // position calculation targets now + LEAD_NS
+  localparam logic [31:0] LEAD_NS    = 32'd384;  // position calculation targets now + LEAD_NS
+  localparam logic [15:0] SHORT_NS   = 16'd16;   // a nearer change is applied by a position calculation
+  localparam logic [15:0] PREPARE_NS = 16'd96;   // the new list's first walk starts this close to the change
 
   // REGISTER ADDRESSES (words)
   localparam logic [9:0] ADDR_CTRL       = 10'h004;
@@ -250,28 +252,66 @@ module gate_exec
   logic [7:0]  pending_length;
   logic        pending_list;
 
+  // CHANGE TIME PROBE
+  // Compares the pending change time with now_last in one cycle, split at bit 16: the
+  // low half is subtracted and the high halves compared, so no 64-bit carry chain is
+  // needed. A request is judged in the next cycle, where now_last is its own now_ns.
+  logic [16:0] probe_low;
+  logic [47:0] probe_high_m1;
+  logic        probe_same;
+  logic        probe_next;
+  logic        probe_above;
+  logic        probe_near;      // 0 <= change - now_last < 65536
+  logic        probe_future;    // change > now_last
+  logic [15:0] probe_gap;       // change - (now_ns + 2)
+
+  assign probe_low     = {1'b0, pending_time[15:0]} - {1'b0, now_last[15:0]};
+  assign probe_high_m1 = pending_time[63:16] - 48'd1;
+  assign probe_same    = (pending_time[63:16] == now_last[63:16]);
+  assign probe_next    = (probe_high_m1 == now_last[63:16]);
+  assign probe_above   = (pending_time[63:16] > now_last[63:16]);
+  assign probe_near    = probe_low[16] ? probe_next : probe_same;
+  assign probe_future  = probe_above | (probe_same & ~probe_low[16] & (probe_low[15:0] != '0));
+  assign probe_gap     = probe_low[15:0] - 16'd2 - {15'd0, advance};
+
+  logic request_seen;     // the request of the previous cycle is judged now
+  logic request_near;     // tracked from the request on
+  logic request_far;      // 65536 ns or more ahead
+  logic request_block;    // needs a position calculation
+  logic integrated;
+  logic pc_active;
+  assign request_near  = probe_near & probe_future & (probe_low[15:0] >= SHORT_NS);
+  assign request_far   = probe_future & ~probe_near;
+  assign request_block = request_seen & ~(request_near | request_far);
+
+  // DISTANCE TO THE PENDING CHANGE
+  logic        pend_near;       // pend_gap is valid
+  logic [15:0] pend_gap;        // change minus the time of the applied entry stage (now_last + 2)
+  logic        pend_load;
+  logic        pend_moved;      // the distance changes other than by the time
+  assign pend_load  = request_seen | (pending & pending_known & ~pend_near & probe_near & probe_future);
+  assign pend_moved = request | pend_load;
+
   // WALKER CONTROL
   logic        walk_start;
   logic        walk_abort;
   logic        walk_locate;
-  logic        walk_new;
   logic        walk_list;
   logic [31:0] walk_cycle;
   logic [7:0]  walk_length;
   logic [6:0]  walk_index;
   logic [31:0] walk_left_m1;
-  logic [33:0] walk_dist;
-  logic        walk_far;
 
   logic                  next_ready;
   logic                  walk_done;
   logic [NQ-1:0]         next_mask;
   logic [31:0]           next_length;
-  logic                  next_change;
   logic [NQ-1:0][12:0]   next_rel;
   logic [6:0]            after_index;
   logic [31:0]           after_left_m1;
-  logic                  after_new;
+  logic                  peek_ready;
+  logic [NQ-1:0]         peek_mask;
+  logic [31:0]           peek_length;
   logic [31:0]           seek_m1;
 
   gate_walker u_walker (
@@ -282,14 +322,10 @@ module gate_exec
     .locate            (walk_locate),
     .start_index       (walk_index),
     .start_left_m1     (walk_left_m1),
-    .start_new         (walk_new),
     .list              (walk_list),
     .cycle             (walk_cycle),
     .length            (walk_length),
     .target_m1         (seek_m1),
-    .change_dist       (walk_dist),
-    .change_far        (walk_far),
-    .new_cycle         (pending_cycle),
     .read_request      (walk_request),
     .read_address      (walk_address),
     .read_grant        (read_grant),
@@ -299,64 +335,81 @@ module gate_exec
     .walk_done         (walk_done),
     .next_mask         (next_mask),
     .next_length       (next_length),
-    .next_change       (next_change),
     .next_rel          (next_rel),
     .after_index       (after_index),
     .after_left_m1     (after_left_m1),
-    .after_new         (after_new),
+    .peek_ready        (peek_ready),
+    .peek_mask         (peek_mask),
+    .peek_length       (peek_length),
     .err_corrected     (err_corrected),
     .err_uncorrectable (err_uncorrectable)
   );
 
-  // DISTANCE TO THE CHANGE AFTER THE NEXT ENTRY
-  logic [63:0] change_dist;     // pending change minus end of the applied entry
-  logic        change_far;
-  logic [63:0] change_after;    // the same after the next entry
-  logic        after_far;
-  logic [1:0]  after_state;
-  logic [32:0] after_low;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      change_after <= '0;
-      after_far    <= 1'b1;
-      after_state  <= '0;
-      after_low    <= '0;
-    end else if (walk_start || !next_ready) begin
-      after_state <= '0;
-    end else begin
-      case (after_state)
-        2'd0: begin
-          after_low   <= {1'b0, change_dist[31:0]} - {1'b0, next_length};
-          after_state <= 2'd1;
-        end
-        2'd1: begin
-          change_after <= {change_dist[63:32] - {31'd0, after_low[32]}, after_low[31:0]};
-          after_far    <= change_far | next_change;
-          after_state  <= 2'd2;
-        end
-        default: ;
-      endcase
-    end
-  end
-
+  // the walker result is used one cycle after it appears, so the derived distances are settled
+  logic next_held;
   logic next_usable;
-  assign next_usable = next_ready & (after_state == 2'd2);
+  assign next_usable = next_ready & next_held;
 
-  // APPLIED ENTRY, ONE STEP AHEAD OF THE OUTPUT CANDIDATES
+  // APPLIED ENTRY, TWO NS AHEAD OF now_last
   logic                g_live;
+  logic                g_hold;         // idle entry before the first list: closed, no end
   logic [NQ-1:0]       g_mask;
   logic [31:0]         g_rem;
   logic [NQ-1:0][12:0] g_rel;
   logic                g_change_next;  // the applied entry ends at the pending change
   logic [1:0]          primed;
 
+  // CHANGE RELATIVE TO THE APPLIED AND THE NEXT ENTRY
+  logic                cut_valid;      // the entry after the applied one ends at the change
+  logic [NQ-1:0]       cut_mask;
+  logic [15:0]         after_gap;      // change minus end of the applied entry
+  logic                in_entry;       // change at or before the end of the applied entry
+  logic                after_ok;
+  logic [15:0]         next_gap;       // change minus end of the next entry
+  logic                next_holds;     // change at or before the end of the next entry
+  logic                next_ok;
+  logic [NQ-1:0]       capped;         // close taken at the change instead of the walk
+
+  logic [16:0] after_diff;
+  logic        after_le0;
+  logic [16:0] next_diff;
+  logic        next_le0;
+  logic        peek_holds;
+  assign after_diff = {1'b0, pend_gap} - {1'b0, g_rem[15:0]};
+  assign after_le0  = g_hold | (g_rem[31:16] != '0) | after_diff[16] | (after_diff[15:0] == '0);
+  assign next_diff  = {1'b0, after_gap} - {1'b0, next_length[15:0]};
+  assign next_le0   = (next_length[31:16] != '0) | next_diff[16] | (next_diff[15:0] == '0);
+  assign peek_holds = (peek_length[31:16] != '0) | (next_gap <= peek_length[15:0]);
+
+  // BOUNDARIES AND THE WALK OF THE NEW LIST
+  logic restart;
   logic boundary;
-  logic apply;
+  logic change_step;    // entry 0 of the new list applies
+  logic cut_step;       // the entry that ends at the change applies
+  logic chain_step;     // the walker's next entry applies
+  logic chain_trunc;    // ... and ends at the change
+  logic chain_cut;      // ... and the entry after it ends at the change
+  logic trunc_now;      // the applied entry is cut at the change
+  logic cut_now;        // the next entry is cut at the change
+  logic prepare;        // the walker starts on the new list's entry 0
+  logic track;
+  logic close_in;
   logic underrun;
-  assign boundary = g_live & advance & (g_rem == 32'd1);
-  assign apply    = boundary & next_usable;
-  assign underrun = boundary & ~next_usable;
+  logic missed;
+
+  assign boundary    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~restart;
+  assign change_step = boundary & g_change_next;
+  assign cut_step    = boundary & ~g_change_next & cut_valid;
+  assign chain_step  = boundary & ~g_change_next & ~cut_valid;
+  assign track       = pending & pend_near & ~integrated & g_live & ~pc_active & after_ok;
+  assign close_in    = (pend_gap <= PREPARE_NS);
+  assign chain_trunc = chain_step & track & next_ok & next_holds;
+  assign chain_cut   = chain_step & track & next_ok & ~next_holds & close_in & peek_ready & peek_holds;
+  assign trunc_now   = ~boundary & ~restart & track & close_in & in_entry;
+  assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
+  assign prepare     = chain_trunc | chain_cut | trunc_now | cut_now;
+  assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid & ~next_usable;
+  assign missed      = pending & pend_near & ~integrated & g_live & ~pc_active & (pend_gap <= 16'd2);
 
   // OUTPUT CANDIDATES
   logic [NQ-1:0]       step_open;
@@ -366,16 +419,22 @@ module gate_exec
   logic [NQ-1:0]       base_open;
   logic [NQ-1:0][15:0] base_ttc;
   logic                rem_near;
+  logic [15:0]         pend_ttc;
+  logic [NQ-1:0][12:0] rel_used;
   logic [NQ-1:0][13:0] close_sum;
 
   assign rem_near = (g_rem[31:13] == '0);
+  assign pend_ttc = (pend_gap <= 16'(HORIZON_NS)) ? pend_gap : 16'hFFFF;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      close_sum[q] = {1'b0, g_rem[12:0]} + {1'b0, g_rel[q]};
+      rel_used[q]  = capped[q] ? after_gap[12:0] : g_rel[q];
+      close_sum[q] = {1'b0, g_rem[12:0]} + {1'b0, rel_used[q]};
       step_open[q] = g_mask[q];
       if (!g_mask[q])
         step_ttc[q] = '0;
+      else if (in_entry)
+        step_ttc[q] = pend_ttc;
       else if (rem_near && close_sum[q] <= 14'(HORIZON))
         step_ttc[q] = {2'b00, close_sum[q]};
       else
@@ -399,14 +458,10 @@ module gate_exec
     PC_OPER_W,
     PC_BACK_W,
     PC_OPER_DIV,
-    PC_WAIT_W,
     PC_SYNC_SET,
     PC_SYNC_SET_W,
-    PC_DIST,
-    PC_DIST_W,
     PC_LOCATE,
     PC_LOCATE_W,
-    PC_ARM,
     PC_SYNC,
     PC_PRIME
   } pc_state_t;
@@ -414,9 +469,8 @@ module gate_exec
   pc_state_t   pc_state;
   logic [63:0] target_time;    // P
   logic [63:0] sync_time;      // P - 2
-  logic [63:0] wait_time;      // first list starts LEAD_NS after this
-  logic        wait_armed;
   logic        reload_seen;
+  logic        request_restart;   // a request replaced a prepared change or met a position calculation
 
   // shared 64-bit adder, two stages
   logic        alu_go;
@@ -483,18 +537,14 @@ module gate_exec
     .left_m1   (seek_m1)
   );
 
-  logic restart;
   logic late;
   logic sync_hit;
-  logic wait_hit;
-  logic pc_active;
 
   assign pc_active = (pc_state != PC_IDLE);
   assign late      = (pc_state == PC_SYNC) & (now_last >= sync_time);
   assign sync_hit  = (pc_state == PC_SYNC) & ~late & (now_ns == sync_time);
-  assign wait_hit  = wait_armed & ~pc_active & (now_last >= wait_time);
-  assign restart   = reload | request | underrun | late | wait_hit |
-                     (jump & (list_running | pc_active));
+  assign restart   = reload | request_restart | underrun | late | missed |
+                     (jump & (list_running | pc_active | pending));
 
   // ADDER AND DIVIDER OPERANDS
   always_comb begin
@@ -533,10 +583,9 @@ module gate_exec
           alu_b  = {32'd0, pending_cycle};
         end
         PC_OPER: begin
-          alu_go  = list_running | pending;
+          alu_go  = list_running;
           alu_sub = 1'b1;
-          alu_a   = list_running ? target_time : pending_time;
-          alu_b   = list_running ? oper_base : {32'd0, LEAD_NS};
+          alu_b   = oper_base;
         end
         PC_OPER_W: begin
           alu_go    = alu_done & alu_negative & list_running;
@@ -554,12 +603,6 @@ module gate_exec
           alu_sub = 1'b1;
           alu_b   = 64'd2;
         end
-        PC_DIST: begin
-          alu_go  = pending;
-          alu_sub = 1'b1;
-          alu_a   = pending_time;
-          alu_b   = target_time;
-        end
         default: ;
       endcase
     end
@@ -569,33 +612,33 @@ module gate_exec
   logic located;
   assign located = (pc_state == PC_LOCATE_W) & walk_done & next_usable;
 
-  logic change_now;   // the entry being applied is the first of the new list
-  assign change_now = apply & g_change_next;
-
   always_comb begin
     walk_start   = 1'b0;
     walk_abort   = restart;
     walk_locate  = 1'b0;
     walk_index   = after_index;
     walk_left_m1 = after_left_m1;
-    walk_new     = after_new & ~change_now;
-    walk_list    = after_new ? pending_list : oper_list;
-    walk_cycle   = after_new ? pending_cycle : oper_cycle;
-    walk_length  = after_new ? pending_length : oper_length;
-    walk_dist    = (next_change || change_after[63:34] != '0) ? '1 : change_after[33:0];
-    walk_far     = after_far | next_change;
+    walk_list    = oper_list;
+    walk_cycle   = oper_cycle;
+    walk_length  = oper_length;
     if (!restart) begin
       if (pc_state == PC_LOCATE) begin
+        walk_start  = 1'b1;
+        walk_locate = 1'b1;
+        walk_index  = '0;
+      end else if (prepare) begin
         walk_start   = 1'b1;
-        walk_locate  = 1'b1;
         walk_index   = '0;
-        walk_new     = 1'b0;
-        walk_list    = oper_list;
-        walk_cycle   = oper_cycle;
-        walk_length  = oper_length;
-        walk_dist    = (change_dist[63:34] != '0) ? '1 : change_dist[33:0];
-        walk_far     = change_far;
-      end else if (apply || located) begin
+        walk_left_m1 = pending_cycle - 32'd1;
+        walk_list    = pending_list;
+        walk_cycle   = pending_cycle;
+        walk_length  = pending_length;
+      end else if (change_step) begin
+        walk_start  = 1'b1;
+        walk_list   = pending_list;
+        walk_cycle  = pending_cycle;
+        walk_length = pending_length;
+      end else if ((chain_step && next_usable) || located) begin
         walk_start = 1'b1;
       end
     end
@@ -604,51 +647,93 @@ module gate_exec
   // SEQUENCER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc_state       <= PC_IDLE;
-      target_time    <= '0;
-      sync_time      <= '0;
-      wait_time      <= '0;
-      wait_armed     <= 1'b0;
-      reload_seen    <= 1'b0;
-      reload_done    <= 1'b0;
-      gate_busy      <= 1'b0;
-      pending        <= 1'b0;
-      pending_known  <= 1'b0;
-      pending_time   <= '0;
-      pending_base   <= '0;
-      pending_cycle  <= '0;
-      pending_length <= '0;
-      pending_list   <= 1'b0;
-      oper_base      <= '0;
-      oper_cycle     <= '0;
-      oper_length    <= '0;
-      oper_list      <= 1'b0;
-      list_running   <= 1'b0;
-      change_dist    <= '0;
-      change_far     <= 1'b1;
-      g_live         <= 1'b0;
-      g_mask         <= '0;
-      g_rem          <= 32'd1;
-      g_rel          <= '0;
-      g_change_next  <= 1'b0;
-      primed         <= '0;
-      ahead_open     <= '0;
-      ahead_ttc      <= '0;
-      base_open      <= '0;
-      base_ttc       <= '0;
+      pc_state        <= PC_IDLE;
+      target_time     <= '0;
+      sync_time       <= '0;
+      reload_seen     <= 1'b0;
+      reload_done     <= 1'b0;
+      request_restart <= 1'b0;
+      gate_busy       <= 1'b0;
+      pending         <= 1'b0;
+      pending_known   <= 1'b0;
+      pending_time    <= '0;
+      pending_base    <= '0;
+      pending_cycle   <= '0;
+      pending_length  <= '0;
+      pending_list    <= 1'b0;
+      pend_near       <= 1'b0;
+      pend_gap        <= '0;
+      integrated      <= 1'b0;
+      oper_base       <= '0;
+      oper_cycle      <= '0;
+      oper_length     <= '0;
+      oper_list       <= 1'b0;
+      list_running    <= 1'b0;
+      next_held       <= 1'b0;
+      g_live          <= 1'b1;
+      g_hold          <= 1'b1;
+      g_mask          <= '0;
+      g_rem           <= 32'd1;
+      g_rel           <= '0;
+      g_change_next   <= 1'b0;
+      primed          <= '0;
+      cut_valid       <= 1'b0;
+      cut_mask        <= '0;
+      after_gap       <= '0;
+      in_entry        <= 1'b0;
+      after_ok        <= 1'b0;
+      next_gap        <= '0;
+      next_holds      <= 1'b0;
+      next_ok         <= 1'b0;
+      capped          <= '0;
+      ahead_open      <= '0;
+      ahead_ttc       <= '0;
+      base_open       <= '0;
+      base_ttc        <= '0;
     end else begin
-      reload_done <= 1'b0;
-      gate_busy   <= restart | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
+      reload_done     <= 1'b0;
+      request_seen    <= request;
+      request_restart <= (request & (integrated | pc_active)) | request_block;
+      gate_busy       <= restart | request_block | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
+      next_held       <= next_ready & ~walk_start & ~restart;
 
-      // change request
+      // distance to the pending change
       if (request) begin
-        pending        <= 1'b1;
-        pending_known  <= 1'b0;
-        pending_time   <= admin_base;
-        pending_base   <= admin_base;
-        pending_cycle  <= admin_cycle;
-        pending_length <= (admin_length > 8'd128) ? 8'd128 : admin_length;
-        pending_list   <= cfg_wdata[1];
+        pend_near <= 1'b0;
+      end else if (pend_load) begin
+        pend_near <= request_seen ? request_near : 1'b1;
+        pend_gap  <= probe_gap;
+      end else if (restart || (change_step && next_usable)) begin
+        pend_near <= 1'b0;
+      end else if (pend_near && advance) begin
+        pend_gap <= pend_gap - 16'd1;
+      end
+
+      // change and next entry as seen from the applied entry
+      next_gap   <= next_diff[15:0];
+      next_holds <= next_le0;
+      next_ok    <= after_ok & ~in_entry & next_ready & ~walk_start & ~boundary & ~trunc_now & ~pend_moved;
+      if (change_step || restart) begin
+        in_entry <= 1'b0;
+        after_ok <= 1'b0;
+        capped   <= '0;
+      end else if (cut_step || chain_trunc || trunc_now) begin
+        after_gap <= '0;
+        in_entry  <= 1'b1;
+        after_ok  <= pend_near & ~pend_moved;
+        capped    <= '0;
+      end else if (chain_step) begin
+        after_gap <= next_gap;
+        in_entry  <= 1'b0;
+        after_ok  <= next_ok & pend_near & ~pend_moved;
+        for (int q = 0; q < NQ; q++)
+          capped[q] <= next_ok & (next_gap < {3'b000, next_rel[q]});
+      end else begin
+        after_gap <= after_diff[15:0];
+        in_entry  <= pending & pend_near & after_le0;
+        after_ok  <= pending & pend_near & ~pend_moved & g_live;
+        for (int q = 0; q < NQ; q++)
+          capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, g_rel[q]});
       end
 
       // applied entry and output candidates
@@ -659,32 +744,83 @@ module gate_exec
         ahead_ttc  <= step_ttc;
         if (primed != 2'd2)
           primed <= primed + 2'd1;
-        if (apply) begin
-          g_mask        <= next_mask;
-          g_rem         <= next_length;
-          g_rel         <= next_rel;
-          g_change_next <= next_change;
-          change_dist   <= change_after;
-          change_far    <= after_far;
-        end else begin
+        if (!g_hold)
           g_rem <= g_rem - 32'd1;
+      end
+
+      if (change_step && next_usable) begin
+        g_mask        <= next_mask;
+        g_rem         <= next_length;
+        g_rel         <= next_rel;
+        g_change_next <= 1'b0;
+        integrated    <= 1'b0;
+        oper_base     <= pending_base;
+        oper_cycle    <= pending_cycle;
+        oper_length   <= pending_length;
+        oper_list     <= pending_list;
+        pending       <= 1'b0;
+        list_running  <= 1'b1;
+      end
+
+      if (cut_step) begin
+        g_mask        <= cut_mask;
+        g_rem         <= {16'd0, pend_gap} - 32'd1;
+        g_change_next <= 1'b1;
+        cut_valid     <= 1'b0;
+      end
+
+      if (chain_step && next_usable) begin
+        g_mask <= next_mask;
+        g_rel  <= next_rel;
+        if (chain_trunc) begin
+          g_rem         <= {16'd0, pend_gap} - 32'd1;
+          g_change_next <= 1'b1;
+          integrated    <= 1'b1;
+        end else begin
+          g_rem <= next_length;
+        end
+        if (chain_cut) begin
+          cut_valid  <= 1'b1;
+          cut_mask   <= peek_mask;
+          integrated <= 1'b1;
         end
       end
 
-      if (change_now) begin
-        oper_base    <= pending_base;
-        oper_cycle   <= pending_cycle;
-        oper_length  <= pending_length;
-        oper_list    <= pending_list;
-        pending      <= 1'b0;
-        list_running <= 1'b1;
+      if (trunc_now) begin
+        g_rem         <= {16'd0, pend_gap} - {31'd0, advance};
+        g_hold        <= 1'b0;
+        g_change_next <= 1'b1;
+        integrated    <= 1'b1;
+      end
+
+      if (cut_now) begin
+        cut_valid  <= 1'b1;
+        cut_mask   <= next_mask;
+        integrated <= 1'b1;
+      end
+
+      // change request; one arriving with the change itself becomes the next pending change
+      if (request_seen)
+        pending_known <= probe_future;
+
+      if (request) begin
+        pending        <= 1'b1;
+        pending_known  <= 1'b1;
+        pending_time   <= admin_base;
+        pending_base   <= admin_base;
+        pending_cycle  <= admin_cycle;
+        pending_length <= (admin_length > 8'd128) ? 8'd128 : admin_length;
+        pending_list   <= cfg_wdata[1];
       end
 
       if (restart) begin
-        pc_state    <= PC_LEAD;
-        reload_seen <= reload_seen | reload;
-        wait_armed  <= 1'b0;
-        g_live      <= 1'b0;
+        pc_state      <= PC_LEAD;
+        reload_seen   <= reload_seen | reload;
+        g_live        <= 1'b0;
+        g_hold        <= 1'b0;
+        g_change_next <= 1'b0;
+        integrated    <= 1'b0;
+        cut_valid     <= 1'b0;
       end else begin
         case (pc_state)
           PC_IDLE: ;
@@ -719,6 +855,7 @@ module gate_exec
                 oper_length  <= pending_length;
                 oper_list    <= pending_list;
                 pending      <= 1'b0;
+                pend_near    <= 1'b0;
                 list_running <= 1'b1;
                 pc_state     <= PC_SYNC_SET;
               end else begin
@@ -741,15 +878,16 @@ module gate_exec
               pc_state      <= PC_OPER;
             end
 
+          // no list yet: the idle entry runs until the first change
           PC_OPER:
-            if (list_running)
+            if (list_running) begin
               pc_state <= PC_OPER_W;
-            else if (pending)
-              pc_state <= PC_WAIT_W;
-            else begin
-              pc_state    <= PC_IDLE;
-              reload_done <= reload_seen;
-              reload_seen <= 1'b0;
+            end else begin
+              g_live   <= 1'b1;
+              g_hold   <= 1'b1;
+              g_mask   <= '0;
+              primed   <= '0;
+              pc_state <= PC_PRIME;
             end
 
           PC_OPER_W:
@@ -764,38 +902,12 @@ module gate_exec
             if (div_done)
               pc_state <= PC_SYNC_SET;
 
-          // no list yet: sleep until the first change is near
-          PC_WAIT_W:
-            if (alu_done) begin
-              wait_time   <= alu_result;
-              wait_armed  <= 1'b1;
-              pc_state    <= PC_IDLE;
-              reload_done <= reload_seen;
-              reload_seen <= 1'b0;
-            end
-
           PC_SYNC_SET: pc_state <= PC_SYNC_SET_W;
 
           PC_SYNC_SET_W:
             if (alu_done) begin
               sync_time <= alu_result;
-              pc_state  <= PC_DIST;
-            end
-
-          PC_DIST:
-            if (pending)
-              pc_state <= PC_DIST_W;
-            else begin
-              change_dist <= '0;
-              change_far  <= 1'b1;
-              pc_state    <= PC_LOCATE;
-            end
-
-          PC_DIST_W:
-            if (alu_done) begin
-              change_dist <= alu_result;
-              change_far  <= 1'b0;
-              pc_state    <= PC_LOCATE;
+              pc_state  <= PC_LOCATE;
             end
 
           PC_LOCATE: pc_state <= PC_LOCATE_W;
@@ -806,9 +918,7 @@ module gate_exec
               g_mask        <= next_mask;
               g_rem         <= next_length;
               g_rel         <= next_rel;
-              g_change_next <= next_change;
-              change_dist   <= change_after;
-              change_far    <= after_far;
+              g_change_next <= 1'b0;
               pc_state      <= PC_SYNC;
             end
 

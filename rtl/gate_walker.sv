@@ -11,14 +11,10 @@ module gate_walker
   input  logic                  locate,         // skip entries until the one holding the target
   input  logic [6:0]            start_index,
   input  logic [31:0]           start_left_m1,  // ns left in the cycle at the start entry, minus one
-  input  logic                  start_new,      // start entry belongs to the pending list
   input  logic                  list,           // list of this walk (address bit 7)
   input  logic [31:0]           cycle,          // cycle time of this walk's list
   input  logic [7:0]            length,         // entries of this walk's list, 1..128
   input  logic [31:0]           target_m1,      // locate: cycle minus one minus the position
-  input  logic [33:0]           change_dist,    // pending change minus start of the start entry
-  input  logic                  change_far,
-  input  logic [31:0]           new_cycle,      // cycle time of the pending list
 
   // LIST MEMORY
   output logic                  read_request,
@@ -32,11 +28,14 @@ module gate_walker
   output logic                  walk_done,
   output logic [NUM_QUEUES-1:0] next_mask,
   output logic [31:0]           next_length,
-  output logic                  next_change,    // next entry is followed by the pending list
   output logic [NUM_QUEUES-1:0][12:0] next_rel, // close minus end of the next entry, 8191 far
   output logic [6:0]            after_index,
   output logic [31:0]           after_left_m1,
-  output logic                  after_new,
+
+  // ENTRY AFTER THE NEXT ONE
+  output logic                  peek_ready,
+  output logic [NUM_QUEUES-1:0] peek_mask,
+  output logic [31:0]           peek_length,
 
   output logic                  err_corrected,
   output logic                  err_uncorrectable
@@ -50,13 +49,9 @@ module gate_walker
   logic        seeking;
   logic        first;
   logic        walk_list;
-  logic        walk_new;
   logic [31:0] cycle_m1;
   logic [6:0]  last_index;
   logic [31:0] seek_m1;      // cycle - 1 - target
-  logic [33:0] gap;
-  logic        gap_far;
-  logic [31:0] new_cycle_m1;
 
   // PIPELINE VALIDS
   logic        valid_a;
@@ -79,7 +74,10 @@ module gate_walker
   logic [63:0] word_b;
 
   // DECODE
+  // mask bits at or above NUM_QUEUES and the zero field are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [55:0] decoded;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        single;
   logic        double;
 
@@ -128,67 +126,49 @@ module gate_walker
   // LOOK-AHEAD
   logic [NUM_QUEUES-1:0] open_run;
   logic [12:0]           offset;
-  logic [12:0]           cap;
   logic [NUM_QUEUES-1:0][12:0] rel;
 
   logic        zero_e;
-  logic        change_cut;
-  logic [33:0] gap_left;
-  logic [12:0] first_cap;
-  logic        cap_hit;
   logic        beyond;
   logic [NUM_QUEUES-1:0] closing;
   logic [NUM_QUEUES-1:0] still_open;
   logic [13:0] offset_sum;
   logic [12:0] offset_next;
 
-  assign zero_e     = (length_e == '0);
-  assign change_cut = ~gap_far & (gap <= {2'b00, length_e});
-  assign gap_left  = gap - {2'b00, length_e};
-  assign first_cap  = (gap_far || gap_left > 34'(HORIZON)) ? FAR : gap_left[12:0];
-  assign cap_hit    = (cap != FAR) && (offset >= cap);
-  assign beyond     = offset > HORIZON;
-  assign closing    = open_run & ~mask_e;
-  assign still_open = open_run & mask_e;
-  assign offset_sum = {1'b0, offset} + {1'b0, length_e[12:0]};
+  assign zero_e      = (length_e == '0);
+  assign beyond      = offset > HORIZON;
+  assign closing     = open_run & ~mask_e;
+  assign still_open  = open_run & mask_e;
+  assign offset_sum  = {1'b0, offset} + {1'b0, length_e[12:0]};
   assign offset_next = (length_e[31:13] != '0 || offset_sum[13]) ? FAR : offset_sum[12:0];
 
+  // the walk always reads the entry after the next one, for the change look-ahead
   logic finish;
-  assign finish = valid_e & ~zero_e & ~seeking &
-                  (first ? (change_cut | (mask_e == '0))
-                         : (cap_hit | beyond | (still_open == '0)));
-  assign kill = start | abort | finish;
+  assign finish = valid_e & ~zero_e & ~seeking & ~first & (beyond | (still_open == '0));
+  assign kill   = start | abort | finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active       <= 1'b0;
-      seeking      <= 1'b0;
-      first        <= 1'b0;
-      walk_list    <= 1'b0;
-      walk_new     <= 1'b0;
-      cycle_m1     <= '0;
-      last_index   <= '0;
-      seek_m1      <= '0;
-      gap         <= '0;
-      gap_far     <= 1'b1;
-      new_cycle_m1 <= '0;
-      read_index   <= '0;
-      left_m1      <= '0;
+      active     <= 1'b0;
+      seeking    <= 1'b0;
+      first      <= 1'b0;
+      walk_list  <= 1'b0;
+      cycle_m1   <= '0;
+      last_index <= '0;
+      seek_m1    <= '0;
+      read_index <= '0;
+      left_m1    <= '0;
     end else begin
       if (start) begin
-        active       <= 1'b1;
-        seeking      <= locate;
-        first        <= 1'b1;
-        walk_list    <= list;
-        walk_new     <= start_new;
-        cycle_m1     <= cycle - 32'd1;
-        last_index   <= 7'(length - 8'd1);
-        seek_m1      <= target_m1;
-        gap         <= change_dist;
-        gap_far     <= change_far;
-        new_cycle_m1 <= new_cycle - 32'd1;
-        read_index   <= start_index;
-        left_m1      <= locate ? cycle - 32'd1 : start_left_m1;
+        active     <= 1'b1;
+        seeking    <= locate;
+        first      <= 1'b1;
+        walk_list  <= list;
+        cycle_m1   <= cycle - 32'd1;
+        last_index <= 7'(length - 8'd1);
+        seek_m1    <= target_m1;
+        read_index <= start_index;
+        left_m1    <= locate ? cycle - 32'd1 : start_left_m1;
       end else begin
         if (abort || finish)
           active <= 1'b0;
@@ -290,72 +270,56 @@ module gate_walker
   // RESULTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_ready  <= 1'b0;
-      walk_done   <= 1'b0;
-      next_mask   <= '0;
-      next_length <= '0;
-      next_change <= 1'b0;
-      after_index <= '0;
+      next_ready    <= 1'b0;
+      walk_done     <= 1'b0;
+      next_mask     <= '0;
+      next_length   <= '0;
+      after_index   <= '0;
       after_left_m1 <= '0;
-      after_new   <= 1'b0;
-      open_run    <= '0;
-      offset      <= '0;
-      cap         <= FAR;
-      rel         <= {NUM_QUEUES{FAR}};
+      peek_ready    <= 1'b0;
+      peek_mask     <= '0;
+      peek_length   <= '0;
+      open_run      <= '0;
+      offset        <= '0;
+      rel           <= {NUM_QUEUES{FAR}};
     end else if (start) begin
       next_ready <= 1'b0;
       walk_done  <= 1'b0;
+      peek_ready <= 1'b0;
     end else if (valid_e && !zero_e && !seeking) begin
       if (first) begin
-        next_ready  <= 1'b1;
-        next_mask   <= mask_e;
-        offset      <= '0;
-        if (change_cut) begin
-          next_length <= gap[31:0];
-          next_change <= 1'b1;
-          after_index <= '0;
-          after_left_m1 <= new_cycle_m1;
-          after_new   <= 1'b1;
-          open_run    <= '0;
-          walk_done   <= 1'b1;
-          rel         <= '0;
-        end else begin
-          next_length <= length_e;
-          next_change <= 1'b0;
-          after_index <= next_index_e;
-          after_left_m1 <= next_left_e;
-          after_new   <= walk_new;
-          open_run    <= mask_e;
-          cap         <= first_cap;
-          walk_done   <= (mask_e == '0);
-          rel         <= {NUM_QUEUES{FAR}};
-        end
-      end else if (cap_hit) begin
-        for (int q = 0; q < NUM_QUEUES; q++)
-          if (open_run[q])
-            rel[q] <= cap;
-        open_run  <= '0;
-        walk_done <= 1'b1;
-      end else if (beyond) begin
-        walk_done <= 1'b1;
+        next_ready    <= 1'b1;
+        next_mask     <= mask_e;
+        next_length   <= length_e;
+        after_index   <= next_index_e;
+        after_left_m1 <= next_left_e;
+        open_run      <= mask_e;
+        offset        <= '0;
+        rel           <= {NUM_QUEUES{FAR}};
       end else begin
-        for (int q = 0; q < NUM_QUEUES; q++)
-          if (closing[q])
-            rel[q] <= offset;
-        open_run  <= still_open;
-        offset    <= offset_next;
-        walk_done <= (still_open == '0);
+        if (!peek_ready) begin
+          peek_ready  <= 1'b1;
+          peek_mask   <= mask_e;
+          peek_length <= length_e;
+        end
+        if (beyond) begin
+          walk_done <= 1'b1;
+        end else begin
+          for (int q = 0; q < NUM_QUEUES; q++)
+            if (closing[q])
+              rel[q] <= offset;
+          open_run  <= still_open;
+          offset    <= offset_next;
+          walk_done <= (still_open == '0);
+        end
       end
     end
   end
 
   // an unfinished walk reports the first entry it has not seen as the close
-  logic [12:0] partial;
-  assign partial = (offset < cap) ? offset : cap;
-
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++)
-      next_rel[q] = (!walk_done && open_run[q]) ? partial : rel[q];
+      next_rel[q] = (!walk_done && open_run[q]) ? offset : rel[q];
   end
 
 endmodule

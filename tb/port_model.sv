@@ -320,6 +320,7 @@ package port_model;
     // Mask at t, refreshing the cached entry
     function logic [19:0] mask_at(longint t);
       int idx;
+      apply_pending(t);
       if (!gate_enable)
         return '1;
       if (!oper_valid)
