@@ -6,10 +6,13 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and reported the faults they could show. Every finding below held, and the
 plan now carries its fix. Rows 1 to 17 come from the first review. Rows 18 to
-23 come from a second review of the revised plan.
+23 come from a second review of the revised plan. Row 24 is a fault that we
+found during implementation.
 
 Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
-says what each one drives and checks.
+says what each one drives and checks. The floorplan check, the early sign-off
+check, equivalence and the flow's placed timing run in CI at both levels.
+Checks marked "at sign-off" need the routed layout and have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,8 @@ says what each one drives and checks.
        judged against a 50 us entry ran into a list change 300 ns away.
      - serious
      - A look-ahead walker finds each queue's next close up to the horizon, and
-       a pending list change counts as a close. The shortest entry for an exact
-       look-ahead is stated (64 ns planned).
+       a pending list change counts as a close. The look-ahead is exact for
+       entries of 64 ns or more.
      - ``test=gates``
    * - 2
      - MAC ready to grant took seven registers, which met the limit of seven
@@ -44,7 +47,7 @@ says what each one drives and checks.
      - Fields are compared under their valid, every register reaching the
        comparator is reset, only uncorrectable errors are compared, decode
        latency is fixed, and gate entries are written whole.
-     - sign-off gate-level runs from random starts, ``test=ecc``
+     - ``test=safety``, gate-level runs from random starts at sign-off
    * - 4
      - Release and reload were not sequenced. A flipped slope in copy B survived
        the reload and diverged again, and a release 20 ns after quarantine
@@ -52,7 +55,8 @@ says what each one drives and checks.
      - serious
      - Software rewrites the configuration, and its release starts a second
        reload. The port opens only when both copies report it done and agree.
-     - ``test=lockstep``
+     - ``test=safety`` (a double-bit gate entry that survives a reload until
+       rewritten, a release written during the first reload)
    * - 5
      - The APB handshake did not survive a reset of one domain. A write cut by
        a core reset ended with an error but was performed after the reset, and
@@ -61,7 +65,7 @@ says what each one drives and checks.
      - Each domain's reset clears both ends of the handshake, the bridge
        answers with an error until the ends agree, and an access that ends
        with an error has no effect.
-     - ``test=resets``
+     - ``test=resets`` (each reset in each ``clk_apb`` cycle of a transfer)
    * - 6
      - Port handshakes lagged the reset pipeline. ``enq_ready`` took descriptors
        for several cycles after the reset fell and lost them, and at release an
@@ -70,7 +74,8 @@ says what each one drives and checks.
      - The asynchronously asserted reset forces ``enq_ready`` and
        ``mac_grant_valid`` low, and ``enq_ready`` rises after the last
        partition stage leaves reset.
-     - ``test=resets``
+     - ``test=resets`` (core reset in mid-traffic, an enqueue in the first
+       cycle after release)
    * - 7
      - A grant held across a fall of MAC ready could overrun its gate. A frame
        that fitted with 3 cycles to spare went out ten cycles late.
@@ -78,7 +83,8 @@ says what each one drives and checks.
      - The MAC holds ready until a transfer, so the transfer comes a fixed delay
        after the decision and the fit check adds it. A later transfer counts as
        a protocol error.
-     - MAC rule assertions in every run, ``test=latency``, ``test=gates``
+     - ``test=latency`` (a late transfer counted once), the grant check of
+       every run (no frame ends after its gate closes)
    * - 8
      - Clock gates held open by case analysis left every top register and
        partition clock pin unclocked in the flow, and registers behind
@@ -86,23 +92,24 @@ says what each one drives and checks.
      - serious
      - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, and the
        partition's timing views are written with them free.
-     - CI check for unconstrained endpoints, sign-off ``constrained`` and
-       ``slack`` in both modes
+     - early sign-off check (``constrained``) in CI, both modes, both levels
    * - 9
      - The outline was sized from the unscanned cell area (4,800 um² for
        32,000 cells), so a core at 63% after synthesis ended at 72 to 78% on
        the final layout.
      - serious
-     - The outline is sized from the scanned area plus about 15%, plus the
-       SRAMs: 165 um by 103 um, and a top of about 735 um by 250 um.
-     - floorplan check of utilization, die area goal
+     - The flow sizes the outline from the scanned area plus 15% and the
+       taps, plus the SRAMs, on every run. The latest placement gave a
+       partition of 200.3 um by 126.1 um and a top of 844.7 um by 313.2 um.
+     - floorplan check in CI (utilization of the placed design),
+       utilization of the final layout at sign-off
    * - 10
      - SRAM shift power could not come to 0.4 mW. The Liberty charges 1.345 pJ
        an edge, about 1 mW at 312.5 MHz, and ``macro_mw`` can only add to it.
      - serious
      - A clock gate stops the SRAM clocks in test mode, and ``macro_mw`` is the
        specified power less the Liberty power.
-     - power report per SRAM in each mode's sign-off run
+     - power report per SRAM in each mode at sign-off
    * - 11
      - Global settings had no path into the copies. A 64-byte CAN XL frame with
        16 bytes of overhead took 100 cycles but was timed as 84, and error
@@ -110,7 +117,8 @@ says what each one drives and checks.
      - serious
      - Global settings are broadcast to shadow registers in every copy, and
        injection carries a copy select.
-     - ``test=canxl``, ``test=lockstep``
+     - ``test=queues`` (64-byte CAN XL frames with 16 bytes of overhead take
+       100 cycles), ``test=apb`` (shadows in every port), ``test=safety``
    * - 12
      - A queue number at or above ``NUM_QUEUES`` could address an SRAM with an
        unknown value.
@@ -122,7 +130,7 @@ says what each one drives and checks.
        clocks and can glitch it.
      - minor
      - ``test_mode`` changes only while both resets are asserted.
-     - ``test=shift``
+     - ``test=shift`` (``test_mode`` set and cleared under both resets)
    * - 14
      - A positive credit cleared whenever the queue emptied would also clear
        during the queue's own transmission.
@@ -137,29 +145,31 @@ says what each one drives and checks.
      - minor
      - The fit check uses 0.8 ns a byte plus the fixed decision delay, and the
        offset covers only the time distribution.
-     - ``test=gates``
+     - the grant check of every run (close no nearer than 4 ns plus the wire
+       time, to the ns), ``test=gates``
    * - 16
      - A separate macro clock tree would put its offset on every SRAM input
        path and cost hold buffers beyond 7%.
      - minor
      - The SRAM clock pins hang on the register tree.
-     - hold-buffer share check
+     - hold-buffer share in the flow's routing reports, and at sign-off
    * - 17
      - At 16 queues the partition may exceed 32,000 cells, and the top may come
        well under 24,000.
      - minor
      - ``NUM_QUEUES`` is set from the first synthesis, and an estimate still
-       missed is corrected in the specification.
-     - sign-off ``size`` check at first synthesis
+       missed is corrected in the specification. It is 8, and the partition
+       has about 58,000 cells.
+     - the first synthesis run record, the specification's corrected sizes
    * - 18
      - Sign-off's mode SDCs set ``test_mode`` and ``scan_en`` by case analysis,
        so clock gates held open pass no edge and the registers behind them go
        unclocked in the analysis.
      - serious
-     - The timer used at sign-off times registers behind such gates (to be
-       confirmed by a run), and the flow's SDC leaves the pins free.
-     - sign-off ``constrained`` and ``slack`` in both modes, in the sign-off run
-       of each mode (pending)
+     - The flow's SDC leaves the test pins free, and the sign-off timer times
+       registers behind gates held open by case analysis.
+     - early sign-off check in CI, whose ``constrained`` item must pass in
+       both modes at both levels
    * - 19
      - One stored close time per queue lost closes that the walker had passed.
        With open, closed, open, closed entries of 200 ns and a 1.2 us horizon,
@@ -167,7 +177,7 @@ says what each one drives and checks.
      - serious
      - The executor keeps the walked entries over the horizon and derives each
        queue's next close from the applied entry onward.
-     - ``test=gates``
+     - ``test=gates`` (open, closed, open, closed entries of 200 ns)
    * - 20
      - Counting the horizon's end and cycle ends as closes blocked legal frames
        for good. A 1,522-byte CAN XL frame with 60 bytes of overhead never fitted
@@ -176,7 +186,8 @@ says what each one drives and checks.
      - serious
      - The horizon (4096 ns) covers the longest wire time with overhead, the
        decision delay and the walk latency. A cycle end is not a close.
-     - ``test=gates``
+     - ``test=gates`` (long frames on an always-open list with a 1,000 ns
+       cycle)
    * - 21
      - A quarantined port could stop enqueue for all eight ports, by holding its
        back-pressure on the shared enqueue interface.
@@ -184,20 +195,34 @@ says what each one drives and checks.
      - Descriptors for a disabled, quarantined or reloading port are taken,
        dropped and counted at the top, whatever that partition's
        back-pressure.
-     - ``test=lockstep``
+     - ``test=safety`` (an enqueue for a quarantined port while the others
+       run), ``test=apb`` (a disabled port)
    * - 22
      - A step in network time, or a change time already past, left the
        executor walking entry by entry for minutes (a change time a few hours
        back with 64 ns entries).
      - serious
-     - A backward step, a forward step over 65,536 ns in one cycle, or a past
-       change time blocks selection and reruns the position calculation in
-       both copies, without flushing queues.
-     - ``test=gates``
+     - Any change of the time other than 0 or +1 ns in a cycle, or a change
+       time less than 16 ns ahead or already past, blocks selection and
+       reruns the position calculation in both copies, for about 386 ns,
+       without flushing queues.
+     - ``test=steps``
    * - 23
      - The scan ports run on divided clocks whose phase was not visible at the
        boundary, so a tester could not tell which edge clocks a chain.
      - serious
      - The new output ``scan_phase`` shows the ring phase, and the scan ports
        are specified and timed against the group clocks.
-     - ``test=shift``, shift-mode SDC
+     - ``test=shift`` (``scan_phase`` every fourth cycle), the shift-mode SDC
+       (chains timed against their group clocks)
+   * - 24
+     - The first placement of the top missed by 2.5 ns. Resets and control
+       signals crossed the die from the west band in one cycle and fanned out
+       to every flop inside the far partitions, and the output forces ran
+       from the west band to the north and south pins.
+     - serious
+     - A band slice beside each partition holds the last stage of every
+       signal into it and the first stage back. The partition registers its
+       reset once per copy, and the output forces come from reset
+       synchronizers beside their pins.
+     - placed timing in CI's flow run, both levels

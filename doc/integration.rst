@@ -6,8 +6,8 @@ Tropicbird-TSN is delivered as one hard block, ``tropicbird_tsn``, with its
 eight port partitions placed inside it. It sits between the switch core and
 gPTP block to the north, the eight egress MACs to the south, and the APB
 interconnect, reset and clock sources, safety island and tester to the west.
-Its first outline estimate is 735 um by 250 um. The final outline comes with
-the hand-off views.
+Its latest placement, recorded as Band slices and fences, is 844.7 um by
+313.2 um. The final outline comes with the hand-off views.
 
 These notes give what chip integration needs beyond the port and register
 rules, which are in the interface specification.
@@ -42,7 +42,8 @@ Pins
 
 The south pins come in port order from west to east, 66 for each port. Ports
 2c and 2c+1 leave from the block's column c, so the MACs of two ports share
-each quarter of the south edge.
+each quarter of the south edge. The north pins sit together at the centre of
+the north edge. ``rst_core_n`` stands at the south end of the west edge.
 
 ``safety_quarantine[p]`` is the registered quarantine flag of port p. It is 0
 after reset.
@@ -68,16 +69,19 @@ Resets and start-up
 
 Both resets are active low and may come from any source. Each asserts
 asynchronously and is released inside the block through its own synchronizer.
-The minimum lengths, and what a reset of one domain alone does, are given in
-the interface specification under Resets.
+The minimum lengths are 3.2 ns for ``rst_core_n`` (four ``clk_core`` cycles) and
+10 ns for ``rst_apb_n`` (one ``clk_apb`` cycle). Their derivation, and what a
+reset of one domain alone does, are given in the interface specification
+under Resets.
 
 A start-up goes as follows:
 
 #. Assert both resets with both clocks running, and set ``test_mode`` for the
    mode wanted while both are asserted.
 #. Release the resets in either order.
-#. APB accesses may end with ``apb_pslverr`` for a short time after the
-   release, until both ends of the bridge agree. Software retries them.
+#. APB accesses end with ``apb_pslverr`` for up to about 8 ``clk_apb`` cycles
+   after the release, until both ends of the bridge agree. Software retries
+   them.
 #. ``enq_ready`` rises once every partition has left reset. Until software
    enables a port, the block takes that port's descriptors and drops them, and
    counts them.
@@ -147,7 +151,8 @@ For a chain of group g, the tester may change ``scan_in`` up to 1.28 ns after
 an edge of group g and must hold it until the group's next edge. The block's
 ``scan_out`` for that chain is valid from 1.92 ns after an edge of group g
 until the group's next edge. Both figures are 40% of the 3.2 ns group period,
-taken outside the block.
+taken outside the block. In shift the APB pins have the same 1.28 ns against
+group 0's edges, and ``scan_phase`` has 320 ps against ``clk_core``.
 
 The chain lengths and the flops on each chain come with the chain and group
 map at hand-off.
@@ -174,7 +179,7 @@ enqueue                    360 ps          ``clk_core``
 ``safety_quarantine``      440 ps out      ``clk_core``
 APB                        4 ns            ``clk_apb``
 scan ports (shift)         1.28 ns         group clock of the chain
-``scan_phase`` (shift)     320 ps out      ``clk_core``
+``scan_phase``             320 ps out      ``clk_core``
 ========================== =============== ==================================
 
 The MAC budget is the tightest, with 280 ps left inside the block. The MAC's
@@ -190,7 +195,7 @@ Power and IR drop
 -----------------
 
 VDD and VSS bumps stand over the whole block at a 50 um pitch for each rail,
-about 14 by 5 of each, on the M9 and M8 straps. The block keeps its own static
+about 17 by 6 of each, on the M9 and M8 straps. The block keeps its own static
 drop, from the bumps to any cell, within 3% of each rail at 1.25 times the
 workload power, which is 2.4% at the workload power (0.6% inside the
 partitions and 1.8% in the top). The drop in the package and bumps is the
@@ -204,7 +209,7 @@ yet.
 Layers
 ------
 
-The block routes signals on M1 to M7 and supplies on M8 and M9, over its whole
+The block routes signals on M2 to M7 and supplies on M8 and M9, over its whole
 area. The chip should not route over it.
 
 

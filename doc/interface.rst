@@ -106,25 +106,25 @@ with 10 fF in the constraints. Bus bit 0 is the least significant.
      - in
      - 1 each
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``apb_paddr``
      - in
      - 16
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``apb_pwdata``
      - in
      - 32
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``apb_pstrb``
      - in
      - 4
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``apb_pprot``
      - in
@@ -136,13 +136,13 @@ with 10 fF in the constraints. Bus bit 0 is the least significant.
      - out
      - 32
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
      - ``clk_apb``
-     - 4 ns
+     - 4 ns (1.28 ns in shift)
      - west
    * - ``test_mode``
      - in
@@ -160,19 +160,19 @@ with 10 fF in the constraints. Bus bit 0 is the least significant.
      - in
      - 36
      - group clock of the chain
-     - 1.28 ns (shift)
+     - 1.28 ns (shift), 80 ps (``func``)
      - west
    * - ``scan_out``
      - out
      - 36
      - group clock of the chain
-     - 1.28 ns (shift)
+     - 1.28 ns (shift), 80 ps (``func``)
      - west
    * - ``scan_phase``
      - out
      - 1
-     - ``clk_core`` (shift)
-     - 320 ps (shift)
+     - ``clk_core``
+     - 320 ps
      - west
 
 Port p's grant uses ``mac_grant_valid[p]``, ``mac_grant_ready[p]`` and
@@ -186,8 +186,11 @@ every cycle whose number modulo 4 is g, so each group shifts at 312.5 MHz and
 800 ps after the group before it. ``scan_phase`` is 1 in each ``clk_core`` cycle
 that begins with an edge that clocks group 0, so a tester that samples it at a
 rising edge sees 1 one edge after each edge of group 0. It is 0 in the other
-three cycles, and whenever ``test_mode`` is 0. Its budget is 40% of the core period, as the scan
-ports have 40% of the 3.2 ns group period.
+three cycles, and whenever ``test_mode`` is 0. Its budget is 40% of the core
+period, as the scan ports have 40% of the 3.2 ns group period. In shift every
+register of the top is on group 0's clock, and the functional pins keep their
+budgets against that clock, except the APB pins, which the tester drives with
+40% of the shift period outside.
 
 Functional mode has ``test_mode`` = 0 and ``scan_en`` = 0. Shift mode has both
 at 1. In test mode ``enq_ready``, ``mac_grant_valid``, ``safety_quarantine``,
@@ -301,10 +304,14 @@ that fails:
 #. the queue holds fewer descriptors than ``Q_SIZE`` (else ``DROP_FULL``).
    A queue with ``Q_SIZE`` = 0 drops every descriptor this way.
 
-A descriptor taken into a queue is eligible for a grant from a fixed number of
-cycles after its transfer at the pins (the enqueue latency, figure *to be
-confirmed* by the queue manager's design). Within a queue, descriptors are
-granted in the order they were taken.
+A descriptor transferred at the pins in cycle t reaches its partition's pins
+in cycle t + 3 and the copies in cycle t + 4. The copies accept or drop it in
+cycle t + 6. If its queue was empty, it is in the queue's head cache, and
+eligible, from cycle t + 9, so its grant can appear at the MAC pins from cycle
+t + 13. Otherwise it waits behind the queue's earlier descriptors, and the
+next head of a queue is cached 12 cycles after the decision that removed the
+previous one. Within a queue, descriptors are granted in the order they were
+taken.
 
 Every descriptor taken at the pins is granted, still held in a queue, counted
 in one of ``ENQ_DROP``, ``DROP_QUEUE``, ``DROP_LENGTH``, ``DROP_FULL`` and
@@ -365,7 +372,7 @@ In decision cycle e a copy grants queue q when all of these hold:
   ``DECISION_DELAY_NS``),
 * no higher-numbered queue meets all of the above.
 
-Queue 15 (with 16 queues) has the highest priority. The head descriptor is
+With ``NUM_QUEUES`` at 8, queue 7 has the highest priority. The head descriptor is
 removed from its queue in the decision cycle. Grants of one port are at least
 84 cycles apart, and back-to-back minimum frames leave exactly 84 cycles apart.
 
@@ -413,8 +420,9 @@ Software writes an entry by loading ``GCL_STAGE_MASK`` and
 ``GCL_STAGE_INTERVAL`` and then writing the entry's absolute index to
 ``GCL_WRITE``, which stores the pair as one word. Entries are not readable.
 Before it requests a list of n entries, software must have written all n of
-them since reset. Intervals must be at least 1 ns, the cycle time at least
-1 ns and the length 1 to 128. Other values give an undefined schedule.
+them since reset. An entry with an interval of 0 is skipped. A request with
+``ADMIN_CYCLE`` or ``ADMIN_LEN`` at 0 is ignored, and a length above 128 is
+taken as 128.
 
 Entry timing
 ------------
@@ -438,7 +446,8 @@ List change
 A write of ``GATE_CTRL`` with bit 8 set requests a change. It takes
 ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LEN`` and the admin select
 ``GATE_CTRL[1]`` as they are after the write, and sets ``PORT_STATUS[1]``. Let B
-be ``ADMIN_BASE`` and ``now_ns`` the time in the cycle the request arrives.
+be ``ADMIN_BASE`` and ``now_ns`` the copies' time in the cycle the request
+reaches them.
 
 * If B is later than ``now_ns``, the change time is B.
 * Otherwise the change time is the first B + kT (T = ``ADMIN_CYCLE``) later
@@ -448,13 +457,43 @@ At the change time the operational list stops, truncating its running entry,
 and the requested list starts its entry 0. ``OPER_BASE`` then reads the change
 time, ``OPER_CYCLE`` and ``OPER_LEN`` the requested values, ``PORT_STATUS[0]``
 the requested list, ``PORT_STATUS[1]`` reads 0 and ``PORT_STATUS[2]`` reads 1.
-A request while another is pending replaces it. A request that arrives in the
-cycle in which a pending change is applied becomes the next pending change.
 A change can name the list that is already operational, which restarts it at
-the change time with the new base, cycle and length.
+the change time with the new base, cycle and length. List changes are made
+whatever the gate enable, which only chooses between the operational list and
+all gates open.
 
-List changes are made whatever the gate enable, which only chooses between the
-operational list and all gates open.
+Whether a change blocks selection depends on how far ahead of ``now_ns`` it
+is requested. The table holds for lists whose entries, as they run after
+truncation at the cycle end, are all at least 64 ns long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request
+     - Behaviour
+   * - B at least 64 ns after ``now_ns``
+     - No block. Gate state and closes are exact.
+   * - B 16 to 63 ns after ``now_ns``
+     - No block. Gate state is exact. During entry 0 of the new list the
+       reported close may be earlier than the true one, never later.
+   * - B less than 16 ns after ``now_ns``, or not later than it
+     - Position calculation. Selection is blocked from the second cycle
+       after the request for 480 to 482 cycles (about 386 ns).
+   * - First list after reset, B later than ``now_ns``
+     - No block. Every gate is closed until B, and exact from it.
+   * - Request while another change is pending
+     - Replaces it. No block if the pending change has not yet been prepared,
+       which starts at most 96 ns before its change time. Otherwise a
+       position calculation.
+   * - Request while a position calculation runs
+     - The calculation restarts.
+   * - Request in the cycle a pending change is applied
+     - The pending change is applied, and the request becomes the next
+       pending change.
+
+Before the first list is applied, every gate is closed with gate enable at 1
+and open with gate enable at 0.
 
 Closes and the fit
 ------------------
@@ -464,52 +503,59 @@ For an open queue q at ``now_ns``, the next close is the earliest of:
 * the start of the first later entry whose mask has bit q clear, looking
   through the rest of this cycle and on into later cycles,
 * the change time of a pending list change, which counts as a close for
-  every queue whatever the requested list holds.
+  every queue whatever the requested list holds, from the 8th cycle after the
+  request reaches the copies.
 
 The end of a cycle is not a close. Entry 0 of the next cycle decides whether
 the gate stays open across it. The executor looks 4096 ns ahead (the
 horizon). A close further away than that is treated as no close, which admits
 any frame, because the longest frame (4095 bytes with 255 bytes of overhead)
-needs 4 + 3496 ns.
+needs 4 + 3496 ns. A closed queue has no fit at all.
 
-The look-ahead is exact at every cycle for lists whose entries are all at
-least 64 ns long (the planned figure, *to be confirmed* by the executor's
-design). With shorter entries the gate state stays exact, but the executor may
-see a close earlier than the true one. It then holds back a frame that would
-have fitted, and never grants one that does not fit.
+The look-ahead is exact at every cycle for lists whose entries, as they run,
+are all at least 64 ns long (``MIN_INTERVAL_NS``). With shorter entries the
+gate state stays exact, but the executor may see a close earlier than the true
+one. It then holds back a frame that would have fitted, and never grants one
+that does not fit.
+
+A double-bit error in a gate entry makes that entry's mask 0, so every gate
+is closed while it runs, in the copy that read it. The error is reported on
+every read of the entry, and each walk that passes the entry reads it again.
 
 Position calculation and time steps
 -----------------------------------
 
 The position calculation finds, from ``now_ns``, the cycle k and the entry of
-the operational list that covers the current time, from the elapsed time
+the operational list that cover the current time, from the elapsed time
 ``now_ns - OPER_BASE`` divided by ``OPER_CYCLE`` and a walk through the
-entries. While it runs, every gate reads closed, so no grant is made, waiting
-credits stay frozen, and queues keep their descriptors. It runs on:
+entries. While it runs, every gate reads closed, whatever the gate enable, so
+no grant is made, waiting credits stay frozen, and queues keep their
+descriptors. It runs on:
 
-* a reload,
-* a change requested with a change time that is not later than ``now_ns``,
-* a backward step of the time (``now_ns`` below its value in the previous
-  cycle),
-* a forward step of more than 65,536 ns in one cycle.
+* a reload, with selection blocked for 480 to 481 cycles, after which the
+  reload is reported done,
+* a change requested less than 16 ns ahead of ``now_ns``, or not later than
+  it, as above,
+* a time step, which is any change of ``now_ns`` from one cycle to the next
+  other than 0 or +1 ns. Selection is blocked for 480 to 481 cycles. In the
+  cycle of the step itself the executor still shows the schedule of the old
+  time.
 
-A forward step of up to 65,536 ns is walked entry by entry. Selection is
-blocked while the executor's position is behind ``now_ns``. A write that lowers
-``TIME_OFFSET`` is a backward step, and one that raises it a forward step.
+A write of ``TIME_OFFSET`` that changes it is a time step. ``ptp_time`` that
+advances with the core clock, 4 ns in every 5 cycles, never makes one.
 
 If the time falls before ``OPER_BASE``, every gate stays closed until
 ``OPER_BASE``. A pending change whose time has passed after a step is treated
-as a change time already past. The time the calculation takes depends on the
-list length (the bound is *to be confirmed* by the executor's design).
+as a change time already past.
 
 
 Time
 ====
 
 ``ptp_time`` is network time in nanoseconds. It passes five register stages
-before a copy uses it: the top's input register, two distribution stages, the
-partition's boundary register, and the copy's register that adds the 16-bit
-``TIME_OFFSET``. So ``now_ns`` in cycle t is ``ptp_time`` sampled in cycle
+before a copy uses it: the top's input register, its row register, the band
+register beside the partition, the partition's boundary register, and the
+copy's register that adds the 16-bit ``TIME_OFFSET``. So ``now_ns`` in cycle t is ``ptp_time`` sampled in cycle
 t - 5 plus ``TIME_OFFSET``. The reset value 4 compensates the 5 cycles (4.0 ns),
 so that ``now_ns`` matches the time at the pins when ``ptp_time`` advances at
 the rate of the core clock. All sixteen copies use the same time in the same
@@ -526,17 +572,21 @@ The block is an APB4 slave on ``clk_apb`` with a 16-bit byte address and 32-bit
 data. ``apb_paddr[1:0]`` is ignored. ``apb_pprot`` is ignored. Reads ignore
 ``apb_pstrb``.
 
-Each access inserts wait states until the core has performed it, so that a
-later access sees its effect. The number of wait states depends on the phase
-of the two clocks and is not fixed. An access that ends with ``apb_pslverr``
-has no effect, and a read that ends with it returns 0. It ends with
-``apb_pslverr`` when:
+An access starts in its setup phase, when ``apb_psel`` is 1 and
+``apb_penable`` is 0. It inserts wait states until the core has performed it,
+so that a later access sees its effect. With ``clk_apb`` at 100 MHz,
+``apb_pready`` is 1 in the 4th cycle of the access phase for a global register
+and in the 5th for a port register. ``apb_pready`` and ``apb_pslverr`` come
+from registers. An access that ends with ``apb_pslverr`` has no effect, and a
+read that ends with it returns 0. It ends with ``apb_pslverr`` when:
 
 * the address is unmapped (0x9000 to 0xFFFF, gaps in a window, or queue
   registers of a queue at or above ``NUM_QUEUES``),
 * it writes a read-only register, except the counters marked WC,
 * it writes a port window with ``apb_pstrb`` other than 4'hF (WC counters
   included),
+* the two copies of the port answer differently (see Lockstep, quarantine
+  and release),
 * the core is in reset, or the two ends of the bridge do not yet agree after a
   reset. Such an access ends in the first cycle of its access phase.
 
@@ -823,8 +873,9 @@ Software must keep the rings of a port apart, keep ``Q_SIZE`` at 512 or less,
 and change ``Q_BASE`` or ``Q_SIZE`` only while the queue is empty. Otherwise
 the queue's content is undefined until the next reload.
 
-A port register read is answered by both copies and compared. The answer of
-copy A is returned.
+A port register access is answered by both copies and compared. When the
+answers agree, copy A's is returned. When they differ, the access ends with
+``apb_pslverr`` and zero data, and the difference counts as a mismatch.
 
 
 Lockstep, quarantine and release
@@ -857,9 +908,12 @@ running, is ignored.
 
 Each new difference counts once more and starts a new reload, whether or not
 the port is quarantined. The copies count uncorrectable reads in their own
-``UNCORRECTABLE`` registers, which then differ, so a read of that register after
-an error in one copy is itself a difference. Software clears it while the port
-is quarantined.
+``UNCORRECTABLE`` registers, and the register is read through the comparator.
+After an error in one copy the two counts differ, so a read of it ends with
+``apb_pslverr`` and zero data and is itself a new difference. Software clears
+the register, with any write, while the port is quarantined and before it
+writes ``RELEASE``. Otherwise the first read after the release quarantines the
+port again.
 
 Error injection
 ===============
@@ -932,36 +986,53 @@ registered reset pipeline, and the partitions leave reset last.
 
 * No port accepts a transfer while the logic behind it is in reset.
   ``enq_ready`` and every ``mac_grant_valid`` are forced to 0 asynchronously
-  when ``rst_core_n`` asserts, and stay 0 until the core has left reset.
-  ``enq_ready`` rises only after the last partition stage has left reset.
-* While ``rst_core_n`` is asserted, an APB access ends at once with
-  ``apb_pslverr``.
+  when ``rst_core_n`` asserts, by reset synchronizers beside their pins, and
+  stay 0 until the core has left reset. ``enq_ready`` first rises at the
+  fourth ``clk_core`` edge after the core synchronizer releases, which is after
+  the last partition stage has left reset.
+* ``safety_quarantine`` is forced to 0 asynchronously too, and is 0 after
+  reset.
 * A reset of the core alone resets every core register, queue, credit and
   counter. Every port is then disabled and not quarantined, and gate entries
-  must be written again before a list is requested. After the reset the APB
-  side answers with ``apb_pslverr`` until both ends of the bridge agree again.
+  must be written again before a list is requested.
 * A reset of the APB domain alone leaves the core scheduling, with its
-  registers, queues and counters unchanged. After it, the bridge answers with
-  ``apb_pslverr`` until both ends agree again.
+  registers, queues and counters unchanged.
+* Each reset clears both ends of the bridge's handshake. From the reset until
+  both ends agree again, every APB access ends with ``apb_pslverr`` and has no
+  effect. Once the APB side has seen the other end down, such an access ends
+  in the first cycle of its access phase.
 * A transfer interrupted by either reset has no effect. For a reset of the APB
   domain alone, "interrupted" means that the reset asserted before the core
   performed the access. A write that the core had already performed is
   complete, although the master never saw it end. No access is performed
   after the reset that interrupted it.
-* Normal answers resume within one minimum reset length of the later release
-  (to be confirmed with those figures).
 * ``test_mode`` changes only while both resets are asserted.
 
 Minimum lengths
 ---------------
 
-``rst_core_n`` must stay asserted for at least *to be confirmed* ns. It must
-cover the two stages of the core reset synchronizer, the stages of the reset
-pipeline up to the last partition register, and the APB side's synchronizer
-of the handshake, which needs two ``clk_apb`` edges plus one period for the
-asynchronous sample to see the core end in reset.
+===============  ==========  ==========================
+Reset            Minimum     In cycles
+===============  ==========  ==========================
+``rst_core_n``   3.2 ns      4 ``clk_core`` cycles
+``rst_apb_n``    10 ns       1 ``clk_apb`` cycle
+===============  ==========  ==========================
 
-``rst_apb_n`` must stay asserted for at least *to be confirmed* ns. It must
-cover the two stages of the APB reset synchronizer, the bridge's own reset
-stage, and the core side's synchronizer of the handshake, which needs two
-``clk_core`` edges plus one period.
+A core reset reaches ``enq_ready``'s register through four stages: the core
+synchronizer, the stage that crosses the die, and the two stages of the
+enqueue unit. The registers behind every ``mac_grant_valid`` and the copies'
+registers are no further away. The local force synchronizers release two or
+three edges after the pin rises. A reset of four cycles spans four edges, so
+the pipeline has cleared every forced register before its force lifts, and
+the release never changes a pin.
+
+The APB synchronizer clears at once and releases at the second ``clk_apb`` edge
+after the pin rises, which resets the bridge's APB end. One ``clk_apb`` cycle
+makes sure that an edge of that clock falls within the reset.
+
+After the later release, accesses end with ``apb_pslverr`` until both ends of
+the bridge agree, at most about 8 ``clk_apb`` cycles. In that time the APB
+synchronizer releases (two edges), the core end sees the APB end down and
+raises its own state, the APB end sees that through its two-flop synchronizer
+and reports itself up, and the core end sees that in turn, two or three core
+cycles later.

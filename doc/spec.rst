@@ -12,26 +12,50 @@ comparator lets a grant out only when both copies agree.
 The core clock is 1.25 GHz, so one cycle is one byte time on a 10 Gb/s line.
 The block is built on ASAP7 in two levels, a port partition that is hardened
 once and placed eight times, and a top that holds the common logic. All
-together it has about 280,000 cells and 48 SRAMs. The rules at its ports and
-registers, with every figure a testbench needs, are given in the interface
-specification.
+together it has about 530,000 placed cells and 48 SRAMs. The rules at its
+ports and registers, with every figure a testbench needs, are given in the
+interface specification.
 
 
 Levels and copies
 =================
 
-========== ================== ============================== ===============
-Level      Module             Instances                      Planned cells
-========== ================== ============================== ===============
-partition  ``tsn_port``       ``u_port0`` to ``u_port7``     32,000 each
-copy       ``port_sched``     ``u_copy_a``, ``u_copy_b``     in the partition
-top        ``tropicbird_tsn``                                24,000 of its own
-========== ================== ============================== ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 18 18
 
-The sizing parameter ``NUM_QUEUES`` (planned 16, accepted 8 to 20) is a constant
-of the package ``tsn_pkg``. It is set after the first synthesis to the value
-whose cell count comes nearest 32,000 per partition. Queue numbers are 5 bits
-wide at every value of the parameter.
+   * - Level
+     - Module
+     - Instances
+     - Synthesized cells
+     - Placed cells
+   * - partition
+     - ``tsn_port``
+     - ``u_port0`` to ``u_port7``
+     - 58,218 each
+     - 63,214 each
+   * - copy
+     - ``port_sched``
+     - ``u_copy_a``, ``u_copy_b``
+     - in the partition
+     - in the partition
+   * - top
+     - ``tropicbird_tsn``
+     -
+     - about 11,400 of its own
+     - 20,533 of its own
+
+The partition's synthesized count comes from the run recorded as First
+synthesis and the queue count, and the placed counts and the top's figures
+from the run recorded as Band slices and fences. The placed counts include the
+repair buffers, but not the taps, and not yet the clock tree or hold buffers.
+
+The sizing parameter ``NUM_QUEUES`` is a constant of the package ``tsn_pkg``
+and is 8. We had planned 16 queues and 32,000 cells per partition. The first
+synthesis gave 80,437 cells per partition at 16 queues and 58,218 at 8, so 8,
+the accepted value nearest the plan, was chosen. Queue numbers are 5 bits wide
+at every value of the parameter, and queues 8 to 31 are dropped as out of
+range.
 
 
 A copy
@@ -43,17 +67,15 @@ the glue between them.
 * ``queue_mgr`` keeps the queues as rings in a 512-slot descriptor store of
   two 256x64 SRAMs. Slot s lies in bank s[0] at address s[8:1], so consecutive
   slots alternate banks. Each queue's head descriptor is cached in flops with
-  its wire cycles and wire time, so selection never waits for an SRAM. An
-  enqueue to an empty queue loads the cache directly. After a grant, the next
-  head is read, decoded, corrected and cached in a fixed number of cycles,
-  with or without a correction. Refill reads have priority over enqueue
-  writes, which wait in a small write buffer.
+  its wire cycles and wire time, so selection never waits for an SRAM. The
+  queue manager's own figures are given below.
 * ``gate_exec`` walks the gate lists in one 256x64 SRAM. A look-ahead walker
   reads one entry a cycle until it is one horizon (4096 ns) ahead of the
   current time, keeps the walked entries, and derives for each queue whether
   its gate is open and when it next closes, starting from the applied entry.
-  A divider and a walk find the position in a list after a reload, a time
-  step or a change time already past.
+  A position calculation (a divider and a walk) finds the place in a list
+  after a reload, a time step or a change that is too close or already past.
+  Its rules are given in the interface specification under Gate lists.
 * ``credit_shaper`` holds one 24-bit credit per queue. Each cycle a credit
   takes one add of its idle or send slope, saturates at its limits and is
   selected by the queue's state. This loop is one cycle and is not pipelined.
@@ -69,6 +91,32 @@ has its own encoders and decoders. Software writes a gate entry whole through
 staging registers, so no entry is read back and merged, and no word is read
 that was not written since reset.
 
+Queue manager
+-------------
+
+* A descriptor that reaches the copy's input register in cycle c is accepted
+  or dropped in cycle c + 2, and both copies report the outcome to the
+  comparator.
+* A drop has one reason, checked in this order: queue number out of range,
+  frame longer than ``MAX_FRAME``, queue full.
+* A descriptor accepted into an empty queue is loaded straight into the head
+  cache and is valid there from cycle c + 5. It is not written to the SRAM,
+  although its ring slot is reserved. Every later descriptor of the queue is
+  written to its slot.
+* After a decision in cycle e the next head of that queue is read, decoded
+  and cached by cycle e + 12, with or without a correction. The port cannot
+  decide again before e + 84, so a refill never holds up a grant.
+* Writes to the SRAMs wait in a write buffer of 8 entries shared by both
+  banks. One entry leaves each cycle, except in a cycle in which a refill
+  read takes its bank or a refill is served from the buffer. Refills come at
+  most once per grant, one every 84 cycles or more, so at one enqueue a cycle
+  the buffer holds only a few entries. A refill of a slot whose word is still
+  in the buffer reads it from there, with the SRAM's latency.
+* The copy lowers its ``enq_ready`` while the occupied entries plus the
+  descriptors already in its enqueue stages exceed four. The remaining four
+  entries take the descriptors that can still arrive after the fall, so the
+  buffer cannot overflow.
+
 
 The partition
 =============
@@ -78,13 +126,24 @@ The partition
 * ``port_ingress`` registers every input once at the boundary, in a separate
   register for each copy, so the copies share no register at all. These
   registers are the copies' input registers and sit under the pins.
+* ``port_ingress`` also holds the partition's reset stage. The ``rst_n`` pin
+  drives only three registers, one for each copy and one for the comparator,
+  and each of these drives the synchronous reset of its part, so the reset
+  has a whole cycle to spread over the flops.
 * ``lockstep_cmp`` registers the decision outputs of both copies (grants,
-  enqueue results, uncorrectable errors, reload completion and register
-  answers), compares each field while its valid is set, and forwards copy A's
-  grant one stage later if the two agree. A difference suppresses the grant and
-  raises ``ctl_mismatch`` until a reload starts. Every register that reaches the
-  comparator is reset. Corrected single-bit errors are not compared and leave
-  each copy on a path of its own to counters in the top.
+  enqueue results and ``enq_ready``, uncorrectable errors, reload completion
+  and register answers), compares each field while its valid is set, and
+  forwards copy A's grant one stage later if the two agree. A difference
+  suppresses the grant and raises ``ctl_mismatch``, and every grant stays
+  suppressed while ``ctl_mismatch`` is set, until a reload starts. Every
+  register that reaches the comparator is reset. Corrected single-bit errors
+  are not compared and leave each copy on a path of its own to counters in
+  the top.
+* A register answer is never suppressed, because the bus waits for it. When
+  the two copies' answers differ, the partition returns ``cfg_error`` with zero
+  data, which the top turns into ``apb_pslverr``, and the difference counts as
+  a mismatch like any other.
+* The partition's ``enq_ready`` is the AND of both copies' ``enq_ready``.
 * Synthesis keeps both copies as separate hierarchies and keeps every
   register. Two identical copies with identical inputs would otherwise be
   merged, and the comparator would check a net against itself.
@@ -110,7 +169,8 @@ The partition's ports, all synchronous to ``clk``:
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
-     - four chains, stitched after placement
+     - four chains, stitched after placement, copy A's flops on chains 0
+       and 1 and copy B's on 2 and 3
    * - ``cfg_valid``, ``cfg_write``, ``cfg_global``
      - in
      - 1 each
@@ -122,7 +182,7 @@ The partition's ports, all synchronous to ``clk``:
    * - ``cfg_rvalid``, ``cfg_error``, ``cfg_rdata``
      - out
      - 1, 1, 32
-     - compared answer, a fixed number of cycles after the request
+     - compared answer, 5 cycles after the request
    * - ``enq_valid``, ``enq_data``
      - in
      - 1, 61
@@ -162,9 +222,10 @@ The partition's ports, all synchronous to ``clk``:
      - 1
      - MAC ready as registered in the top
 
-The top sends a descriptor only while it last saw ``enq_ready`` at 1, and up to
-three may still be on their way when it falls, which is why the partition
-lowers it with four slots left.
+The top sends a descriptor only while it last saw ``enq_ready`` at 1. After the
+partition's ``enq_ready`` falls, up to four descriptors still arrive: two
+already on their way and two that the top sends before the fall reaches its
+skid buffer. This is why each copy lowers it with four entries left.
 
 
 The top
@@ -180,36 +241,55 @@ The top
    * - ``apb_bridge``
      - APB4 slave in ``clk_apb``. Request and acknowledge toggles cross into
        ``clk_core`` and back through synchronizers, and qualify held address,
-       data and strobes.
+       data and strobes. An access starts in its setup phase (``PSEL`` with
+       ``PENABLE`` low), and ``PREADY`` and ``PSLVERR`` come from registers.
      - west band
    * - ``global_regs``
      - identification, port enables, quarantine status and release, counters,
        global settings, error injection
      - west band
    * - ``cfg_dist``
-     - register requests to the partitions with a port select, broadcast of
-       shadow writes, read data return
-     - north and middle bands
+     - register requests to the bands with a port select, broadcast of shadow
+       writes, read data return
+     - amid its loads
+   * - ``port_band`` (``u_band0`` to ``u_band7``)
+     - the last stage of every register request, descriptor, time value and
+       control signal into one partition, the first stage of everything back,
+       and the partition's reset stage
+     - a slice on the partition's north edge, in the north band for the top
+       row and the middle band for the bottom row
    * - ``enq_ingress``
      - skid buffer at the north pins, port decode, drops for ports that are
-       disabled, quarantined or reloading, one valid per port
-     - north band
+       disabled, quarantined or reloading, one valid per port, and the local
+       reset synchronizer that forces ``enq_ready`` low
+     - centre of the north edge
    * - ``time_dist``
-     - time input register and two distribution stages to every partition
-     - north and middle bands
+     - time input register and one row register for each row of partitions
+     - input register at the centre of the north edge
    * - ``quarantine_ctrl``
      - mismatch to quarantine, reloads and release, per port
-     - west band
+     - amid its loads
    * - ``mac_egress``
-     - output register that holds a grant until ready, ready capture and
-       protocol error count, per port
-     - south band, in port order
+     - output register that holds a grant until ready, ready capture,
+       protocol error count and a local reset synchronizer that forces
+       ``mac_grant_valid`` low, in one slice per port
+     - south band, in port order under the port's pins
    * - ``shift_clock_ctrl``
      - four-phase ring, group clock gates, test clock mux, ``scan_phase``
-     - west and middle bands
+     - west band, group gates amid their loads
    * - ``reset_ctrl``
-     - reset synchronizers, reset pipeline to the partitions, test bypass
+     - reset synchronizers, first and second stages of the core reset
+       pipeline, test bypass, the force of ``safety_quarantine``
      - west band
+
+The first placement of the top, recorded as First placement of both levels,
+missed timing by 2.5 ns, because resets and control signals crossed the die
+from the west band in one cycle and fanned out inside the partitions. The
+band slices fix this. Every signal between the west band or the north centre
+and a partition now crosses the die in a cycle of its own and is registered
+again beside the partition. The time path keeps its depth, because the band
+register is the last of its three top stages, and the ready path does not
+pass the bands.
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the
 wrappers ``sram_256x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
@@ -237,17 +317,27 @@ that set the latency are these:
      - selection, comparator capture, comparator output, top output
      - 4
    * - ``ptp_time`` to a copy's ``now_ns``
-     - top input, two distribution stages, copy input, offset adder
+     - top input, row register, band register, copy input, offset adder
      - 5
-   * - register request to answer
-     - copy input, the copy's fixed answer latency, two comparator stages
-     - fixed per port
+   * - descriptor at the north pins to the partition's pins
+     - skid buffer, port valid, band register
+     - 3
+   * - register request at the partition's pins to its answer there
+     - copy input, the copy's answer (2 cycles), comparator capture,
+       comparator output
+     - 5
+   * - APB access, ``PREADY``
+     - request toggle and its synchronizer, the register path in the core,
+       acknowledge toggle and its synchronizer, ``PREADY`` register
+     - 4th ``clk_apb`` cycle of the access phase for a global register, 5th
+       for a port register
 
-No stage may be added to the ready path. Eligibility is computed each cycle
-from registered state, so selection is a single stage. The partition decides
-only while the pipelined ready is 1, and the MAC holds ready until a grant
-transfers, so a transfer always comes 4 cycles (3.2 ns) after its decision.
-The fit check adds 4 ns for that. Both rows of partitions get the time through
+The APB figures hold with ``clk_apb`` at 100 MHz. No stage may be added to
+the ready path. Eligibility is computed each cycle from registered state, so
+selection is a single stage. The partition decides only while the pipelined
+ready is 1, and the MAC holds ready until a grant transfers, so a transfer
+always comes 4 cycles (3.2 ns) after its decision. The fit check adds 4 ns
+for that. Both rows of partitions get the time through
 the same number of stages, so all sixteen copies see the same time in the same
 cycle, and ``TIME_OFFSET`` (reset value 4 ns) restores the 5 cycles.
 
@@ -269,9 +359,9 @@ scan flops have no asynchronous reset.
 
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1. Functional clock gates pass the clock whenever
-``scan_en`` is 1. In test mode the SRAMs are disabled and a clock gate stops
-their clocks, which keeps their shift power at 0.4 mW each, and the functional
-outputs are held inactive.
+``scan_en`` is 1. Each SRAM's clock gate passes only the cycles in which the
+SRAM is accessed, and passes none in test mode, which keeps the SRAMs' shift
+power at 0.4 mW each. In test mode the functional outputs are held inactive.
 
 OpenSTA passes no edge through a clock gate whose enable a case analysis holds
 at 1. The flow's SDC therefore leaves ``test_mode`` and ``scan_en`` free, so that
@@ -283,9 +373,11 @@ the test pins free too, so that they keep their scan arcs.
 Shift groups
 ============
 
-All flops are scan flops except the reset synchronizers, the four flops of the
-ring that makes the group enables, and the ``scan_phase`` register. Each partition has four chains and the
-top four, 36 in all. A chain stays within one group, because a chain that runs
+All flops are scan flops except these, which stay out of the chains: the
+reset synchronizers (core, APB and the local ones that force ``enq_ready`` and
+``mac_grant_valid``), the four flops of the ring that makes the group enables,
+and the ``scan_phase`` register. Each partition has four chains and the top
+four, 36 in all. A chain stays within one group, because a chain that runs
 from one group into a later one loses a bit each shift.
 
 .. list-table::
@@ -294,58 +386,80 @@ from one group into a later one loses a bit each shift.
 
    * - Group
      - Contains
-     - Chains
+     - ``scan_in`` and ``scan_out`` bits
      - Clock
    * - 0
      - ``u_port0``, ``u_port1``, the top's own flops
-     - 0 to 7, 32 to 35
+     - 7:0, 35:32
      - ``clk_shift_g0``
    * - 1
      - ``u_port2``, ``u_port3``
-     - 8 to 15
+     - 15:8
      - ``clk_shift_g1``
    * - 2
      - ``u_port4``, ``u_port5``
-     - 16 to 23
+     - 23:16
      - ``clk_shift_g2``
    * - 3
      - ``u_port6``, ``u_port7``
-     - 24 to 31
+     - 31:24
      - ``clk_shift_g3``
 
+Partition p takes ``scan_in[4p+3:4p]`` and drives ``scan_out[4p+3:4p]``. The
+top's own chains are bits 35 to 32.
+
 The ring is a one-hot register of four flops on ``clk_core`` that runs while
-``test_mode`` is 1. Its bit g enables the clock gate of group g, so the gate
-passes the pulse of each cycle whose number modulo 4 is g. Each group then
-shifts at 312.5 MHz, 800 ps after the group before it, which spreads the shift
-current over four edges. Outside test mode every group enable is 1. The shift
+``test_mode`` is 1 and recovers from any start state. Its bit g enables the
+clock gates of group g, so they pass the pulse of each cycle whose number
+modulo 4 is g. Each group then shifts at 312.5 MHz, 800 ps after the group
+before it, which spreads the shift current over four edges. Outside test mode
+the gates' test enable is 1 and every group gate passes every pulse. The shift
 SDC creates ``clk_shift_g0`` to ``clk_shift_g3`` on the gate outputs with
-``-edges`` of ``clk_core`` ({1 2 9}, {3 4 11}, {5 6 13} and {7 8 15}), so that a
-path between groups is timed at its real 800 ps offset.
+``-edges`` of ``clk_core`` ({1 2 9}, {3 4 11}, {5 6 13} and {7 8 15}), so
+that a path between groups is timed at its real 800 ps offset.
 
 A test clock mux puts the APB domain on the group 0 clock in test mode, so the
-APB flops shift with the rest of the top. ``scan_phase`` shows the ring phase at
-the boundary. It is registered on ``clk_core`` beside the ring and, like the ring,
-stays out of the chains, since it belongs to no group. From it the tester
+APB flops shift with the rest of the top. ``scan_phase`` shows the ring phase
+at the boundary. It is registered on ``clk_core`` beside the ring and is high
+in exactly the cycles that begin with an edge of group 0. From it the tester
 finds which edge clocks group 0 and lines up each chain's scan data with its
-group. The scan
-ports are timed against the group clock of their chain, with 40% of the
-3.2 ns period outside the block on each side.
+group.
 
-Group g is one column of the top, so its gate sits in the middle band beside
-the two partitions it drives.
+In shift the scan ports are timed against the group clock of their chain,
+with 40% of the 3.2 ns period (1,280 ps) outside the block on each side. The
+APB pins get the same 1,280 ps against ``clk_shift_g0``, and the other
+functional pins keep their functional budgets against that clock.
+``scan_phase`` is timed against ``clk_core`` in both modes, with 320 ps
+outside, 40% of the core period. Outside shift the scan ports carry nothing
+and are timed at the core clock with 80 ps outside, which keeps their paths
+through the partitions bounded.
 
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_apb_n`` assert asynchronously and release through
-two-stage synchronizers in their own domain. In test mode each synchronizer
-passes its reset straight through. The core domain is reset through a
-registered pipeline that reaches the partitions last. The asynchronously
-asserted output of the core synchronizer also forces ``enq_ready`` and every
-``mac_grant_valid`` low, because the pipeline would otherwise leave them
-accepting for several cycles after the reset pin falls. ``enq_ready`` rises
-only after the last partition stage has left reset.
+two-stage synchronizers in their own domain, both in the west band. In test
+mode each synchronizer passes its reset straight through. The core domain is
+reset synchronously through a registered pipeline:
+
+#. the core synchronizer,
+#. ``rst_far_n`` in the west band, which crosses the die in a cycle of its
+   own,
+#. one register beside each group of loads: the west units, each band slice
+   (which also drives its partition's ``rst_n``), each egress slice, and the
+   enqueue unit,
+#. each partition's own reset registers in ``port_ingress``, one per copy and
+   one for the comparator, and a matching third stage in the enqueue unit.
+
+``enq_ready`` first rises at the fourth edge after the core synchronizer
+releases, after the last partition stage has left reset. The pipeline would
+leave ``enq_ready`` and ``mac_grant_valid`` accepting for several cycles after
+the reset pin falls, so each is also forced low at once by a reset
+synchronizer of its own beside its pins (``u_force_sync`` in the enqueue unit
+and in each egress slice). These are local, because a force from the west band
+would cross the die without a register. ``safety_quarantine`` is forced by the
+core synchronizer, which stands beside its pins.
 
 Each domain's reset also clears the other end of the bridge's handshake,
 through synchronizers in both directions, and the bridge answers with
@@ -361,62 +475,75 @@ Floorplan
 Partition
 ---------
 
-The partition is 1.6 times as wide as it is tall, first estimated at 165 um by
-103 um (derived below). Signals use M1 to M6.
+The partition's core is 1.6 times as wide as it is tall. The run recorded as
+Band slices and fences placed it in a die of 200.3 um by 126.1 um (derived
+below). Signals route on M2 to M6.
 
 * Copy A's logic is placed in the west half and copy B's in the east half,
-  each in a placement region of its own. ``port_ingress`` sits in the centre
-  under the north pins, and ``lockstep_cmp`` in the centre above the MAC pins.
+  each in a fence of its own. A strip down the middle, sized from the area of
+  the boundary registers and the comparator, stays open for them and for the
+  port buffers. ``port_ingress`` sits in the centre under the north pins, and
+  ``lockstep_cmp`` in the centre above the MAC pins. Buffers that the layout
+  adds join the fence in which they stand, and repair does not rebuild logic
+  across the copies.
 * Each copy's three SRAMs stand as columns in a row along the south edge of
   its half. Their pins, all on one side on M4, face the centre, so copy A's
   SRAMs are mirrored (MY) and copy B's are not. Each SRAM has a pin channel of
-  its own.
-* The 66 ``mac_*`` pins sit in the middle of the south edge, between the two
-  rows of SRAMs. The other 228 pins are on the north edge.
+  6.48 um of its own, which carries wires only.
+* The 66 ``mac_*`` pins sit in a 48 um span in the middle of the south edge,
+  between the two rows of SRAMs. The other 228 pins are on the north edge.
 * The grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply
   stripes, and M6 straps, which are the partition's supply pins.
 
 Top
 ---
 
-The top is first estimated at 735 um by 250 um. Signals use M1 to M7.
+The same run placed the top in a die of 844.7 um by 313.2 um. Signals route on
+M2 to M7.
 
 * Two rows of four partitions, all unrotated. Column c holds port 2c in the
   bottom row and port 2c+1 in the top row, so the south pins run in port order
   0 to 7 from west to east, and each column is one shift group.
-* The north band holds the enqueue and time input stages and feeds the top
-  row. The middle band feeds the bottom row and carries the group clock gates.
-  The south band holds ``mac_egress`` in port order. The west band holds the
-  APB, register, reset, quarantine and test logic.
-* Channels between the partitions of a row carry no logic and are at most
-  12 um wide.
+* Each partition has its band slice (``u_bandP``) on its north edge: in the
+  north band for the top row and in the middle band for the bottom row. The
+  rest of those bands is a lane for the wires that run along them.
+* The enqueue and time pins, the skid buffer and the time input register sit
+  at the centre of the north edge. The south band holds the egress slices in
+  port order, each under its port's 66 pins.
+* The west band holds the APB, register, reset and test logic beside its pins.
+  The register distribution, the quarantine control, the time row registers
+  and the group clock gates are not fenced, so that placement puts them amid
+  their loads. ``rst_core_n`` stands at the south end of the west edge, because
+  it clears the egress slices' synchronizers along the south band.
+* Channels between the partitions of a row are 6.48 um wide and carry no
+  logic.
 * The top row's MAC signals run south on M7 over the bottom row, which routes
   only up to M6.
 * VDD and VSS bumps stand at a 50 um pitch for each rail over the whole top,
-  about 14 by 5 of each. They feed M9 (vertical) and M8 (horizontal) straps,
-  M7 straps join M8 to the M6 straps of every partition, and the bands have
-  their own rails.
+  about 17 by 6 of each. They feed M9 and M8 straps, M7 straps join M8 to the
+  M6 straps of every partition, and the bands have their own rails.
 
 
 Sizes and margins
 =================
 
-The figures below are estimates from the plan and the kit's Liberty tables.
-Each is replaced by its measured value once synthesis or the layout gives it.
+Figures measured by a run name the run record. The others are estimates from
+the plan and the kit's Liberty tables, and are marked as such.
 
 Cells and area
 --------------
 
-The partition's flops follow the queues. Per queue and copy we count about
-300: the cached head with its wire cycles and wire time (83), the ring's base,
-size, head and count (38), the gate state and next close (65), and the credit
-with its slopes and limits (121). Sixteen queues give about 4,900 a copy. With
-the fixed registers of each copy and the boundary and comparator registers we
-expect about 12,000 flops in a partition. Each queue more or less moves a
-partition by about 600 flops.
+The partition's cells follow the queues. The run recorded as First synthesis
+and the queue count gave 80,437 cells and 19,209 registers at 16 queues, and
+58,218 cells and 13,977 registers at 8. Each queue thus adds about 2,800 cells
+and 650 registers to a partition, mostly in the head cache, the credit with
+its four 24-bit settings, and the gate executor's close distances. Synthesis
+keeps every register, because two equal copies would otherwise be merged.
 
-The outline is derived from the scanned cell area, because the cells grow at
-the scan swap and again with the clock tree, repair and hold buffers:
+The flow derives the partition's outline from its synthesized netlist on every
+run. It starts from the scanned cell area, because the cells grow at the scan
+swap and again with the clock tree, repair and hold buffers. For the netlist
+of the first synthesis at 8 queues:
 
 .. list-table::
    :header-rows: 1
@@ -424,36 +551,77 @@ the scan swap and again with the clock tree, repair and hold buffers:
 
    * - Partition
      - Area (um²)
-   * - 32,000 cells before the scan swap, 0.15 um² on average
-     - 4,800
-   * - scan swap of 12,000 flops (``DFFHQNx1`` 0.292 to ``SDFHx1`` 0.365)
-     - +875
-   * - tree, repair and hold buffers, about 15%
-     - +851
+   * - synthesized cells, 58,218
+     - 8,672
+   * - scan swap of every flop (``DFFHQNx`` to ``SDFHx`` of the same size)
+     - +1,014
+   * - tree, repair and hold buffers still to come, 15%
+     - +1,453
+   * - taps, two end caps a row and one every 25 um
+     - +134
    * - six SRAMs, 16.72 um by 42.0 um each
      - +4,213
    * - cells and SRAMs
-     - 10,739
+     - 15,486
    * - core at 63% utilization
-     - 17,046
+     - 24,582
 
-At 1.6:1 that is 165 um by 103 um. Sized from the unscanned area instead, the
-same partition would end at 72 to 78% on the final layout. The outline is
-resized from the first placement, and utilization is counted on the final
-layout as standard cells (taps, tree and repair buffers included, fill and
-decap excluded) plus SRAMs, over the core area.
+At 1.6:1 that is a core of 198.3 um by 124.0 um. Rounded up to whole sites and
+rows, with a margin of four rows (1.08 um) on each side, the die is 200.5 um
+by 126.4 um, which is what the run recorded as First placement of both levels
+placed, at 58.0% utilization. The later netlist of the run recorded as Band
+slices and fences was a little smaller and gave 200.3 um by 126.1 um.
+Utilization is counted on the final layout as standard cells (taps, tree and
+repair buffers included, fill and decap excluded) plus SRAMs, over the core
+area, and is to reach 63% there. That figure is an estimate until the
+partition is routed.
 
-The top's width is four partitions (660 um) and three channels of at most
-12 um, which leaves about 39 um for the west band. Its height is two
-partitions (206 um), which leaves 44 um for the north, middle and south bands.
-The eight partitions take 136,000 um² of the 183,750 um² die. The top's own
-24,000 cells need about 4,600 um² after the scan swap and buffering, so the
-bands are set by pins, distribution registers and routing rather than by cell
-area.
+The top's outline follows from the partitions, the channels and the bands:
 
-The limits set a ceiling of 64,000 cells for a partition and 48,000 for the top,
-twice the estimates. If a level misses its estimate with ``NUM_QUEUES`` set,
-the planned size is corrected here. Nothing is padded or cut to reach it.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Top
+     - um
+   * - west band
+     - 21.7
+   * - four partitions of 200.3 um
+     - 801.2
+   * - three channels of 6.48 um
+     - 19.4
+   * - margins
+     - 2.2
+   * - width
+     - 844.5
+   * - two partitions of 126.1 um
+     - 252.2
+   * - north band: halo, band slice, lane, centre block
+     - 27.3
+   * - middle band: two halos, band slice, lane
+     - 24.0
+   * - south band: egress slice, lane, halo
+     - 7.6
+   * - margins
+     - 2.2
+   * - height
+     - 313.2
+
+The flow sizes each band's lane for the wires that run along it, on M4 and
+M6 with half of their tracks taken (about 360 wires in the north and middle
+bands, 19.7 um). A band slice is eight rows (2.16 um). The west band is at
+least 21.6 um, so that its rows keep room for taps beside the partitions'
+halos. The run recorded as Band slices and fences placed the top at 844.7 um by
+313.2 um. The bands above are the flow's derivation with that run's partition.
+The eight partitions take 202,000 um² of the 264,600 um² die. The top's own
+logic, about 11,400 cells at synthesis and 20,533 after placement and repair
+in that run, is small against the bands, which are set by pins, band
+registers and wires rather than by cell area.
+
+The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
+top, twice the planned estimates of 32,000 and 24,000. The partition at 8
+queues stays under its ceiling, at 58,218 cells. The planned size is
+corrected here rather than the design padded or cut to reach it.
 
 MAC timing
 ----------
@@ -462,7 +630,8 @@ The MAC has 520 ps of each 800 ps cycle outside the block, in both directions,
 which leaves 280 ps inside, or 256 ps after the 24 ps setup uncertainty. Port
 budgets count from the mean clock arrival at the registers, so the output path
 spends on the clock only its flop's lateness against that mean. The south band
-meets the budget with one flop and one buffer per pin. From the slow Liberty
+meets the budget with one flop and one buffer per pin, and one gate more on
+each valid pin for its reset force. From the slow Liberty
 tables (20 ps input slew), a scan flop driving the buffer takes about 55 ps in
 SLVT and 90 ps in RVT, and a ``BUFx4`` into the 10 fF pin load about 35 ps in
 SLVT and 52 ps in RVT. With 5% OCV that leaves about 160 ps (SLVT) or 105 ps
@@ -475,9 +644,10 @@ is the tightest budget of the block, on 528 pins along one edge.
 Partition port budgets
 ----------------------
 
-The two shares of a boundary path add up to one period. Inside the partition
-every port is a register near its pin, so the partition keeps the smaller
-share wherever the top has logic or a long wire before its own register.
+Each budget is the outside share of a boundary path through the top, and the
+two shares of every such path add up to no more than one period. Every
+partition port is a register near its pin, and the top end of every such path
+is a register in the port's band slice or egress slice, beside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -487,38 +657,47 @@ share wherever the top has logic or a long wire before its own register.
      - Outside
      - Inside
      - Outside share
-   * - north inputs (``cfg_``, ``enq_``, ``time_now``, ``ctl_``)
-     - 450 ps
-     - 350 ps
-     - 56%
-   * - north outputs (``cfg_``, ``enq_ready``, ``ctl_``)
-     - 540 ps
-     - 260 ps
-     - 68%
    * - ``rst_n``
-     - 330 ps
-     - 470 ps
-     - 41%
+     - 260 ps
+     - 540 ps
+     - 33%
+   * - north inputs (``cfg_``, ``enq_``, ``time_now``, ``ctl_``)
+     - 500 ps
+     - 300 ps
+     - 63%
+   * - north outputs (``cfg_``, ``enq_ready``, ``ctl_``)
+     - 440 ps
+     - 360 ps
+     - 55%
    * - ``mac_grant_ready``
      - 400 ps
      - 400 ps
      - 50%
    * - ``mac_grant_valid``, ``mac_grant_data``
-     - 420 ps
-     - 380 ps
-     - 53%
+     - 360 ps
+     - 440 ps
+     - 45%
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 500 ps
+     - 300 ps
+     - 63%
    * - ``scan_in``, ``scan_out`` in shift (3.2 ns)
      - 1,700 ps
      - 1,500 ps
      - 53%
 
-The north outputs feed logic in the top (the read data multiplexer and the
-enqueue stall), hence the larger outside share. Every partition output is
-loaded with 20 fF, the top row's 130 um run south on M7 over a bottom-row
-partition, where no repeater can stand. In shift the tester has 40% of the
-3.2 ns period (1,280 ps) before the top's scan pins, which leaves the top
-420 ps to carry a chain's scan input from the west pins to its partition, up
-to about 700 um for ports 6 and 7.
+Inside, ``rst_n`` drives only the three reset registers of ``port_ingress``,
+which in turn spread the reset over the partition with a whole cycle to do
+it. Every partition output is loaded with 20 fF, the top row's 130 um run
+south on M7 over a bottom-row partition, where no repeater can stand. In shift
+the tester has 40% of the 3.2 ns period (1,280 ps) before the top's scan pins,
+which leaves the top 420 ps to carry a chain's scan input from the west pins
+to its partition, up to about 700 um for ports 6 and 7.
+
+``test_mode`` and ``scan_en`` are not timed as data. The flow bounds them to
+half the 3.2 ns shift period inside the partition and to the whole period from
+the top's pins, since ``test_mode`` changes only in reset and ``scan_en`` only
+between shift and capture.
 
 IR drop
 -------
@@ -532,13 +711,15 @@ shift at 50% flop toggle.
 
 Each SRAM counts 4 mW in ``func`` and 0.4 mW in ``shift``, 192 mW and 19.2 mW
 over the block. Sign-off adds ``macro_mw`` to the power that the SRAM's Liberty
-gives for the workload, so ``macro_mw`` is the difference between the two. In
-``func`` the Liberty charges 1.345 pJ on each clock edge, about 3.4 mW at
-1.25 GHz, so ``macro_mw`` is about 0.6 mW less the pin power of the workload. In
-``shift`` the clock is stopped, the Liberty gives almost nothing, and
-``macro_mw`` is about 0.4 mW. The workload powers have not been measured, and
-the SRAM figures rest on an abstract model with one set of values for every
-corner, so they are estimates.
+gives for the workload, so ``macro_mw`` is the difference between the two. The
+Liberty charges 1.345 pJ on each clock edge (3.36 mW if clocked every cycle)
+and 0.13 mW of leakage. Each SRAM's clock is gated by its chip enable, and at
+full load a descriptor bank is accessed about once in 84 cycles, 0.04 mW, so
+``macro_mw`` is 3.83 mW in ``func``. In ``shift`` the clock is stopped, the
+Liberty gives its leakage and the input pins' own energy, and ``macro_mw`` is
+0.27 mW. A busier SRAM therefore counts above 4 mW. The workload powers have
+not been measured, and the SRAM figures rest on an abstract model with one set
+of values for every corner, so they are estimates.
 
 Clock skew, hold and threshold mix
 ----------------------------------
@@ -548,8 +729,8 @@ Clock skew, hold and threshold mix
   partition's own insertion delay.
 * Hold buffers stay under 7% of cell area. The SRAM inputs need 50 ps of hold
   at every corner in the model. Each partition has 444 such pins (74 on each
-  of six SRAMs), and one hold buffer of about 0.07 um² on each is about 0.5%
-  of the partition's cell area. The SRAM clock pins hang on the register tree
+  of six SRAMs), and one hold buffer of about 0.07 um² on each is about 0.4%
+  of the partition's synthesized cell area (8,672 um²). The SRAM clock pins hang on the register tree
   rather than a separate macro tree, which would add its offset to every one
   of those paths. The rest of the budget covers hold in shift between groups
   and across partition boundaries.
@@ -566,8 +747,11 @@ Errors
 A single-bit error in an SRAM word is corrected on read, with the same
 latency as a clean read, and counted per copy in the top. It does not affect
 the schedule and is not compared. A double-bit error is uncorrectable and is
-compared, so an error in one copy becomes a mismatch. Error injection reaches
-one chosen copy and flips bits of the next word it writes, which lets the
+compared, so an error in one copy becomes a mismatch. A stored error is
+reported on every read of its word, and the gate executor reads an entry each
+time a walk passes it. A double-bit error in a gate entry makes that entry's
+mask 0, so every gate is closed while it runs. Error injection reaches one
+chosen copy and flips bits of the next word it writes, which lets the
 testbench exercise both cases. A queue number at or above ``NUM_QUEUES`` is
 dropped and counted, and never addresses an SRAM.
 
@@ -584,14 +768,23 @@ when both copies report it done and agree. While a port is quarantined or
 reloading, the top drops its descriptors itself, so the shared enqueue
 interface keeps serving the other seven ports.
 
+Each copy counts its own uncorrectable reads in ``UNCORRECTABLE``, and the
+register is read through the comparator. After an error in one copy the two
+counts differ, so a read of the register ends with ``apb_pslverr`` and zero
+data and is itself a new mismatch. Software therefore clears it, with any
+write, while the port is quarantined and before it releases the port.
+Otherwise the first read after the release would quarantine the port again.
+
 Time steps
 ----------
 
-Network time can step, and software can request a list with a change time
+Network time can step, and software can request a list whose change time is
 already past. Walking a list one entry a cycle from an old position could then
-take minutes. On a backward step, a forward step of more than 65,536 ns in one
-cycle, or a change time already past, the executor blocks selection and reruns
-the position calculation in both copies, without touching the queues. The
-calculation divides the elapsed time by the cycle time and walks at most one
-list length. The exact rules are in the interface specification under Gate
+take minutes. Any change of a copy's time other than 0 or 1 ns from one cycle
+to the next is a time step, and a step, a reload, or a change requested less
+than 16 ns ahead or already past starts the position calculation in both
+copies. The calculation divides the elapsed time by the cycle time, walks at
+most one list length, and places the executor 384 ns ahead of the time at its
+start. It blocks selection for 480 to 482 cycles (about 386 ns) and leaves the
+queues alone. The exact rules are in the interface specification under Gate
 lists.

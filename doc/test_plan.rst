@@ -6,21 +6,23 @@ We verify Tropicbird-TSN with one self-checking testbench at the top, written
 from the interface specification by someone other than the RTL's authors. It
 drives the switch core, the gPTP time, the eight MACs, APB and the test pins,
 and checks every grant, register answer and counter against a reference model
-of the ports. It sees only the top's ports. The same bench checks the partition
-with its instance set to ``dut.u_port0``.
+of a port, one model for each of the eight ports. It sees only the top's
+ports. Sign-off runs the same bench, with the partition's instance set to
+``dut.u_port0``, and CI runs it through sign-off at both levels.
 
-Sign-off runs every run of the bench on the RTL and on the synthesized and
-final netlists, from random start states, and measures coverage and mutants.
-Our own scripts cover what sign-off does not measure.
+Our own checks cover the layout: the floorplan check, the early sign-off
+check, equivalence and the placed timing run in CI at both levels.
 
 
 Bench runs
 ==========
 
-Each run is selected with ``+test=NAME``. All runs together stay under 40
-seconds, so long schedules are compressed by time steps rather than simulated
-in full. Every run checks the MAC rule with assertions, and the conservation
-of descriptors (each one granted, held, or counted once in a drop counter).
+Each run is selected with ``+test=NAME``, and the ten runs together take about
+20 seconds in the simulator. Every run checks each grant at the MAC pins and
+the MAC rule, and ends by comparing the counters with the model. Most runs
+load their registers with a 4 ns APB clock to save simulated time. The
+``apb`` and ``resets`` runs, and the measured window of ``workload``, use the
+specified 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -31,92 +33,114 @@ of descriptors (each one granted, held, or counted once in a drop counter).
      - Review rows
      - Figure
    * - ``workload``
-     - Full load, with every port granting minimum frames and all queues
-       shaping.
-       Checks every grant, and gives the activity for the ``func`` power and IR
-       workload.
+     - Full load: every queue of every port shaped to an equal share, idle
+       slopes adding up to the line rate, minimum frames. Checks every grant,
+       that every queue is granted and that ``GRANT_COUNT`` matches, and
+       gives the window for the ``func`` power and IR workload.
      -
-     - ``grant_gap_cycles`` (84.0 to 84.4)
+     - ``grant_gap_cycles`` (84.0 to 84.4), ``steady_from_ns``,
+       ``steady_to_ns``
    * - ``latency``
-     - Ready raised with a queue eligible, on each port. Ready lowered before a
-       transfer, which must deliver the grant once and count it in
-       ``PROTOCOL_ERR``.
+     - Ready raised with a frame cached, on each port. Ready lowered while a
+       grant is on its way, which must hold the grant, deliver it once and
+       count it in ``PROTOCOL_ERR``. Random ready, held until a transfer,
+       under load on every port.
      - 2, 7
      - ``ready_to_grant_cycles`` (at most 7)
    * - ``gates``
-     - Multi-entry open windows, list changes that close a queue, change times
-       ahead and already past, truncated and extended entries, an always-open
-       list with a 1,000 ns cycle, 200 ns open and closed entries, entries at
-       64 ns and shorter, long CAN XL frames, backward and forward time steps
-       on both sides of 65,536 ns, ``TIME_OFFSET`` writes, gate enable off.
-       Checks that no frame ends after its gate closes and that a frame that
-       fits is granted.
-     - 1, 7, 15, 19, 20, 22
+     - A 1,522-byte frame through four open 500 ns entries, an always-open
+       list with a 1,000 ns cycle and long frames, a list change that closes
+       a queue, a list of 64 ns entries, open and closed entries of 200 ns,
+       and the operational registers after each change.
+     - 1, 7, 15, 19, 20
+     -
+   * - ``steps``
+     - Traffic through a three-entry list across a backward step of 3,000 ns,
+       a forward step of 100,000 ns, and a change whose base lies ten cycles
+       in the past.
+     - 22
      -
    * - ``shapers``
-     - Shaped queues at several slopes and limits, with gates closing while
-       they wait and queues emptying while transmitting. Checks the credit
-       in ``Q_STATUS`` and each queue's share of the line.
+     - Shaped queues at several slopes and limits. Checks each queue's share
+       of the line, the credit frozen while a gate is closed, and the credit
+       in ``Q_STATUS`` after draining.
      - 14
      -
    * - ``queues``
-     - Ring sizes up to full, ``Q_SIZE`` 0, queue numbers at or above
-       ``NUM_QUEUES``, frames longer than ``MAX_FRAME``, strict priority,
-       enqueues that meet refills on one bank, back-pressure of one port
-       stalling the shared interface, the last bit.
-     - 12
+     - A full queue, a ring that wraps through slot 511, a burst to four
+       queues while grants run, refills served from the write buffer, queue
+       numbers at or above ``NUM_QUEUES``, frames over ``MAX_FRAME`` and a
+       changed ``MAX_FRAME``, and CAN XL frames with 16 bytes of tunnel
+       overhead.
+     - 11, 12
      -
-   * - ``canxl``
-     - CAN XL frames with a nonzero tunnel overhead, overhead and maximum
-       frame changes, the shadows in every port. Checks wire time and grant
-       spacing.
-     - 11
-     -
-   * - ``ecc``
-     - Single and double injections in each copy and each memory. Checks the
-       per-copy corrected counts, that a single error leaves the port running,
-       and that a double error quarantines it.
-     - 3
-     -
-   * - ``lockstep``
-     - Mismatches by injection and by configuration faults that survive a
-       reload until rewritten, release before and after the reload ends,
-       register writes during a reload, and enqueue for quarantined,
-       reloading and disabled ports while the other ports run at full rate.
-     - 4, 11, 21
+   * - ``safety``
+     - Single-bit injection in copy A's descriptor store and copy B's gate
+       list (corrected, counted, no quarantine). Double-bit injection in copy
+       A's descriptor store (quarantine, flush counted, an enqueue dropped at
+       the top, release during or after the first reload). Double-bit
+       injection in copy B's gate list, which survives the reload and keeps
+       the port quarantined until the entry is rewritten and the port
+       released.
+     - 3, 4, 11, 21
      -
    * - ``apb``
-     - Every register's reset value and access type, byte strobes, the
-       full-word rule of the port windows, every error case, write-clear
-       counters, write-only reads, ``apb_pprot`` values, and random wait
-       states.
-     -
+     - Reset values and access types, byte lanes on a global register, the
+       settings and their shadows in every port, unmapped global and port
+       addresses, read-only and partial-strobe port writes, write-clear
+       counters, and a disabled port that drops at the top while the others
+       run.
+     - 11, 21
      -
    * - ``resets``
-     - Each reset alone and both together, in mid-traffic, at the minimum
-       lengths, from random start states, in each cycle of an APB transfer,
-       and an access in the first cycle after each reset ends. Checks
-       ``enq_ready`` and ``mac_grant_valid`` during reset, the rise of
-       ``enq_ready``, and the schedule running through an APB reset.
+     - A core reset alone in mid-traffic with an enqueue and an access in the
+       first cycle after release, an APB reset alone in mid-traffic, both
+       together, each reset at seven points of an APB write, and traffic
+       afterwards. Checks that an access ended with ``apb_pslverr`` had no
+       effect, and that the schedule and settings run through an APB reset.
      - 5, 6
      -
    * - ``shift``
-     - ``test_mode`` set under both resets, the group clocks against
-       ``scan_phase``, functional outputs held inactive, and random data
-       shifted through the staggered groups. Gives the activity for the
-       ``shift`` power and IR workload.
+     - ``test_mode`` and ``scan_en`` set under both resets, random scan data,
+       functional outputs held at 0, ``scan_phase`` high every fourth cycle
+       and low outside test mode. Gives the activity for the ``shift`` power
+       and IR workload.
      - 13, 23
      -
 
 In the RTL the scan outputs are tied low, because the chains are stitched
-after placement. On the RTL the ``shift`` run therefore checks the ring, the
-group clocks, ``scan_phase`` and the held outputs. The chains themselves are
-checked by our scan shift simulation on the final netlist.
+after placement. On the RTL the ``shift`` run therefore checks the ring's
+phase, ``scan_phase`` and the held outputs, and not the chains.
 
-Sign-off covers the rest of the review rows: gate-level runs from random
-starts (row 3), ``constrained`` and ``slack`` in both modes (rows 8 and 18),
-the power report per SRAM (row 10) and the ``size`` check (row 17). The
-floorplan check covers row 9 and the hold-buffer check row 16.
+Tolerances
+----------
+
+The bench judges each grant as exactly as the pins allow:
+
+* Each grant is matched against the head of its queue in the model, in order
+  within the queue, with the queue number, shaped and reserved bits exactly.
+  The last bit is compared only where the enqueue latency bounds leave one
+  answer.
+* The decision cycle is taken as 4 cycles before the grant's first cycle at
+  the pins, and the copy's time then as ``ptp_time`` of 5 cycles earlier plus
+  ``TIME_OFFSET``. At that time the gate must be open and the close no nearer
+  than 4 ns plus the frame's wire time, to the ns. No decision may come sooner
+  than the previous frame's wire cycles, to the cycle.
+* The model keeps each credit as an interval. It is exact except while a new
+  descriptor's arrival in the copy is known only within the enqueue latency
+  bounds. A shaped grant fails if the whole interval is negative. A missing
+  decision, or a lower queue granted, fails only where a queue was eligible
+  for certain.
+* The model takes a descriptor as held by the copies from 1 to 40 cycles after
+  its transfer at the pins, and the next head as cached at most 32 cycles
+  after a decision.
+* Gate state is not judged from 400 cycles before to 600 after a register
+  write that changes it (gate enable, a change whose base has passed), nor
+  for 1,000 cycles after a time step, because the moment it acts inside the
+  copy is not known from the pins.
+
+Review rows 8, 9, 10, 16, 17, 18 and 24 are covered by the checks below and by
+sign-off, as the design review says.
 
 
 Own checks
@@ -130,65 +154,52 @@ Own checks
      - What it does
      - Runs in
    * - floorplan
-     - Holds the placed design and the flow's settings to the floorplan and
-       scan targets: utilization, keep-outs, pin sides, macro orientation,
-       chains within their groups, routing layers.
+     - Holds each placed level to the floorplan and scan targets:
+       utilization, macro grid and orientation, keep-outs, pin sides and
+       layers, routing layers, scan flops and chains within their groups,
+       copy fences and separation, partition placement, empty channels and
+       band slices. It must also fail on a known bad partition.
+     - CI
+   * - early sign-off
+     - Sign-off's early items on each level's placed layout, among them
+       ``constrained`` in both modes.
+     - CI
+   * - equivalence
+     - The RTL against each level's placed netlist.
+     - CI
+   * - placed timing
+     - Setup at the slow corner after placement and repair, at both levels.
      - CI
    * - scan shift
-     - Simulates the final netlist in shift with the stagger applied, and
-       shifts random data through every chain and back.
-     - ``make signoff``
-   * - four-state reset
-     - A short four-state simulation in which no control output is unknown
-       after reset.
-     - ``make signoff``
-   * - flat timing
-     - Times the top with the partitions' own parasitics, in both modes at
-       both corners, for setup, hold and the 120 ps skew over all core
-       registers.
-     - ``make signoff``
-   * - SLVT share
-     - SLVT cells at most 35% of all cells, per level.
-     - ``make signoff``
-   * - hold buffers
-     - Hold buffers under 7% of cell area, per level.
-     - ``make signoff``
-   * - utilization
-     - 63% per partition on the final layout, counting standard cells and
-       SRAMs over the core area.
-     - ``make signoff``
-   * - channels
-     - Plain channels between partitions at most 12 um wide.
-     - ``make signoff``
-   * - IR per mode
-     - The partition's and the top's static drops, added, within 2.4% at
-       workload power on each rail, in each mode and workload.
-     - ``make signoff``
-   * - clock-pin slew
-     - At each corner and mode, the slew at every pin of the clock tree
-       (buffers, gates, muxes and clock pins) against the SDC's clock-path
-       limit. ``make signoff`` fails where one is over.
-     - ``make signoff``
+     - Simulates a level's latest netlist in shift and passes a pattern
+       through every chain. It must also fail on a netlist with a broken
+       chain.
+     - by hand
 
 
 Not covered yet
 ===============
 
-None of the runs or checks above has been made yet. Their results go into the
-run records as they come.
-
+* No mutants have been run, and no coverage figures have been measured.
+* No gate-level run has been made, from random start states or otherwise.
+  Sign-off makes them on the final netlists, which need the routed layout.
+* The scan shift simulation has not been run on the final netlist of either
+  level.
+* Timing has been closed only after placement at the slow corner. Routed
+  timing, hold, the fast corner, the clock tree's skew over both levels, and
+  the SLVT and hold-buffer shares of the final layout are not checked yet.
+* The ``resets`` run holds ``rst_core_n`` for 64 ns and ``rst_apb_n`` for
+  40 ns, not for the specified minimums of 3.2 ns and 10 ns.
 * The SRAM arrays are not tested through the chains, and there is no memory
-  test.
-* Capture (``test_mode`` 1, ``scan_en`` 0) is not timed and no patterns are
-  generated for it.
-* The ``resets`` run needs the minimum reset lengths, which are still to be
-  confirmed.
-* Until the enqueue latency and the length of the position calculation are
-  fixed, the bench checks them against bounds rather than exact figures.
+  test. Capture (``test_mode`` 1, ``scan_en`` 0) is not timed and no patterns
+  are generated for it.
+* The bench checks the enqueue and refill latencies, and the length of the
+  position calculation, against bounds rather than the exact figures.
 * For entries shorter than 64 ns we check only that no frame overruns its
   close, not which frames are held back.
-* Two corrections in one copy in the same cycle, and counters reaching
-  saturation, are not forced by any run.
+* A configuration fault held in a copy's registers, a read and the clearing
+  of ``UNCORRECTABLE`` before a release, two corrections in one copy in the
+  same cycle, and counters reaching saturation are not forced by any run.
 * The frame end is checked against the time at the pins in whole
   nanoseconds, not against a finer time.
 * The workload powers and the IR results are not measured, and the SRAM
