@@ -12,7 +12,23 @@ proc tool_timing_reports {reports} {
 }
 
 # CLOCK TREE
-# The tree builder spends skew on timing unless a bound is given.
-proc tool_tree_options {skew} {
-  return [list -max_skew $skew]
+# The tree builder spends skew on timing unless a bound is given, and aims at
+# the library's slew at the registers unless told.
+proc tool_tree_options {skew slew} {
+  return [list -max_skew $skew -max_slew $slew]
+}
+
+# ESTIMATES
+# With the extraction rules loaded, placement and global-route estimates
+# follow extraction, also after the platform's wire values are sourced.
+if {[file exists $::platform_dir/rcx_patterns.rules]} {
+  set_extraction_rules_file -flow $::platform_dir/rcx_patterns.rules
+}
+
+# ROUTED REPAIR
+# Repair on extracted wires, with routing and extraction again after each
+# round; rounds that lose are undone.
+proc tool_routed_repair {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -hold_args -skip_pin_swap -repair_args -skip_pin_swap
 }
