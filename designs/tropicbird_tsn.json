@@ -80,7 +80,7 @@
       "+test=shift"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20
+    "seconds": 30
   },
   "spec": "doc/spec.rst",
   "model": "tb/port_model.sv",

@@ -69,7 +69,7 @@
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps",
-    "seconds": 20
+    "seconds": 30
   },
   "spec": "doc/spec.rst",
   "model": "tb/port_model.sv",

@@ -220,7 +220,7 @@ package port_model;
             unsure(cycle);
           gate_enable = data[0];
           admin_select = data[1];
-          if (data[8])
+          if (data[8] && admin_cycle != 0 && admin_len != 0)
             request_change(now_ns, cycle);
         end
         'h014: admin_base[31:0] = data;
@@ -255,7 +255,7 @@ package port_model;
       pend_valid = 1;
       pend_base = admin_base;
       pend_cycle = admin_cycle;
-      pend_len = admin_len;
+      pend_len = admin_len > 128 ? 128 : admin_len;
       pend_list = admin_select;
       start = admin_base;
       if (start <= now_ns) begin
@@ -363,8 +363,9 @@ package port_model;
           break;
         boundary = e;
       end
+      // A close beyond the horizon comes nearer as time runs, so only a real one is kept
       close_at[q] = boundary;
-      close_known[q] = 1;
+      close_known[q] = boundary != NEVER;
       return boundary;
     endfunction
 

@@ -56,6 +56,14 @@
       for (int q = 0; q < NQ; q++)
         if (grant_count[p][q] == 0)
           fail($sformatf("port %0d queue %0d was never granted", p, q));
+
+    // Credits while every queue sends: both copies must answer alike
+    apb_fast(1);
+    for (int p = 0; p < NP; p++)
+      for (int q = 0; q < NQ; q++) begin
+        logic [31:0] status;
+        reg_read(p, 'h11C + 'h20 * q, status);
+      end
     fill_depth = 0;
     drain(8'hFF);
     for (int p = 0; p < NP; p++)
@@ -125,6 +133,7 @@
   task automatic run_gates();
     entry_t list[$];
     longint base;
+    longint exact_base;
     int p = 1;
     start_up();
     apb_fast(1);
@@ -150,6 +159,15 @@
     reg_expect(p, 'h028, base[63:32]);
     reg_expect(p, 'h02C, 2500);
     reg_expect(p, 'h030, 5, 32'hFF);
+
+    // A request with no entries or no cycle time is ignored
+    reg_write(p, 'h020, 0);
+    reg_write(p, 'h010, 32'h101);
+    reg_write(p, 'h020, 5);
+    reg_write(p, 'h01C, 0);
+    reg_write(p, 'h010, 32'h101);
+    reg_expect(p, 'h004, 32'h4, 32'h7);
+    reg_expect(p, 'h02C, 2500);
 
     // Always open with a 1000 ns cycle: long frames still go
     list = '{'{20'hFFFFF, 1000}};
@@ -205,6 +223,55 @@
     if (model[p].fifo[5].size() != 0)
       fail("queue 5 did not send its 190-byte frames");
 
+    // Windows exactly 4 ns longer than a frame's wire time take it, and one a
+    // nanosecond shorter does not. Odd lengths that are multiples of five sit
+    // on the rounding of the wire time. Queues 0, 2, 5 and 7 are empty here.
+    begin
+      int queues[4] = '{0, 2, 5, 7};
+      int lengths[4] = '{65, 75, 205, 1005};
+      list.delete();
+      foreach (lengths[i]) begin
+        list.push_back('{20'(1 << queues[i]), DECISION_NS + wire_ns(lengths[i] + 20)});
+        list.push_back('{20'h00000, 100});
+        push_enqueue(p, queues[i], 0, lengths[i]);
+      end
+      list.push_back('{20'h00080, DECISION_NS + wire_ns(85) - 1});
+      list.push_back('{20'h00000, 100});
+      push_enqueue(p, 7, 0, 65);
+      load_list(p, 1, list);
+      base = copy_now() + 600;
+      change_list(p, 1, base, 2000, list.size());
+      wait_time(base + 2100);
+      foreach (lengths[i])
+        if (model[p].fifo[queues[i]].size() != (queues[i] == 7 ? 1 : 0))
+          fail($sformatf("queue %0d kept a %0d-byte frame that fits its window exactly",
+                         queues[i], lengths[i]));
+      if (model[p].fifo[7].size() != 1)
+        fail("queue 7 sent a frame into a window 1 ns short");
+    end
+    exact_base = base;
+
+    // A 5200 ns cycle whose last entry runs to the cycle end. Entries 2 and 3
+    // are written but lie beyond the list's length, so they never run. The
+    // change lands 50 ns into an entry of the running list, so the entry
+    // before it ends inside the last 96 ns before the change.
+    list = '{'{20'h0000F, 600}, '{20'h000F0, 2000}, '{20'h00000, 300}, '{20'h0000F, 300}};
+    load_list(p, 0, list);
+    for (int q = 0; q < 8; q++)
+      fill_enable[p][q] = 1;
+    fill_depth = 2;
+    fill_random = 1;
+    fill_span = 200;
+    base = exact_base + 72 + 50;
+    while (base < copy_now() + 600)
+      base += 2000;
+    change_list(p, 0, base, 5200, 2);
+    wait_time(base + 5200 + 1300);
+    fill_depth = 0;
+    fill_random = 0;
+    for (int q = 0; q < 8; q++)
+      fill_enable[p][q] = 0;
+
     // Open everything to drain what is left
     list = '{'{20'hFFFFF, 1000}};
     load_list(p, 1, list);
@@ -212,37 +279,55 @@
     change_list(p, 1, base, 1000, 1);
     drain(8'h02);
     reg_expect(p, 'h004, 32'h5, 32'h7);
+
+    // A change more than 2^16 ns ahead stays pending
+    base = copy_now() + 65536 + 1500;
+    change_list(p, 0, base, 5200, 2);
+    core_cycles(3000);
+    reg_expect(p, 'h004, 32'h7, 32'h7);
+    reg_expect(p, 'h02C, 1000);
   endtask
 
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
+  // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();
     entry_t list[$];
     longint base;
     int p = 1;
     start_up();
     apb_fast(1);
-    for (int q = 0; q < 8; q++)
-      queue_setup(p, q, q * 16, 16);
-    enable_ports(8'h02);
-    reg_write(p, 'h010, 1);
-    list = '{'{20'h0000F, 300}, '{20'h000F0, 300}, '{20'h00000, 200}};
-    load_list(p, 0, list);
-    base = copy_now() + 500;
-    change_list(p, 0, base, 800, 3);
-    for (int q = 0; q < 8; q++)
-      fill_enable[p][q] = 1;
+    for (int port = 0; port < NP; port++) begin
+      for (int q = 0; q < 8; q++) begin
+        queue_setup(port, q, q * 16, 16);
+        fill_enable[port][q] = 1;
+      end
+      reg_write(port, 'h010, 1);
+    end
+    enable_ports(8'hFF);
+
+    // The entry of interval 0 is skipped
+    list = '{'{20'h0000F, 300}, '{20'h000FF, 0}, '{20'h000F0, 300}, '{20'h00000, 200}};
+    for (int port = 0; port < NP; port++) begin
+      load_list(port, 0, list);
+      base = copy_now() + 500;
+      change_list(port, 0, base, 800, 4);
+    end
     fill_depth = 2;
     fill_random = 1;
     fill_span = 200;
-    wait_time(base + 4000);
+    wait_time(base + 3000);
 
     // Backward step
     step_time(-3000);
     core_cycles(2000);
 
-    // Forward step beyond 16 bits of ns
-    step_time(100_000);
+    // Forward step far beyond 16 bits of ns
+    step_time(longint'(1) << 40);
     core_cycles(2000);
+    for (int port = 0; port < NP; port++)
+      if (port != p)
+        for (int q = 0; q < 8; q++)
+          fill_enable[port][q] = 0;
 
     // A change whose base has passed starts at the next cycle boundary after now
     list = '{'{20'h000FF, 400}, '{20'h00000, 100}};
@@ -254,9 +339,50 @@
     reg_write(p, 'h018, base[63:32]);
     reg_write(p, 'h010, 32'h103);
     core_cycles(2500);
+
+    // A time step right after a change request, so that the position
+    // calculation ends shortly before the change time
+    reg_write(p, 'h01C, 800);
+    reg_write(p, 'h020, 4);
+    base = copy_now() + 550;
+    reg_write(p, 'h014, base[31:0]);
+    reg_write(p, 'h018, base[63:32]);
+    reg_write(p, 'h010, 32'h101);
+    step_time(2);
+    core_cycles(2500);
+
+    // A cycle a little over 2^22 ns and a time step early in it: the position
+    // calculation must place the cycle end 4.19 ms ahead
+    list = '{'{20'h0000F, 1500}, '{20'h000FF, 1000}};
+    load_list(p, 1, list);
+    base = copy_now() + 500;
+    change_list(p, 1, base, 4_196_804, 2);
+    wait_time(base + 300);
+    step_time(2);
+    wait_time(base + 3300);
     fill_depth = 0;
     fill_random = 0;
-    drain(8'h02);
+    drain(8'hFF);
+
+    // A base 200000 cycles of 4.2 ms in the past: the change lands at the next
+    // cycle start, 4.19 ms ahead, and stays pending meanwhile
+    list = '{'{20'h0000F, 2000}, '{20'h000F0, 2000}};
+    // Port 1 runs list 1 by now, the others list 0
+    for (int port = 0; port < NP; port++) begin
+      if (port != p)
+        load_list(port, 1, list);
+      reg_write(port, 'h01C, 4_200_000);
+      reg_write(port, 'h020, 2);
+      base = copy_now() - 4500 - longint'(200_000) * 4_200_000;
+      reg_write(port, 'h014, base[31:0]);
+      reg_write(port, 'h018, base[63:32]);
+      reg_write(port, 'h010, port == p ? 32'h101 : 32'h103);
+    end
+    core_cycles(2000);
+    for (int port = 0; port < NP; port++) begin
+      reg_expect(port, 'h004, port == p ? 32'h7 : 32'h6, 32'h7);
+      reg_expect(port, 'h02C, port == p ? 4_196_804 : 800);
+    end
   endtask
 
   task automatic step_time(input longint delta);
@@ -313,6 +439,16 @@
         fail($sformatf("queue %0d reports %0d held after draining", q, status[9:0]));
       check_credit(p, q, status);
     end
+
+    // An empty queue whose idle slope exceeds its upper limit stays at zero credit
+    for (int q = 0; q < NQ; q++) begin
+      reg_write(p, 'h108 + 'h20 * q, 1);
+      reg_write(p, 'h10C + 'h20 * q, 32'h00_4000);
+      reg_write(p, 'h114 + 'h20 * q, 32'h00_3000);
+    end
+    for (int round = 0; round < 3; round++)
+      for (int q = 0; q < NQ; q++)
+        reg_expect(p, 'h11C + 'h20 * q, 0, 32'hFFFF_0000);
   endtask
 
   task automatic check_credit(input int p, input int q, input logic [31:0] status);
@@ -434,6 +570,7 @@
   endtask
 
   task automatic inject(input int p, input bit copy, input bit gate_list, input bit double_bit);
+    fault_port[p] = 1;
     reg_write(-1, 'h01C, 32'h100 | p | (copy << 3) | (gate_list << 4) | (double_bit << 5));
   endtask
 
@@ -503,8 +640,14 @@
       $display("port 5 release written during the first reload was ignored");
     else
       $display("port 5 release landed after the first reload and acted");
-    if (value[5])
+    if (value[5]) begin
+      // Another global write with the port's bit set must not release it
+      reg_write(-1, 'h0E0, 32'hFF);
+      reg_expect(-1, 'h020, 0, 32'h20);
+      core_cycles(800);
+      reg_expect(-1, 'h008, 32'h20, 32'h20);
       reg_write(-1, 'h00C, 32'h20);
+    end
     wait_reload(5);
     wait_quarantine(5, 0, 2000);
     reg_expect(-1, 'h008, 0, 32'h20);
@@ -528,6 +671,13 @@
     reg_write(6, 'h048, 0);
     base = copy_now() + 1000;
     change_list(6, 0, base, 1000, 2);
+
+    // Double-bit error in copy A's gate list of port 7, meanwhile
+    load_list(7, 0, list);
+    inject(7, 0, 1, 1);
+    reg_write(7, 'h048, 1);
+    change_list(7, 0, copy_now() + 1000, 1000, 2);
+
     wait_quarantine(6, 1, 4000);
     core_cycles(10);
     void'(model[6].flush());
@@ -563,9 +713,20 @@
     drain(8'h70);
     if (safety_quarantine[4])
       fail("port 4 quarantined");
+    wait_quarantine(7, 1, 100);
   endtask
 
   // REGISTER MAP
+  function automatic logic [23:0] shaper_pattern(int q, int r);
+    logic [23:0] value = 24'hA5C396 ^ 24'(q * 'h111111);
+    case (r)
+      0: return value;
+      1: return ~value;
+      2: return {value[11:0], value[23:12]};
+      default: return ~{value[11:0], value[23:12]};
+    endcase
+  endfunction
+
   task automatic run_apb();
     int unmapped[5] = '{'h024, 'h03C, 'h0E4, 'h100, 'hFFC};
     logic [31:0] value;
@@ -594,7 +755,7 @@
     reg_write(-1, 'h010, 32'hFFFF_FF17);
     reg_expect(-1, 'h010, 32'h17, 32'hFF);
     reg_write(-1, 'h018, 32'h0000_0009);
-    for (int p = 0; p < NP; p += 7) begin
+    for (int p = 0; p < NP; p++) begin
       reg_expect(p, 'h800, 32'h17, 32'hFF);
       reg_expect(p, 'h808, 32'h9, 32'hFFFF);
     end
@@ -647,6 +808,35 @@
     reg_write(2, 'h014, 0);
     reg_write(2, 'h400, 5);
     reg_write(2, 'h404, 5, 1, 4'b0011);    // port rule: full words only
+
+    // Gate and shaper registers of every port hold their whole width. Port p
+    // takes queues p, p + 8 and so on, so every queue number is covered once.
+    apb_fast(1);
+    for (int pass = 0; pass < 2; pass++)
+      for (int p = 0; p < NP; p++) begin
+        logic [31:0] word = 32'h5A3C96E1 ^ (32'(p) * 32'h11111111);
+        if (pass == 1)
+          word = ~word;
+        reg_write(p, 'h014, word);
+        reg_write(p, 'h018, ~word);
+        reg_write(p, 'h01C, {word[15:0], word[31:16]});
+        reg_write(p, 'h040, ~word);
+        reg_write(p, 'h044, {word[7:0], word[31:8]});
+        reg_write(p, 'h020, {24'd0, word[7:0]});
+        for (int q = p; q < NQ && pass == 0; q += NP)
+          for (int r = 0; r < 4; r++)
+            reg_write(p, 'h10C + 'h20 * q + 4 * r, {8'd0, shaper_pattern(q, r)});
+        reg_expect(p, 'h014, word);
+        reg_expect(p, 'h018, ~word);
+        reg_expect(p, 'h01C, {word[15:0], word[31:16]});
+        reg_expect(p, 'h040, ~word, 32'h000F_FFFF);
+        reg_expect(p, 'h044, {word[7:0], word[31:8]});
+        reg_expect(p, 'h020, {24'd0, word[7:0]});
+        for (int q = p; q < NQ && pass == 0; q += NP)
+          for (int r = 0; r < 4; r++)
+            reg_expect(p, 'h10C + 'h20 * q + 4 * r, {8'd0, shaper_pattern(q, r)});
+      end
+    apb_fast(0);
     reg_write(-1, 'h0A8, 5, 0, 4'b0001);   // global counters clear on any write
 
     // A disabled port drops at the top while the others run
@@ -729,11 +919,19 @@
     configure_traffic();
     core_cycles(1000);
 
+    // Port 2 quarantined by a double-bit error, so that the reset must also
+    // drop its flag at once
+    inject(2, 1, 0, 1);
+    wait_quarantine(2, 1, 2000);
+
     // Core reset alone in mid-traffic, then an enqueue and an access at once
     #(real'($urandom % 800) / 1000.0);
     rst_core_n = 0;
     reset_active = 1;
     fill_depth = 0;
+    #0.05;
+    if (safety_quarantine !== 8'h00)
+      fail("safety_quarantine not forced low when the core reset asserted");
     #(CORE_RESET_MIN_NS);
     core_reset_model();
     @(posedge clk_core);
@@ -781,12 +979,20 @@
     rst_core_n = 0;
     rst_apb_n = 0;
     reset_active = 1;
-    #(CORE_RESET_MIN_NS);
-    core_reset_model();
-    rst_apb_n = 1;
-    @(posedge clk_core);
-    rst_core_n = 1;
-    reset_active = 0;
+    fork
+      begin
+        #(CORE_RESET_MIN_NS);
+        core_reset_model();
+        @(posedge clk_core);
+        rst_core_n = 1;
+        reset_active = 0;
+      end
+      begin
+        #(APB_RESET_MIN_NS);
+        @(negedge clk_apb);
+        rst_apb_n = 1;
+      end
+    join
     wait_enq_ready();
     #(CORE_RESET_MIN_NS);
     reg_expect(-1, 'h000, 32'h54534E01);

@@ -4,8 +4,8 @@ module tropicbird_tsn_tb;
   import port_model::*;
 
   // RESET LENGTHS AND CLOCKS
-  localparam real CORE_RESET_MIN_NS = 64.0;
-  localparam real APB_RESET_MIN_NS = 40.0;
+  localparam real CORE_RESET_MIN_NS = 3.2;
+  localparam real APB_RESET_MIN_NS = 10.0;
   localparam real APB_PERIOD_NS = 10.0;
   localparam int  NP = 8;
   localparam int  READY_TO_COPY = 2;     // ready pin to the copy's selection
@@ -185,6 +185,11 @@ module tropicbird_tsn_tb;
   longint grant_count[NP][32];
   bit     liveness = 1;
 
+  // Ports where a run injects an error or expects a difference between the copies.
+  // Every other port must never quarantine and never count an SRAM error.
+  bit     fault_port[NP];
+  bit     quarantine_seen[NP];
+
   initial begin
     for (int p = 0; p < NP; p++) begin
       model[p] = new(p);
@@ -197,6 +202,8 @@ module tropicbird_tsn_tb;
       mac_force_low[p] = 0;
       enq_drop_top[p] = 0;
       gap_count[p] = 0;
+      fault_port[p] = 0;
+      quarantine_seen[p] = 0;
       for (int q = 0; q < 32; q++) begin
         inflight[p][q] = 0;
         fill_enable[p][q] = 0;
@@ -215,6 +222,8 @@ module tropicbird_tsn_tb;
       grant_wait[p] = 0;
       proto_expected[p] = 0;
       enq_drop_top[p] = 0;
+      fault_port[p] = 0;
+      quarantine_seen[p] = 0;
       for (int q = 0; q < 32; q++)
         inflight[p][q] = 0;
     end
@@ -404,6 +413,8 @@ module tropicbird_tsn_tb;
         fail("enq_ready high during core reset");
       if (mac_grant_valid !== 8'h00)
         fail("mac_grant_valid high during core reset");
+      if (safety_quarantine !== 8'h00)
+        fail("safety_quarantine high during core reset");
     end
 
     if (!test_mode) begin
@@ -438,6 +449,12 @@ module tropicbird_tsn_tb;
         ready_hist[p][cyc % 1024] = ready;
 
         model[p].advance(cyc - DECISION_TO_PIN);
+
+        if (rst_core_n && !reset_active && safety_quarantine[p] === 1'b1 && !fault_port[p]
+            && !quarantine_seen[p]) begin
+          fail($sformatf("port %0d quarantined with no fault injected", p));
+          quarantine_seen[p] = 1;
+        end
 
         if (rst_core_n && !reset_active) begin
           if (valid && !grant_wait[p]) begin
@@ -730,11 +747,29 @@ module tropicbird_tsn_tb;
 
   // Counters that every run can compare at its end
   task automatic finish_checks();
+    logic [31:0] quarantined;
     if (reset_active || test == "shift")
       return;
+    apb_fast(1);
     for (int p = 0; p < NP; p++) begin
       reg_expect(-1, 'h0C0 + 4 * p, proto_expected[p], 32'hFFFF);
       reg_expect(-1, 'h0A0 + 4 * p, enq_drop_top[p], 32'hFFFF);
+    end
+
+    // Copies of a port with no injected fault agree and see no SRAM error
+    reg_read(-1, 'h008, quarantined);
+    for (int p = 0; p < NP; p++) begin
+      if (fault_port[p])
+        continue;
+      if (quarantined[p])
+        fail($sformatf("port %0d quarantined at the end", p));
+      reg_expect(-1, 'h040 + 4 * p, 0, 32'hFFFF);
+      reg_expect(-1, 'h060 + 4 * p, 0, 32'hFFFF);
+      reg_expect(-1, 'h080 + 4 * p, 0, 32'hFFFF);
+      reg_expect(p, 'h414, 0, 32'hFFFF);
+      reg_expect(p, 'h004, {29'd0, model[p].oper_valid, model[p].pend_valid, model[p].oper_list[0]},
+                 32'hF);
+      reg_expect(p, 'h410, 32'(model[p].grant_count));
     end
   endtask
 
