@@ -8,7 +8,7 @@ selected = $(if $(LEVEL),$(LEVEL),$(LEVELS))
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place timing abstract cts early check-floorplan equiv pictures bench lock ci FORCE
+.PHONY: all synth floorplan pdn scan place timing abstract cts groute route gds early check-floorplan equiv pictures bench lock ci FORCE
 FORCE:
 
 # KIT
@@ -122,7 +122,7 @@ $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash
 $(call stage,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SDC_$(1)) $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)),$(BUILD)/$(1)/stamps/synth.done $(LAYOUT_NEEDS_$(1)))
 $(call stage,$(1),pdn,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/stamps/floorplan.done)
 $(call stage,$(1),scan_swap,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/stamps/pdn.done)
-$(call stage,$(1),place,$(BUILD)/$(1)/3_scan.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/scan_swap.done)
+$(call stage,$(1),place,$(BUILD)/$(1)/3_scan.odb $(FLOW_SDC_$(1)) flow/scan_stitch.tcl,$(BUILD)/$(1)/stamps/scan_swap.done)
 $(call stage,$(1),report_timing,$(BUILD)/$(1)/4_place.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/place.done)
 
 $(BUILD)/$(1)/reports/$(1)_place.png: $(BUILD)/$(1)/stamps/place.done scripts/picture.tcl
@@ -137,20 +137,60 @@ define newline
 
 endef
 
-# CLOCK TREE
-# The partition's tree and the repair behind it, after placement. Not in CI yet.
-$(eval $(call stage,tsn_port,cts,$(BUILD)/tsn_port/4_place.odb $(FLOW_SDC_tsn_port),$(BUILD)/tsn_port/stamps/place.done))
+# CLOCK TREE AND ROUTING
+# The tree with the repair behind it, global routing with repair, then detailed
+# routing, fill and the final DEF and netlist. Not in CI yet.
+define routing
+$(call stage,$(1),cts,$(BUILD)/$(1)/4_place.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/place.done)
+$(call stage,$(1),groute,$(BUILD)/$(1)/5_cts.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/cts.done)
+$(call stage,$(1),route,$(BUILD)/$(1)/6_groute.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/groute.done)
+
+$(BUILD)/$(1)/stamps/report_route.hash: FORCE $(BUILD)/$(1)/stamps/route.done
+	$$(call hash,$(BUILD)/$(1)/7_route.odb $(FLOW_SDC_$(1)) flow/setup.tcl flow/$(1).tcl flow/report_route.tcl $(LAYOUT_SETTINGS),$(PLATFORM_DIR))
+
+$(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
+	@echo "== $(1) routed timing"
+	$$(call layout,$(1),flow/report_route.tcl,slow)
+	$$(call layout,$(1),flow/report_route.tcl,fast)
+	@cat $(BUILD)/$(1)/reports/route_timing_slow.txt $(BUILD)/$(1)/reports/route_timing_fast.txt
+	@touch $$@
+
+$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/route.done
+	$$(call hash,$(BUILD)/$(1)/final.def scripts/def2gds.py,$(PLATFORM_DIR))
+
+$(BUILD)/$(1)/stamps/gds.done: $(BUILD)/$(1)/stamps/gds.hash
+	@echo "== $(1) gds"
+	$$(call stream,$(1))
+	@touch $$@
+endef
+
+$(foreach lvl,$(LEVELS),$(eval $(call routing,$(lvl))))
+
+# GDS
+# The routed DEF and the kit's cell layouts merged by KLayout, with the
+# platform's layer map. Cells stay instances.
+GDS_CELLS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_CELLS_tropicbird_tsn := $(BUILD)/tsn_port/final.gds
+
+define stream
+	@DEF2GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF2GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(LAYOUT_LEFS_$(1))" \
+	DEF2GDS_DEF=$(BUILD)/$(1)/final.def DEF2GDS_CELLS="$(GDS_CELLS) $(GDS_CELLS_$(1))" DEF2GDS_TOP=$(1) \
+	DEF2GDS_EMPTY='fakeram.*' DEF2GDS_OUT=$(BUILD)/$(1)/final.gds \
+	$(PYTHON_EXE) scripts/def2gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # PARTITION VIEWS
-# The abstract, and a timing model for each corner, each written in a session
-# that has that corner's libraries alone.
+# The abstract of the routed partition, and a timing model for each corner,
+# each written in a session that has that corner's libraries alone.
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/place.done
-	$(call hash,$(BUILD)/tsn_port/4_place.odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
+$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/route.done
+	$(call hash,$(BUILD)/tsn_port/7_route.odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
 
 $(BUILD)/tsn_port/stamps/abstract.done: $(BUILD)/tsn_port/stamps/abstract.hash
 	@echo "== tsn_port abstract"
+	@mkdir -p $(BUILD)/tsn_port/views
 	$(foreach corner,$(VIEW_CORNERS),$(call layout,tsn_port,flow/abstract.tcl,$(corner))$(newline))
 	@touch $@
 
@@ -165,7 +205,10 @@ scan:      $(call stamps,scan_swap)
 place:     $(call stamps,place) $(call stamps,report_timing) $(BUILD)/tsn_port/stamps/abstract.done
 timing:    $(call stamps,report_timing)
 abstract:  $(BUILD)/tsn_port/stamps/abstract.done
-cts:       $(BUILD)/tsn_port/stamps/cts.done
+cts:       $(call stamps,cts)
+groute:    $(call stamps,groute)
+route:     $(call stamps,route) $(call stamps,report_route)
+gds:       $(call stamps,gds)
 pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png)
 
 # Sign-off's early checks read each level's placed DEF.
@@ -188,6 +231,59 @@ equiv: $(foreach lvl,$(selected),equiv-$(lvl))
 equiv-%: $(BUILD)/%/stamps/place.done
 	$(call prove,$*,$(BUILD)/$*/4_place.v)
 
+# SCAN SHIFT SIMULATION
+# The latest netlist of a level, with the kit's cell models (those of the
+# sequential cells are our own, since the simulator takes no primitive
+# tables), shifts a pattern through every chain. At the top the partitions
+# are their routed netlists and the group clocks come from the design.
+scan_stage = $(lastword $(foreach stage,4_place 5_cts 7_route,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+scan_netlist = $(if $(filter 7_route,$(call scan_stage,$(1))),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/$(call scan_stage,$(1)).v)
+SCAN_PARTS_tropicbird_tsn = $(BUILD)/tsn_port/final.v tb/models/fakeram_256x64.sv
+SCAN_PARTS_tsn_port       = tb/models/fakeram_256x64.sv
+SCAN_THREADS ?= 4
+
+# $(call scan_sim,LEVEL,NETLIST,FOLDER)
+define scan_sim
+	@mkdir -p $(3)
+	@BUILD=$(BUILD) python3 scripts/scan_chains.py sim $(1) $(3) $(2) $(filter %.v,$(SCAN_PARTS_$(1)))
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique -j $(SCAN_THREADS) -CFLAGS -O1 \
+	  --top-module scan_flush_tb -Mdir $(3)/obj -I$(3) \
+	  tests/scan/scan_flush_tb.sv $(3)/cells.v $(2) $(SCAN_PARTS_$(1)) > $(3)/build.log 2>&1 \
+	  || { tail -20 $(3)/build.log; exit 1; }
+	@$(3)/obj/Vscan_flush_tb +verilator+rand+reset+2 > $(3)/run.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN)' $(3)/run.log; \
+	  test $$status -eq 0 && grep -q 'SCAN PASS' $(3)/run.log
+endef
+
+.PHONY: scan-sim scan-sim-broken scan-map
+scan-sim:        $(foreach lvl,$(selected),scan-sim-$(lvl))
+scan-sim-broken: $(foreach lvl,$(selected),scan-sim-broken-$(lvl))
+
+scan-sim-%:
+	@echo "== $* scan shift on $(call scan_netlist,$*)"
+	$(call scan_sim,$*,$(call scan_netlist,$*),$(BUILD)/$*/scan_sim)
+
+# The same run on a netlist whose first chain is broken must fail.
+scan-sim-broken-%:
+	@mkdir -p $(BUILD)/$*/scan_broken
+	@$(call layout_env,$*) LEVEL=$* SCAN_DB=$(BUILD)/$*/$(call scan_stage,$*).odb \
+	  SCAN_CASE=tests/cases/broken_chain.tcl SCAN_OUT=$(BUILD)/$*/scan_broken/broken.v \
+	  $(LAYOUT_TOOL) -exit -no_splash scripts/scan_case.tcl > $(BUILD)/$*/scan_broken/case.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/scan_broken/case.log; exit 1; }
+	@grep broken_chain: $(BUILD)/$*/scan_broken/case.log
+	@echo "== $* scan shift on the broken netlist, which must fail"
+	@if $(MAKE) --no-print-directory scan-run-$* SCAN_NETLIST=$(BUILD)/$*/scan_broken/broken.v \
+	    SCAN_RUN_DIR=$(BUILD)/$*/scan_broken; then echo "the broken chain passed"; exit 1; \
+	  else echo "the broken chain failed, as it must"; fi
+
+scan-run-%:
+	$(call scan_sim,$*,$(SCAN_NETLIST),$(SCAN_RUN_DIR))
+
+# The chip's chain and group map, from both levels' stitch reports.
+scan-map:
+	BUILD=$(BUILD) python3 scripts/scan_chains.py map scan/chain_map.txt
+
 lock:
 	signoff lock
 
@@ -198,10 +294,15 @@ bench:
 endif
 
 # CI
-CI_STEPS := lock $(foreach lvl,$(LEVELS),signoff-$(lvl)) place early check-floorplan equiv
+CI_STEPS := lock $(foreach lvl,$(LEVELS),signoff-$(lvl)) place early check-floorplan equiv \
+            layout-tsn_port scan-sim-tsn_port scan-sim-broken-tsn_port
+
+# A level through detailed routing, its routed timing and its GDS
+layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
+	@cat $(BUILD)/$*/reports/route_summary.txt
 
 signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 6
 
 ci:
 	@passed=0; failed=0; \

@@ -32,5 +32,12 @@ set_input_delay {*}$core_outside -max 80 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 80 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Scan data moves only in shift, where each group clock has 3.2 ns and the
+# shift-mode constraints leave 60% of it inside the top. Bound the chain ports
+# to that share here too, so that repair does not spend buffers on them at the
+# core period.
+set_max_delay 1920 -from [get_ports scan_in*]
+set_max_delay 1920 -to [get_ports scan_out*]
 set_output_delay {*}$core_outside -max 320 [get_ports scan_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_phase]

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # the first row above its SRAM, level with the clock pin, before the tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
+  if {![info exists sram_master] || [[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set pin [$inst findITerm clk]
@@ -31,13 +31,22 @@ foreach inst [$block getInsts] {
   lappend sram_clocks $pin $net
   $pin disconnect
 }
-detailed_placement
+if {[llength $sram_clocks] > 0} {
+  detailed_placement
+}
 
 # TREE
+# The tree's buffers may stand inside the regions, whose own cells still stay
+# inside. As fences the copy regions kept all 3,000 buffers of the
+# partition's tree in the 13 um strip between them, which dropped 2.3% of
+# the supply there and spread the registers' clock arrivals over 54 ps.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
 set_wire_rc -clock -layer $tree_layer
 set tree_options {}
 if {[llength [info procs tool_tree_options]] > 0} {
-  set tree_options [tool_tree_options $tree_skew]
+  set tree_options [tool_tree_options $tree_skew $tree_slew]
 }
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
 
@@ -73,33 +82,17 @@ estimate_parasitics -placement
 
 # RESULTS
 set counts [flavor_counts]
-set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
-set hold_cells 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  set area [master_area $master]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match *hold* [lindex [split [$inst getName] /] end]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
 write_report cts_summary.txt [format {clock tree of %s, repaired at the slow and fast corners
   worst setup slack  %8.1f ps
   total negative     %8.1f ps
   worst hold slack   %8.1f ps
   utilization        %8.1f %%
   standard cells     %8d
-  hold cells         %8d (%.1f %% of cell area)
+  hold cells         %s
   SLVT share         %8.1f %%
   largest move       %8.1f um in legalization} \
   $top [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-  [expr {100 * [utilization]}] $cells $hold_cells [expr {100 * $hold_area / $cell_area}] [expr {100.0 * [dict get $counts SL] / $cells}] \
+  [expr {100 * [utilization]}] [cell_count] [hold_share] [expr {100.0 * [dict get $counts SL] / [cell_count]}] \
   [lindex $::largest_move 0]]
 report_clock_skew -digits 1 >> [report_file cts_skew.txt]
 report_checks -path_delay min -group_path_count 10 -digits 1 > [report_file cts_hold_paths.txt]

@@ -6,6 +6,9 @@ set_up_timing
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
 
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

@@ -55,9 +55,29 @@ proc set_up_timing {{sdc ""}} {
   }
 }
 
+# After the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints read once this flag is set.
+proc set_up_tree_timing {{sdc ""}} {
+  set ::clock_tree_built 1
+  set_up_timing $sdc
+  set_propagated_clock [all_clocks]
+  source $::platform_dir/setRC.tcl
+}
+
 set max_fanout 24
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG* *DC_ASAP7*}
+
+# ROUTING
+set route_adjustment 0.25
+set route_setup_margin 5          ;# ps, what the sign-off extraction may differ by
+# Each threshold flavor has its own implant, so each needs its own fill.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # REPORTS
 proc report_file {name} {
@@ -76,7 +96,7 @@ proc flavor_counts {} {
   set counts [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
@@ -84,6 +104,31 @@ proc flavor_counts {} {
     }
   }
   return $counts
+}
+
+proc cell_count {} {
+  set counts [flavor_counts]
+  return [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+}
+
+# Hold buffers and their share of the cell area
+proc hold_share {} {
+  set hold_cells 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [format "%d (%.1f %% of cell area)" $hold_cells [expr {100 * $hold_area / max($cell_area, 1)}]]
 }
 
 proc utilization {} {

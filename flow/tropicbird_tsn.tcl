@@ -26,11 +26,14 @@ set lane_track_use 0.5
 # sit under their pins at the centre of the north edge. The APB, register,
 # reset and test logic goes to the west band, beside its pins. The register
 # distribution and the quarantine control talk to all eight bands, and stay
-# free with the time row registers, the port clock gates and the repeaters,
-# so that placement puts them amid their loads: fenced in the west band, the
-# request bus missed by up to 180 ps at the eastern ports.
+# free with the time row registers and the repeaters, so that placement puts
+# them amid their loads: fenced in the west band, the request bus missed by up
+# to 180 ps at the eastern ports.
+# The group clock gates stay beside the phase ring in the west band. Placed
+# at their partitions, 600 um from the ring, their enables missed by 1.7 ns
+# once the tree had put the gates early for the partitions' own tree delay.
 set west_units {u_apb_bridge[/.]* u_global_regs[/.]* u_reset[/.]* u_shift_clock[/.]*}
-set free_units {u_shift_clock[/.]g_port_gate* u_shift_clock[/.]u_gate_top*}
+set free_units {}
 
 proc group_by_name {name} {
   set name [string map {\\ {}} $name]
@@ -410,14 +413,35 @@ proc make_regions {} {
 
 # SCAN
 # The reset synchronizers have asynchronous flops, which no scan flop replaces.
-# The four-phase ring makes the shift clocks and stays out of the chains.
-set non_scan_patterns {u_shift_clock*ring* u_reset*u_*_sync* *u_force_sync*}
+# The four-phase ring and the scan_phase register make the shift clocks and
+# stay out of the chains.
+set non_scan_patterns {u_shift_clock*ring* u_shift_clock*scan_phase* u_reset*u_*_sync* *u_force_sync*}
+set sync_first_stages {*_sync.meta*}
+
+# Every flop of the top shifts on group 0's clock, the APB flops through the
+# test input of the clock mux. The partitions' chains run through their ports.
+set scan_test_clock_pins {AO22* A1}
+set scan_group_names {*u_gate_top* 0}
+set scan_chain_ports {32 33 34 35}
+
+proc scan_sets {flops} {
+  return [list $::scan_chain_ports $flops]
+}
+
+proc scan_partition_ports {} {
+  set ports {}
+  for {set port 0} {$port < 8} {incr port} {
+    lappend ports u_port$port [list [expr {4 * $port}] [expr {4 * $port + 1}] [expr {4 * $port + 2}] [expr {4 * $port + 3}]]
+  }
+  return $ports
+}
 
 # ROUTING
 # The top row's MAC wires run south over the bottom row on M7, the one layer
 # that the partitions leave free.
 set signal_layers M2-M7
 set top_signal_layer M7
+set clock_layers M4-M7
 set partition_layers {M1 M2 M3 M4 M5 M6}
 
 # POWER
@@ -456,3 +480,14 @@ proc define_grid {} {
 
 # PLACEMENT
 set place_density 0.6
+
+# CLOCK TREE
+# The partitions' pins count with the tree delays of their timing views. The
+# flat budget is 120 ps over every register of the core, and the partitions
+# keep 30 ps of it inside, so the top's tree may spread its sinks over 90 ps.
+set tree_root BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_layer M5
+set tree_skew 90                  ;# ps
+set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
+set hold_margin 10                ;# ps

@@ -22,6 +22,7 @@ set pin_layer_horizontal M4
 # ROUTING
 set signal_layers M2-M6
 set top_signal_layer M6
+set clock_layers M4-M6
 
 # POWER
 set rail_width 0.018
@@ -31,6 +32,35 @@ set m6_strap {width 0.288 spacing 0.32 pitch 10.8}
 # SCAN
 # Partition flops are all scan flops: its reset comes synchronous from the top.
 set non_scan_patterns {}
+set sync_first_stages {}
+set scan_test_clock_pins {}
+set scan_group_names {}
+set scan_chain_ports {0 1 2 3}
+
+# Copy A's flops take chains 0 and 1, copy B's chains 2 and 3, so no chain
+# joins the copies. The shared flops between them fill the west chains first,
+# by their place from west to east, and all four chains come out equal.
+proc scan_sets {flops} {
+  set sides [dict create u_copy_a {} u_copy_b {}]
+  set shared {}
+  foreach inst $flops {
+    if {[regexp {^(u_copy_[ab])/} [$inst getName] -> copy]} {
+      dict lappend sides $copy $inst
+    } else {
+      lappend shared [list $inst [lindex [scan_centre $inst] 0]]
+    }
+  }
+  set half [expr {([llength $flops] + 1) / 2}]
+  foreach item [lsort -integer -index 1 $shared] {
+    set side [expr {[llength [dict get $sides u_copy_a]] < $half ? "u_copy_a" : "u_copy_b"}]
+    dict lappend sides $side [lindex $item 0]
+  }
+  return [list [lrange $::scan_chain_ports 0 1] [dict get $sides u_copy_a] [lrange $::scan_chain_ports 2 3] [dict get $sides u_copy_b]]
+}
+
+proc scan_partition_ports {} {
+  return {}
+}
 
 # OUTLINE
 # Scanned cell area, plus the buffers still to come, plus taps and SRAMs, at
@@ -238,5 +268,6 @@ set tree_root BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_layer M5
 set tree_skew 30                  ;# ps
+set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 10                ;# ps

@@ -156,7 +156,7 @@ check "routing layers" [expr {$most == $top_level}] "signals routed up to level 
 # The port behind a pin, through buffers and an even number of inverters
 proc source_port {iterm} {
   set inversions 0
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 128} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
@@ -202,6 +202,230 @@ foreach inst [$block getInsts] {
 }
 check "scan flops" [expr {[llength $plain] == 0}] "[llength $plain] plain flops left [lrange $plain 0 4]"
 check "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] scan flops off scan_en [lrange $loose 0 4]"
+
+# CHAINS
+# Each chain is traced from its scan input through buffers and inverters,
+# from scan flop to scan flop, to its scan output, and held to the map that
+# the stitch wrote.
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net inversions
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {INV} $master]}]]
+      } elseif {[string match SDF* $master] && $pin eq "SI"} {
+        lappend sinks [list flop $inst $inversions]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend sinks [list block "[$inst getName]/$pin" $inversions]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_root {inst} {
+  global scan_test_clock_pins scan_group_names
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    set pin [expr {[regexp {^(BUF|INV|CKINV|HB)} $master] ? "A" : ""}]
+    # A clock gate other than a group's must be open in shift, its test
+    # enable on scan_en or test_mode.
+    if {[string match ICG* $master] && [source_port [$driver findITerm SE]] in {scan_en test_mode}} {
+      set pin CLK
+      dict for {pattern group} $scan_group_names {
+        if {[string match $pattern [$driver getName]]} {
+          set pin ""
+        }
+      }
+    }
+    dict for {pattern test_pin} $scan_test_clock_pins {
+      if {[string match $pattern $master]} {
+        set pin $test_pin
+      }
+    }
+    if {$pin eq ""} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm $pin]
+  }
+  return ""
+}
+
+# The flops that a flop feeds at D through up to three gates
+proc data_loads {inst} {
+  set loads {}
+  set nets [list [list [[$inst findITerm QN] getNet] 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net depth
+    if {$net eq "NULL" || $depth > 3} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match SDF* $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend loads $load
+        }
+      } elseif {![[$load getMaster] isBlock]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_map [dict create]
+set map_file $build_dir/reports/scan_chains.txt
+if {[file exists $map_file]} {
+  set in [open $map_file]
+  foreach line [split [read $in] \n] {
+    if {[lindex $line 0] eq "chain"} {
+      dict set scan_map [lindex $line 1] [list [lindex $line 4] [lindex $line 5] [lindex $line 6]]
+    }
+  }
+  close $in
+}
+
+set chained [dict create]
+set lengths {}
+foreach port $scan_chain_ports {
+  set net [[$block findBTerm scan_in\[$port\]] getNet]
+  set inversions 0
+  set length 0
+  set roots {}
+  set broken ""
+  set previous ""
+  set end ""
+  while {$broken eq "" && $end eq ""} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      set broken "[llength $sinks] scan loads after [expr {$previous eq "" ? "scan_in\[$port\]" : [$previous getName]}]"
+      break
+    }
+    lassign [lindex $sinks 0] kind sink through
+    incr inversions $through
+    if {$kind eq "port"} {
+      set end $sink
+      break
+    }
+    if {$kind ne "flop"} {
+      set broken "chain enters $sink"
+      break
+    }
+    if {[dict exists $chained $sink]} {
+      set broken "[$sink getName] is on two chains"
+      break
+    }
+    dict set chained $sink $port
+    lappend roots [clock_root $sink]
+    # A synchronizer's first stage may feed only its second stage.
+    if {$previous ne ""} {
+      foreach pattern $sync_first_stages {
+        if {[string match $pattern [$previous getName]] && $sink ni [data_loads $previous]} {
+          set broken "synchronizer stage [$previous getName] feeds [$sink getName]"
+        }
+      }
+    }
+    set previous $sink
+    incr length
+    incr inversions
+    set net [[$sink findITerm QN] getNet]
+  }
+  if {$broken eq "" && $previous ne ""} {
+    foreach pattern $sync_first_stages {
+      if {[string match $pattern [$previous getName]]} {
+        set broken "chain ends on synchronizer stage [$previous getName]"
+      }
+    }
+  }
+  set inverted [expr {$inversions % 2}]
+  check "scan chain $port" [expr {$broken eq "" && $end eq "scan_out\[$port\]"}] \
+    [expr {$broken ne "" ? $broken : "$length flops to $end, output inverted $inverted"}]
+  set roots [lsort -unique $roots]
+  set group [lindex $roots 0]
+  dict for {pattern name} $scan_group_names {
+    if {[string match $pattern $group]} {
+      set group $name
+    }
+  }
+  set wanted [expr {[dict exists $scan_map $port] ? [lindex [dict get $scan_map $port] 0] : "?"}]
+  check "scan group $port" [expr {[llength $roots] == 1 && $group eq $wanted}] \
+    "clocked from [join $roots {, }], group $group, the map says $wanted"
+  check "scan map $port" [expr {[dict exists $scan_map $port] && [lrange [dict get $scan_map $port] 1 2] eq [list $length $inverted]}] \
+    "length $length, inverted $inverted; the map says [expr {[dict exists $scan_map $port] ? [lrange [dict get $scan_map $port] 1 2] : "nothing"}]"
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+check "scan coverage" [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on [llength $scan_chain_ports] chains"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+check "scan balance" [expr {$spread <= 2 + [tcl::mathfunc::max {*}$lengths] / 100}] "lengths [join $lengths { }]"
+
+# A partition's chains pass through the top's scan ports.
+if {[llength [info procs scan_partition_ports]] > 0} {
+  set wrong {}
+  foreach {instance ports} [scan_partition_ports] {
+    set inst [$block findInst $instance]
+    foreach port $ports {
+      set bit [expr {$port % 4}]
+      set into [scan_sinks [[$block findBTerm scan_in\[$port\]] getNet]]
+      if {$into ne [list [list block $instance/scan_in\[$bit\] 0]]} {
+        lappend wrong "scan_in\[$port\]"
+      }
+      set out [scan_sinks [[$inst findITerm scan_out\[$bit\]] getNet]]
+      if {$out ne [list [list port scan_out\[$port\] 0]]} {
+        lappend wrong "scan_out\[$port\]"
+      }
+    }
+  }
+  check "partition chains" [expr {[llength $wrong] == 0}] "[llength $wrong] scan ports not joined to their partition [lrange $wrong 0 5]"
+}
 
 # PARTITION
 # Layout cells carry the hierarchy of their net, so they belong to no copy.
