@@ -994,7 +994,7 @@
       end
     join
     wait_enq_ready();
-    #(CORE_RESET_MIN_NS);
+    #(APB_RELINK_NS);
     reg_expect(-1, 'h000, 32'h54534E01);
     reg_expect(-1, 'h0E0, 0);
 

@@ -6,6 +6,7 @@ module tropicbird_tsn_tb;
   // RESET LENGTHS AND CLOCKS
   localparam real CORE_RESET_MIN_NS = 3.2;
   localparam real APB_RESET_MIN_NS = 10.0;
+  localparam real APB_RELINK_NS = 80.0;      // both ends of the bridge agree again
   localparam real APB_PERIOD_NS = 10.0;
   localparam int  NP = 8;
   localparam int  READY_TO_COPY = 2;     // ready pin to the copy's selection

@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+unless the row says otherwise; hold, overflow and DRC are blank until the
+stage that gives them. Each record tells the cause, the fix and the figures
+before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - First synthesis and the queue count (16 queues)
+     - tsn_port
+     - synthesis
+     - -60 (estimate)
+     -
+     -
+     -
+     -
+     - 16,139
+     - 80,437
+   * - First synthesis and the queue count (8 queues)
+     - tsn_port
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 8,672
+     - 58,218
+   * - First placement of both levels (16 queues)
+     - tsn_port
+     - placement
+     - -141.5
+     - -60,010
+     -
+     -
+     -
+     -
+     - 88,303
+   * - First placement of both levels (8 queues)
+     - tsn_port
+     - placement
+     - +0.9
+     - 0
+     -
+     -
+     -
+     -
+     - 63,728
+   * - First placement of both levels
+     - tropicbird_tsn
+     - placement
+     - -2,516.9
+     - -245,483
+     -
+     -
+     -
+     -
+     - 29,236
+   * - Band slices and fences
+     - tsn_port
+     - placement
+     - -1.1
+     - -1.1
+     -
+     -
+     -
+     -
+     - 63,214
+   * - Band slices and fences
+     - tropicbird_tsn
+     - placement
+     - +4.8
+     - 0
+     -
+     -
+     -
+     -
+     - 20,533
