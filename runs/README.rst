@@ -89,3 +89,33 @@ before and after.
      -
      -
      - 20,533
+   * - Partition routed to GDS and its first whole sign-off run
+     - tsn_port
+     - sign-off (routed)
+     - +2.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 10,876
+     - 70,035
+   * - Partition routed to GDS (current layout, trial tree at the top)
+     - tropicbird_tsn
+     - clock tree
+     - -118.8
+     - -10,100
+     - +0.8
+     -
+     -
+     -
+     - 28,015
+   * - Top placement with the scan ports bounded to the shift share
+     - tropicbird_tsn
+     - placement
+     - -14.6
+     - -14.6
+     -
+     -
+     -
+     -
+     - 19,715

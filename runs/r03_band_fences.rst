@@ -65,3 +65,11 @@ grant force from ``rst_core_n`` to ``mac_grant_valid[7]``, about 800 um from
 the reset pin within its 1.6 ns bound.
 
 Not checked in this run: hold, routing, and the fast corner.
+
+Later (commit e271c6d and after): with the chains stitched the top's placed
+slack fell to -203.7 ps, on ``scan_in`` bits into ``u_port6``, because the
+flow's constraints timed the scan ports at the 800 ps core period. Scan data
+moves only in shift, where a group clock has 3.2 ns and the shift-mode
+constraints leave 60 % of it inside the top, so the flow now bounds the chain
+ports to 1,920 ps. The top then placed at -14.6 ps (19,715 cells, 9.4 % SLVT,
+die 841.9 x 312.7 um); before repair its worst paths were the one-cycle wires from the enqueue and register logic into the band slices of ports 6 and 7.

@@ -59,3 +59,10 @@ What failed, with cause and fix:
 - ``record``: no run recorded yet.
 
 Not run on the new layout: every check but ``ir`` and ``clocks``.
+
+The current layout (regions opened for the tree) as the flow reports it:
+global routing without overflow, 0 router markers, 66,337 cells of which
+3,416 hold buffers (2.7 % of cell area), and at the top's trial a clock tree
+with latency from 562 to 883 ps through the group gates, setup -118.8 ps and
+hold +0.8 ps after it, 6.7 % hold buffers at global route. The top is not
+detailed-routed: it was stopped at global route because setup still failed.
