@@ -96,7 +96,10 @@ they run. `build/` holds every result and is never committed.
 | `make scan-sim LEVEL=tsn_port` | scan shift simulation through every chain of the netlist |
 | `make pictures` | the layout pictures |
 
-CI is `.ci/run`, which installs what it uses and calls `make ci`.
+CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean
+clone of commit 193dc1d it ended `10 passed, 0 failed` in 26 min 40 s (8
+threads); short excerpts of that run and of the partition's whole sign-off
+run are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 ## Layout of the repository
 
