@@ -49,12 +49,17 @@ What failed, with cause and fix:
   alone on the new layout).
 - ``clocks``: slew at the typical corner 79 ps on 39 register clock pins
   (limit 60). With the regions opened it became 96.8 ps on 2,608 pins. Open.
-- ``gatesim``: ``final/test=apb`` and ``final/test=gates`` fail on the routed
-  netlist from every start, while the synthesized netlist passes and both
-  equivalence checks prove the routed netlist. The apb failure is the upper
-  byte of a credit register read (``00`` for ``ff``). Not yet diagnosed; a
-  zero-delay race between the tree and the clock-gated credit registers is
-  suspected.
+- ``gatesim``: ``final/test=apb`` and ``final/test=gates`` failed on the routed
+  netlist from every start, while the synthesized netlist passed and both
+  equivalence checks prove the routed netlist. Cause: the testbench was being
+  edited during the 57-minute run, and the final-netlist benches were built
+  from a later version of it than the RTL and synthesized-netlist benches
+  (their logs end at different source lines). That version expected bits
+  31:24 of a 24-bit register to be set (apb) and held a new exact-fit check
+  that the other benches never ran (gates). Rebuilt from one testbench with
+  sign-off's own netlist, models and probe files, both runs pass on that
+  routed netlist (seeds ones and 1). Fix: the testbench is committed and left
+  alone while sign-off runs; gatesim is rerun on the next whole run.
 - ``mutants``: 17 of 30 caught; see the record on mutants.
 - ``record``: no run recorded yet.
 

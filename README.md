@@ -67,9 +67,9 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - the partition's clock-pin slew at the typical corner (96.8 ps for 60);
-- gate-level runs `apb` and `gates` on the routed partition netlist, which
-  fail while the synthesized netlist passes and equivalence proves the
-  routed one; not yet diagnosed;
+- gate-level runs on the routed partition: the whole run's final-netlist
+  benches were built from a testbench edited during the run; rebuilt from one
+  testbench they pass, but sign-off has not rerun them;
 - the top's clock tree (setup -118.8 ps after the trial tree), its routing,
   GDS and every sign-off check that needs them, flat timing and skew across
   the hierarchy, IR of the top, and the shift workload's IR at both levels;
