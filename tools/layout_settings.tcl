@@ -13,9 +13,11 @@ proc tool_timing_reports {reports} {
 
 # CLOCK TREE
 # The tree builder spends skew on timing unless a bound is given, and aims at
-# the library's slew at the registers unless told.
+# the library's slew at the registers unless told. The flat skew target
+# leaves it no skew to spend on purpose, and the slew is also given as a
+# limit at the registers.
 proc tool_tree_options {skew slew} {
-  return [list -max_skew $skew -max_slew $slew]
+  return [list -max_skew $skew -max_slew $slew -max_sink_slew $slew -useful_skew 0 -may_skew 0]
 }
 
 # ESTIMATES
