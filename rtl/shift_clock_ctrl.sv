@@ -3,6 +3,7 @@ module shift_clock_ctrl (
   input  logic       clk_core,
   input  logic       clk_apb,
   input  logic       test_mode,
+  input  logic       rst_n,              // core reset, the pin itself in test mode
   output logic       clk_top,
   output logic [7:0] clk_port,
   output logic       clk_apb_mux,
@@ -10,13 +11,15 @@ module shift_clock_ctrl (
 );
 
   // PHASE RING
-  // These four flops are not scanned and not reset. Outside test mode they
-  // hold group 0. In test mode the ring rotates and recovers from any start
-  // state, because a bit enters at position 0 only when bits 0 to 2 are clear.
+  // These four flops are not scanned. Outside test mode and while the core
+  // reset is asserted they hold group 0. In test mode the ring rotates and
+  // recovers from any start state, because a bit enters at position 0 only
+  // when bits 0 to 2 are clear. The reset gives it a known start, so that a
+  // pattern simulation from power-up in test mode sees known group clocks.
   logic [3:0] ring;
 
   always_ff @(posedge clk_core) begin
-    if (!test_mode) begin
+    if (!test_mode || !rst_n) begin
       ring <= 4'b0001;
     end else begin
       ring <= {ring[2:0], ~|ring[2:0]};
@@ -32,9 +35,11 @@ module shift_clock_ctrl (
   // GROUP CLOCK GATES
   // The test enable is the inverse of test_mode, not scan_en, so that every
   // gate passes every pulse in functional mode and only its phase in test mode.
+  // While the core reset is asserted every gate passes every pulse in test mode
+  // too, so that each partition's reset stages are clocked.
   logic test_bypass;
 
-  assign test_bypass = !test_mode;
+  assign test_bypass = !test_mode || !rst_n;
 
   clock_gate u_gate_top (
     .clk     (clk_core),
