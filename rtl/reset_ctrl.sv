@@ -8,7 +8,6 @@ module reset_ctrl (
 
   // SYNCHRONIZED RESETS
   output logic       apb_rst_n,
-  output logic       core_sync_n,        // to the phase ring
   output logic       rst_far_n,          // to the stages beside the bands, the egress slices and enqueue
   output logic       rst_bridge_n,
   output logic       rst_regs_n,
@@ -21,6 +20,8 @@ module reset_ctrl (
 );
 
   // SYNCHRONIZERS
+  logic core_sync_n;
+
   reset_sync u_core_sync (
     .clk       (clk),
     .arst_n    (rst_core_n),

@@ -3,7 +3,7 @@ module shift_clock_ctrl (
   input  logic       clk_core,
   input  logic       clk_apb,
   input  logic       test_mode,
-  input  logic       rst_n,              // core reset, the pin itself in test mode
+  input  logic       rst_n,              // the core reset pin, which the tester drives in test mode
   output logic       clk_top,
   output logic [7:0] clk_port,
   output logic       clk_apb_mux,
@@ -11,11 +11,12 @@ module shift_clock_ctrl (
 );
 
   // PHASE RING
-  // These four flops are not scanned. Outside test mode and while the core
-  // reset is asserted they hold group 0. In test mode the ring rotates and
-  // recovers from any start state, because a bit enters at position 0 only
-  // when bits 0 to 2 are clear. The reset gives it a known start, so that a
-  // pattern simulation from power-up in test mode sees known group clocks.
+  // These four flops are not scanned. Outside test mode, and in test mode
+  // while the core reset pin is low, they hold group 0. Otherwise the ring
+  // rotates and recovers from any start state, because a bit enters at
+  // position 0 only when bits 0 to 2 are clear. The reset gives it a known
+  // start, so that a pattern simulation from power-up in test mode sees known
+  // group clocks.
   logic [3:0] ring;
 
   always_ff @(posedge clk_core) begin

@@ -46,13 +46,12 @@ module tropicbird_tsn (
   logic       clk_top;
   logic [7:0] clk_port;
   logic       clk_apb_mux;
-  logic       core_sync_n;
 
   shift_clock_ctrl u_shift_clock (
     .clk_core    (clk_core),
     .clk_apb     (clk_apb),
     .test_mode   (test_mode),
-    .rst_n       (core_sync_n),
+    .rst_n       (rst_core_n),
     .clk_top     (clk_top),
     .clk_port    (clk_port),
     .clk_apb_mux (clk_apb_mux),
@@ -75,7 +74,6 @@ module tropicbird_tsn (
     .rst_apb_n         (rst_apb_n),
     .test_mode         (test_mode),
     .apb_rst_n         (apb_rst_n),
-    .core_sync_n       (core_sync_n),
     .rst_far_n         (rst_far_n),
     .rst_bridge_n      (rst_bridge_n),
     .rst_regs_n        (rst_regs_n),
