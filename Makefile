@@ -83,6 +83,8 @@ define picture
 endef
 
 include tools/tools.mk
+include tools/flat_timing.mk
+include tools/xcheck.mk
 -include tools/sim.mk
 -include tb/bench.mk
 
@@ -144,9 +146,10 @@ define routing
 $(call stage,$(1),cts,$(BUILD)/$(1)/4_place.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/place.done)
 $(call stage,$(1),groute,$(BUILD)/$(1)/5_cts.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/cts.done)
 $(call stage,$(1),route,$(BUILD)/$(1)/6_groute.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/groute.done)
+$(call stage,$(1),eco,$(BUILD)/$(1)/7_route.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/route.done)
 
-$(BUILD)/$(1)/stamps/report_route.hash: FORCE $(BUILD)/$(1)/stamps/route.done
-	$$(call hash,$(BUILD)/$(1)/7_route.odb $(FLOW_SDC_$(1)) flow/setup.tcl flow/$(1).tcl flow/report_route.tcl $(LAYOUT_SETTINGS),$(PLATFORM_DIR))
+$(BUILD)/$(1)/stamps/report_route.hash: FORCE $(BUILD)/$(1)/stamps/eco.done
+	$$(call hash,$(BUILD)/$(1)/8_eco.odb $(FLOW_SDC_$(1)) flow/setup.tcl flow/$(1).tcl flow/report_route.tcl $(LAYOUT_SETTINGS),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
 	@echo "== $(1) routed timing"
@@ -155,7 +158,7 @@ $(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
 	@cat $(BUILD)/$(1)/reports/route_timing_slow.txt $(BUILD)/$(1)/reports/route_timing_fast.txt
 	@touch $$@
 
-$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/route.done
+$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/eco.done
 	$$(call hash,$(BUILD)/$(1)/final.def scripts/def2gds.py,$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/stamps/gds.done: $(BUILD)/$(1)/stamps/gds.hash
@@ -185,8 +188,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # each written in a session that has that corner's libraries alone.
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/route.done
-	$(call hash,$(BUILD)/tsn_port/7_route.odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
+$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/eco.done
+	$(call hash,$(BUILD)/tsn_port/8_eco.odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
 
 $(BUILD)/tsn_port/stamps/abstract.done: $(BUILD)/tsn_port/stamps/abstract.hash
 	@echo "== tsn_port abstract"
@@ -207,7 +210,7 @@ timing:    $(call stamps,report_timing)
 abstract:  $(BUILD)/tsn_port/stamps/abstract.done
 cts:       $(call stamps,cts)
 groute:    $(call stamps,groute)
-route:     $(call stamps,route) $(call stamps,report_route)
+route:     $(call stamps,route) $(call stamps,eco) $(call stamps,report_route)
 gds:       $(call stamps,gds)
 pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png)
 
@@ -236,8 +239,8 @@ equiv-%: $(BUILD)/%/stamps/place.done
 # sequential cells are our own, since the simulator takes no primitive
 # tables), shifts a pattern through every chain. At the top the partitions
 # are their routed netlists and the group clocks come from the design.
-scan_stage = $(lastword $(foreach stage,4_place 5_cts 7_route,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
-scan_netlist = $(if $(filter 7_route,$(call scan_stage,$(1))),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/$(call scan_stage,$(1)).v)
+scan_stage = $(lastword $(foreach stage,4_place 5_cts 8_eco,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+scan_netlist = $(if $(filter 8_eco,$(call scan_stage,$(1))),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/$(call scan_stage,$(1)).v)
 SCAN_PARTS_tropicbird_tsn = $(BUILD)/tsn_port/final.v tb/models/fakeram_256x64.sv
 SCAN_PARTS_tsn_port       = tb/models/fakeram_256x64.sv
 SCAN_THREADS ?= 4
@@ -293,16 +296,76 @@ bench:
 	@echo "bench: tb/bench.mk is missing"; exit 1
 endif
 
+# OWN CHECKS
+# The targets that sign-off does not measure, on each level's final layout,
+# and the same checks on bad inputs, which must fail.
+TARGET_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(VIEWS)/tsn_port.lef
+TARGET_TOP_DEF ?= $(BUILD)/tropicbird_tsn/final.def
+TARGET_PORT_DEF ?= $(BUILD)/tsn_port/final.def
+IR_TABLE := $(BUILD)/signoff/ir_by_mode.rst
+
+.PHONY: targets targets-bad ir-table own-checks signoff
+targets:
+	@python3 scripts/layout_targets.py slvt --top $(TARGET_TOP_DEF) --partition $(TARGET_PORT_DEF) --lef $(TARGET_LEFS)
+	@python3 scripts/layout_targets.py hold $(TARGET_PORT_DEF) $(TARGET_TOP_DEF) --lef $(TARGET_LEFS)
+	@python3 scripts/layout_targets.py utilization $(TARGET_PORT_DEF) --lef $(TARGET_LEFS)
+	@python3 scripts/layout_targets.py channels $(TARGET_TOP_DEF) --lef $(TARGET_LEFS)
+	@python3 scripts/layout_targets.py size --top $(TARGET_TOP_DEF) --partition $(TARGET_PORT_DEF) --spec doc/spec.rst --lef $(TARGET_LEFS)
+	@python3 scripts/layout_targets.py clock-slew constraints/*.sdc
+
+targets-bad:
+	@tests/targets_bad.sh
+
+# Static IR of each level and workload from the four sign-off runs, and their
+# sum per workload against the chip's limit.
+ir-table:
+	@python3 scripts/layout_targets.py ir --reports $(BUILD)/signoff --table $(IR_TABLE)
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, the sign-off command on each level under both
+# workloads (the partition first, since the top needs its run), then every
+# own check. Each step runs whatever an earlier one gave.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUNS := tsn_port:func tsn_port:shift tropicbird_tsn:func tropicbird_tsn:shift
+OWN_CHECKS := targets targets-bad ir-table flat-timing flat-timing-bad reset-x reset-x-bad \
+              scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
+
+signoff-run-%:
+	signoff run signoff/$(word 1,$(subst :, ,$*)).toml -D workload=$(word 2,$(subst :, ,$*)) -j $(SIGNOFF_JOBS) --record
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step LEVEL=; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract LEVEL=
+	@failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "==== signoff $$run"; \
+	  $(MAKE) --no-print-directory signoff-run-$$run || failed=$$((failed+1)); \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed+1)); \
+	echo "sign-off: $$failed of 5 steps failed"; \
+	test $$failed -eq 0
+
 # CI
-CI_STEPS := lock $(foreach lvl,$(LEVELS),signoff-$(lvl)) place early check-floorplan equiv \
-            layout-tsn_port scan-sim-tsn_port scan-sim-broken-tsn_port
+# From the RTL freeze, coverage runs with the bench and the mutants.
+CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) place early check-floorplan equiv \
+            layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
+            scan-sim-tsn_port scan-sim-broken-tsn_port
 
 # A level through detailed routing, its routed timing and its GDS
 layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
-	@cat $(BUILD)/$*/reports/route_summary.txt
+	@cat $(BUILD)/$*/reports/route_summary.txt $(BUILD)/$*/reports/eco_summary.txt
 
-signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 6
+ci-signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_ci/$*
 
 ci:
 	@passed=0; failed=0; \

@@ -35,6 +35,35 @@ if {[llength $sram_clocks] > 0} {
   detailed_placement
 }
 
+# CLOCK GATES
+# An ICGx1 that drives its registers itself put them 25 to 75 ps after the
+# free registers of the tree, so the gates that drive registers take a
+# stronger cell of the same function before the tree is built.
+if {[info exists clock_gate_cell]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set drives_registers 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isSequential]} {
+            set drives_registers 1
+          }
+        }
+      }
+    }
+    if {$drives_registers} {
+      replace_cell [$inst getName] $clock_gate_cell
+      incr swapped
+    }
+  }
+  puts "clock gates: $swapped take $clock_gate_cell"
+  legalize
+}
+
 # TREE
 # The tree's buffers may stand inside the regions, whose own cells still stay
 # inside. As fences the copy regions kept all 3,000 buffers of the
@@ -48,7 +77,12 @@ set tree_options {}
 if {[llength [info procs tool_tree_options]] > 0} {
   set tree_options [tool_tree_options $tree_skew $tree_slew]
 }
+if {[info exists tree_cluster_span]} {
+  lappend tree_options -sink_clustering_max_diameter $tree_cluster_span
+}
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
+place_tree_leaves
+legalize
 
 # The gates are ICGx1 cells, too weak for the SRAM's 25 fF clock pin (216 ps),
 # so a tree buffer beside each gate drives the pin.
@@ -62,6 +96,11 @@ foreach {pin net} $sram_clocks {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PARTITION CLOCKS
+if {[llength [info procs align_partition_clocks]] > 0} {
+  align_partition_clocks
+}
 report_clock_skew -digits 1 > [report_file cts_skew.txt]
 
 # CONSTRAINTS

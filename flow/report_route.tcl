@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # as the sign-off timing reads it.
 # The constraints are read after extraction, so that the port budgets count
 # from the mean clock arrival over the extracted tree.
-load_stage 7_route
+load_stage 8_eco
 set corner $::env(CORNER)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_route_$corner.spef

@@ -28,11 +28,9 @@ global_connect
 check_placement -verbose
 
 # OUTPUTS
-# The DEF and the database are written before extraction, which drops the
-# router's patches.
+# The database is written before extraction, which drops the router's
+# patches.
 save_stage 7_route
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
 
 # RESULTS
 set markers 0

@@ -203,6 +203,81 @@ proc regroup_new_cells {} {
   puts "regroup_new_cells: $joined cells joined the group of their region, $freed left a group"
 }
 
+# TREE LEAVES
+# Legalization keeps a cell out of every region that its group does not own,
+# so the tree's leaf buffers, which join no group, stood up to 90 um from
+# their registers, in the strip between the copies, and the long leaf wires
+# slowed the clock edges to 91 ps at the typical corner. Each leaf goes to the
+# middle of its registers and joins the group of the region that holds them.
+proc region_of_point {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex $groups 0]
+      }
+    }
+  }
+  return NULL
+}
+
+proc place_tree_leaves {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      set box [$sink getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$leaf || $count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set wanted [region_of_point $x $y]
+    set group [$inst getGroup]
+    if {$group ne $wanted} {
+      if {$group ne "NULL"} {
+        $group removeInst $inst
+      }
+      if {$wanted ne "NULL"} {
+        $wanted addInst $inst
+      }
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
+  puts "place_tree_leaves: $moved leaf buffers moved to their registers"
+}
+
 # LEGALIZATION
 # Largest move of a cell in detailed placement, so that a region or channel
 # that pushes cells far away shows in the summary.

@@ -482,12 +482,77 @@ proc define_grid {} {
 set place_density 0.6
 
 # CLOCK TREE
-# The partitions' pins count with the tree delays of their timing views. The
-# flat budget is 120 ps over every register of the core, and the partitions
-# keep 30 ps of it inside, so the top's tree may spread its sinks over 90 ps.
+# The flat budget is 120 ps over every register of the core. A partition's
+# registers spread over about 60 ps behind its pin at the slow corner, so the
+# top's own registers get 40 ps, centred on the partitions' mean.
 set tree_root BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_layer M5
-set tree_skew 90                  ;# ps
+set tree_skew 40                  ;# ps
 set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
 set hold_margin 10                ;# ps
+
+# Delay cells before each partition's clock pin, and the registers whose
+# clock does not come from the core clock's tree when the mean is taken.
+set partition_clock_pin clk
+set partition_delay_cell BUFx4f_ASAP7_75t_R
+set partition_delay_step 15.0     ;# ps, about one cell
+set partition_delay_limit 24
+set partition_clock_skip {^(u_apb_bridge|u_reset/u_apb_sync)}
+
+# PARTITION CLOCK ALIGNMENT
+# The registers behind a partition's clock pin come, on the mean, the view's
+# latency after it. Each pin takes delay buffers until that mean meets the
+# mean of the top's own registers at the slow corner, so that the flat skew
+# over every register stays small.
+proc align_partition_clocks {} {
+  global partition_master partition_clock_pin partition_clock_skip partition_delay_cell partition_delay_step partition_delay_limit
+  set block [ord::get_db_block]
+  set latency_file ""
+  foreach lef [split $::env(MACRO_LEFS)] {
+    if {[file rootname [file tail $lef]] eq $partition_master} {
+      set latency_file [file join [file dirname $lef] ${partition_master}_latency_slow.txt]
+    }
+  }
+  set in [open $latency_file]
+  regexp -line {^mean ([0-9.]+)} [read $in] -> inside
+  close $in
+
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [regexp $partition_clock_skip [$inst getName]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lines [list [format "top registers %d, mean late arrival %.1f ps; partition registers %.1f ps behind the pin" \
+    [llength $arrivals] $top_mean $inside]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$partition_clock_pin]
+    set start [get_property $pin arrival_max_rise]
+    set box [[$inst findITerm $partition_clock_pin] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]]]
+    set added 0
+    while {$added < $partition_delay_limit} {
+      set short [expr {$top_mean - $inside - [get_property $pin arrival_max_rise]}]
+      if {$short < $partition_delay_step / 2.0} {
+        break
+      }
+      insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin -location $location \
+        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    lappend lines [format "%-8s clock pin at %.1f ps, now %.1f ps with %d delay cells; registers at %.1f ps" \
+      [$inst getName] $start [get_property $pin arrival_max_rise] $added [expr {[get_property $pin arrival_max_rise] + $inside}]]
+  }
+  write_report cts_partitions.txt [join $lines \n]
+  legalize
+  estimate_parasitics -placement
+}

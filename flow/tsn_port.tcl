@@ -3,7 +3,7 @@ set top tsn_port
 # FLOORPLAN
 set aspect_ratio 1.6              ;# core width over height
 set target_utilization 0.63       ;# on the final layout, SRAMs included
-set buffer_growth 0.15            ;# tree, repair and hold buffers after the scan swap
+set buffer_growth 0.08            ;# tree, repair and hold buffers after the scan swap
 set core_margin 1.08              ;# die edge to core, four rows
 set tap_distance 25.0
 
@@ -269,5 +269,7 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set tree_layer M5
 set tree_skew 30                  ;# ps
 set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
+set tree_cluster_span 20          ;# um
+set clock_gate_cell ICGx4_ASAP7_75t_R
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 10                ;# ps
