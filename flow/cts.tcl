@@ -96,11 +96,6 @@ foreach {pin net} $sram_clocks {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# PARTITION CLOCKS
-if {[llength [info procs align_partition_clocks]] > 0} {
-  align_partition_clocks
-}
 report_clock_skew -digits 1 > [report_file cts_skew.txt]
 
 # CONSTRAINTS
@@ -113,7 +108,10 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+# A level whose clock sinks move after routing repairs hold only then.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+}
 regroup_new_cells
 legalize
 check_placement -verbose

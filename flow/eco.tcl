@@ -43,23 +43,62 @@ foreach name [dict keys $leaves] {
 }
 puts "eco: [llength $resized] clock leaves take a larger buffer"
 
-# REPAIR
-repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-
 # ROUTE AGAIN
 # The router is fast enough to route the whole layout again, so every cell
 # may move in legalization. Locked around the changed cells, the top's full
-# bands left some of them no place in the rows.
-remove_fillers
-regroup_new_cells
-legalize
-check_placement -verbose
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 50 -allow_congestion
-detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1 \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
+# bands left some of them no place in the rows. A level may also ask for the
+# wires to go first: on the wires that stood, the router took 18 minutes at
+# the top and left 28 faults, and from scratch it takes two.
+proc route_all {} {
+  global signal_layers clock_layers route_adjustment top_signal_layer
+  remove_fillers
+  regroup_new_cells
+  legalize
+  check_placement -verbose
+  if {[info exists ::eco_fresh_wires] && $::eco_fresh_wires} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 50 -allow_congestion
+  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1 \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
+}
+
+# CLOCK SINKS AND REPAIR
+# A level that moves clock sinks against the extracted tree checks them once
+# more after routing, and only then repairs setup and hold, on routed and
+# extracted wires, since hold cells placed against the old sinks would be
+# wasted. Other levels repair on the extracted wires and route again.
+if {[llength [info procs align_clock_sinks]] > 0} {
+  foreach round {1 2} {
+    align_clock_sinks $round
+    route_all
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+  tool_routed_repair $platform_dir/rcx_patterns.rules $route_setup_margin $hold_margin
+
+  # Routed repair undoes a round that costs setup anywhere, and left port
+  # and partition inputs short of hold by up to 24 ps where their own setup
+  # had 90 ps to spare. Those get hold cells on the extracted wires, and the
+  # layout is routed again, twice at most.
+  foreach round {1 2} {
+    if {[sta::worst_slack -min] >= 0} {
+      break
+    }
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    route_all
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+} else {
+  repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+  route_all
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 # routed wires, so the constraints are read again.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # REPAIR
@@ -23,7 +24,9 @@ set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 # corners, and the moved cells are routed anew.
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+}
 regroup_new_cells
 legalize
 check_placement -verbose

@@ -18,7 +18,7 @@ write_spef $build_dir/7_route.spef
 read_spef $build_dir/7_route.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {[llength [info procs tool_routed_repair]] > 0} {
+if {[llength [info procs tool_routed_repair]] > 0 && (![info exists route_repair] || $route_repair)} {
   tool_routed_repair $platform_dir/rcx_patterns.rules $route_setup_margin $hold_margin
 }
 

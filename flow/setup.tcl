@@ -43,6 +43,9 @@ proc set_up_timing {{sdc ""}} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   set_dont_use $::dont_use
+  if {[info exists ::freed_cells]} {
+    unset_dont_use [get_lib_cells $::freed_cells]
+  }
 
   # A fanout bound makes repair build trees for the wide nets (scan_en, the
   # resets) in place of long chains.

@@ -492,22 +492,44 @@ set tree_skew 40                  ;# ps
 set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
 set hold_margin 10                ;# ps
 
-# Delay cells before each partition's clock pin, and the registers whose
-# clock does not come from the core clock's tree when the mean is taken.
+# The tree's estimates put the top's registers 280 ps later than extraction
+# does after routing, and the partitions' pins by up to 170 ps apart, so
+# hold cells placed before routing went to the wrong paths (12% of the cell
+# area). Hold, and setup on routed wires, are repaired in the ECO only, once
+# the clock sinks have moved, on wires routed from scratch.
+set cts_hold_repair 0
+set groute_hold_repair 0
+set route_repair 0
+set eco_fresh_wires 1
+
+# Hold cells at the top pay for about 25 ps of on-chip variation on each
+# port and partition path, over a tree of 290 ps at the fast corner. The
+# kit's hold buffers, which the platform bars with every *xp* cell, give that
+# delay in less area than BUFx2.
+set freed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Clock sinks that the ECO aligns, the nets of the core clock's own tree
+# that it may tap, and the registers whose clock does not come from the core
+# clock's tree when the mean is taken.
 set partition_clock_pin clk
-set partition_delay_cell BUFx4f_ASAP7_75t_R
-set partition_delay_step 15.0     ;# ps, about one cell
-set partition_delay_limit 24
+set direct_clock_sinks {^u_shift_clock/(ring|scan_phase)}
+set tap_net_pattern {^clknet_.*clk_core$}
+set tap_reach 80.0                ;# um
 set partition_clock_skip {^(u_apb_bridge|u_reset/u_apb_sync)}
 
-# PARTITION CLOCK ALIGNMENT
-# The registers behind a partition's clock pin come, on the mean, the view's
-# latency after it. Each pin takes delay buffers until that mean meets the
-# mean of the top's own registers at the slow corner, so that the flat skew
-# over every register stays small.
-proc align_partition_clocks {} {
-  global partition_master partition_clock_pin partition_clock_skip partition_delay_cell partition_delay_step partition_delay_limit
-  set block [ord::get_db_block]
+# CLOCK SINK ALIGNMENT
+# The tree reaches the group clock gates, the phase ring and scan_phase from
+# a ladder of buffers beside the gates in the west band, one tap per step of
+# about 25 ps. It chose the taps on its own estimates, and after routing the
+# partitions' clock pins lay 280 to 580 ps, and the ring 200 ps after the
+# other registers. Against extracted wires at the slow corner each of these
+# sinks moves to the tap that brings it closest to its aim:
+# - a partition's clock gate, so that the pin comes the view's register
+#   latency before the mean of the top's own registers;
+# - the ring and scan_phase, to that mean, since scan_phase drives a port.
+# Only taps near the sink are taken, so no long wire is made.
+proc clock_sink_aims {} {
+  global partition_master partition_clock_pin direct_clock_sinks
   set latency_file ""
   foreach lef [split $::env(MACRO_LEFS)] {
     if {[file rootname [file tail $lef]] eq $partition_master} {
@@ -518,41 +540,115 @@ proc align_partition_clocks {} {
   regexp -line {^mean ([0-9.]+)} [read $in] -> inside
   close $in
 
+  # {sink iterm, pin whose arrival is aimed, offset before the mean}
+  set aims {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set gate [clock_gate_of [$inst findITerm $partition_clock_pin]]
+      lappend aims [list $gate [$inst getName]/$partition_clock_pin $inside]
+    } elseif {[regexp $direct_clock_sinks [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+          lappend aims [list $iterm [$inst getName]/[[$iterm getMTerm] getName] 0.0]
+        }
+      }
+    }
+  }
+  return $aims
+}
+
+# The clock input of the gate that drives a pin through buffers
+proc clock_gate_of {iterm} {
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock_gate_of: no gate drives [[$iterm getInst] getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      error "clock_gate_of: $master drives the clock of [[$iterm getInst] getName]"
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc top_register_mean {skip} {
+  global partition_clock_skip
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
-        || [regexp $partition_clock_skip [$inst getName]]} {
+        || [regexp $partition_clock_skip [$inst getName]] || [lsearch -exact $skip [get_full_name $pin]] >= 0} {
       continue
     }
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set lines [list [format "top registers %d, mean late arrival %.1f ps; partition registers %.1f ps behind the pin" \
-    [llength $arrivals] $top_mean $inside]]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Nets of the core clock's own tree, ahead of every gate, with the arrival at
+# their driver's output and its place
+proc clock_taps {} {
+  global tap_net_pattern
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp $tap_net_pattern [$net getName]]} {
       continue
     }
-    set pin [get_pins [$inst getName]/$partition_clock_pin]
-    set start [get_property $pin arrival_max_rise]
-    set box [[$inst findITerm $partition_clock_pin] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]]]
-    set added 0
-    while {$added < $partition_delay_limit} {
-      set short [expr {$top_mean - $inside - [get_property $pin arrival_max_rise]}]
-      if {$short < $partition_delay_step / 2.0} {
-        break
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set box [[$iterm getInst] getBBox]
+        set output [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend taps [list $net [get_property $output arrival_max_rise] [$box xMin] [$box yMin]]
       }
-      insert_buffer -buffer_cell $partition_delay_cell -load_pins $pin -location $location \
-        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
-      estimate_parasitics -placement
-      incr added
     }
-    lappend lines [format "%-8s clock pin at %.1f ps, now %.1f ps with %d delay cells; registers at %.1f ps" \
-      [$inst getName] $start [get_property $pin arrival_max_rise] $added [expr {[get_property $pin arrival_max_rise] + $inside}]]
   }
-  write_report cts_partitions.txt [join $lines \n]
-  legalize
-  estimate_parasitics -placement
+  return $taps
+}
+
+proc align_clock_sinks {round} {
+  global tap_reach
+  set aims [clock_sink_aims]
+  set aimed [lmap aim $aims {lindex $aim 1}]
+  set top_mean [top_register_mean $aimed]
+  set taps [clock_taps]
+  set reach [ord::microns_to_dbu $tap_reach]
+  set lines [list [format "round %s: top registers at %.1f ps on the mean, %d taps" $round $top_mean [llength $taps]]]
+  foreach aim $aims {
+    lassign $aim sink name offset
+    set pin_arrival [get_property [get_pins $name] arrival_max_rise]
+    set sink_pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    set sink_arrival [get_property $sink_pin arrival_max_rise]
+    set wanted [expr {$sink_arrival - ($pin_arrival - ($top_mean - $offset))}]
+    lassign [[$sink getInst] getLocation] x y
+    set best ""
+    set best_gap [expr {abs($sink_arrival - $wanted)}]
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+        continue
+      }
+      if {abs($arrival - $wanted) < $best_gap - 1.0} {
+        set best $tap
+        set best_gap [expr {abs($arrival - $wanted)}]
+      }
+    }
+    set result "stays"
+    if {$best ne "" && [lindex $best 0] ne [$sink getNet]} {
+      disconnect_pin [get_nets -of_objects $sink_pin] $sink_pin
+      connect_pin [get_nets [[lindex $best 0] getName]] $sink_pin
+      set result [format "moves to %s at %.1f ps" [[lindex $best 0] getName] [lindex $best 1]]
+    }
+    lappend lines [format "%-36s %6.1f ps, aim %6.1f ps; its clock sink %6.1f ps, wanted %6.1f ps: %s" \
+      $name $pin_arrival [expr {$top_mean - $offset}] $sink_arrival $wanted $result]
+  }
+  write_report eco_clock_sinks_$round.txt [join $lines \n]
 }
