@@ -26,18 +26,12 @@ set_false_path -from [get_clocks clk_core] -to [get_ports {apb_prdata* apb_pread
 
 # SCAN PORTS
 # Outside shift the scan ports carry nothing. They are timed at the core clock
-# with a tenth of it outside, which keeps their paths through the partitions
-# bounded.
-set_input_delay {*}$core_outside -max 80 [get_ports scan_in*]
+# with nothing outside, which keeps their paths through the partitions
+# bounded; the far partitions' chains need the whole cycle across the die.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 80 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
-# Scan data moves only in shift, where each group clock has 3.2 ns and the
-# shift-mode constraints leave 60% of it inside the top. Bound the chain ports
-# to that share here too, so that repair does not spend buffers on them at the
-# core period.
-set_max_delay 1920 -from [get_ports scan_in*]
-set_max_delay 1920 -to [get_ports scan_out*]
 set_output_delay {*}$core_outside -max 320 [get_ports scan_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_phase]

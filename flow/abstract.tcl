@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The routed partition, with its extracted tree, so that the models carry
-# the clock tree delays that the top's tree balances against.
+# The routed partition, extracted as sign-off extracts it, so that the
+# models carry the clock tree delays that the top's tree balances against.
 load_stage 8_eco
 set corner $::env(CORNER)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views/$top.spef
-read_spef $build_dir/views/$top.spef
+set open_extraction 1
+extract_wires abstract_$corner
 set_up_tree_timing $::env(VIEW_SDC)
 
 # VIEWS

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 7_route
 set block [ord::get_db_block]
 set_up_tree_timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+extract_wires eco_start
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # CLOCK LEAVES
@@ -78,22 +79,47 @@ if {[llength [info procs align_clock_sinks]] > 0} {
   foreach round {1 2} {
     align_clock_sinks $round
     route_all
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires eco_sinks_$round
   }
-  tool_routed_repair $platform_dir/rcx_patterns.rules $route_setup_margin $hold_margin
-
-  # Routed repair undoes a round that costs setup anywhere, and left port
-  # and partition inputs short of hold by up to 24 ps where their own setup
-  # had 90 ps to spare. Those get hold cells on the extracted wires, and the
-  # layout is routed again, twice at most.
   foreach round {1 2} {
-    if {[sta::worst_slack -min] >= 0} {
-      break
-    }
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     route_all
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires eco_repair_$round
   }
+
+  # Repair leaves some port and partition inputs short of hold (16 by up to
+  # 42 ps in one run) and cannot mend them. Each gets a chain of hold cells
+  # before its pin, sized by its slack, and the layout is routed again,
+  # twice at most.
+  foreach round {1 2} {
+    set short {}
+    foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < 0} {
+        lappend short [list $pin $slack]
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach item $short {
+      lassign $item pin slack
+      set cells [expr {int(ceil((-$slack + $hold_margin) / $hold_cell_delay))}]
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold -net_name hold
+      }
+    }
+    puts "eco: hold cells before [llength $short] inputs"
+    route_all
+    extract_wires eco_hold_$round
+  }
+
+  # Setup once more on the wires as they now stand, since the hold cells and
+  # the routes that moved with them cost some
+  repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+  route_all
+  extract_wires eco_setup
 } else {
   repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
@@ -109,7 +135,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # RESULTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires eco_final
 set worst_clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
   set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]

@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # from the mean clock arrival over the extracted tree.
 load_stage 8_eco
 set corner $::env(CORNER)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_route_$corner.spef
-read_spef $build_dir/7_route_$corner.spef
+extract_wires route_$corner
 set_up_tree_timing
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > [report_file route_setup_$corner.txt]

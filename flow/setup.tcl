@@ -28,6 +28,25 @@ proc load_stage {name} {
   read_db $::build_dir/$name.odb
 }
 
+# EXTRACTION
+# A stage or level that sets open_extraction has its routed layout extracted
+# as sign-off does it, by OpenROAD with the kit's via resistance on the cut
+# layers (flow/extract.tcl), through the DEF, and reads the parasitics back.
+# The router's own extraction takes no via resistance, and put the top's
+# registers 316 ps earlier on the clock than sign-off did.
+proc extract_wires {name} {
+  if {![info exists ::open_extraction] || !$::open_extraction} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    return
+  }
+  set ::env(EXTRACT_DEF) $::build_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::build_dir/$name.spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -exit -no_splash -threads $::env(THREADS) [file join $::flow_dir extract.tcl] \
+    > $::build_dir/logs/$name.log 2>@1
+  read_spef $::env(EXTRACT_SPEF)
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }

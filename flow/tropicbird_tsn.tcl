@@ -497,6 +497,7 @@ set hold_margin 10                ;# ps
 # hold cells placed before routing went to the wrong paths (12% of the cell
 # area). Hold, and setup on routed wires, are repaired in the ECO only, once
 # the clock sinks have moved, on wires routed from scratch.
+set open_extraction 1
 set cts_hold_repair 0
 set groute_hold_repair 0
 set route_repair 0
@@ -507,6 +508,12 @@ set eco_fresh_wires 1
 # kit's hold buffers, which the platform bars with every *xp* cell, give that
 # delay in less area than BUFx2.
 set freed_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# The ECO's last hold cells go on port paths whose window between setup at
+# the slow corner and hold at the fast one is narrow. An HB3 cell gives 78 ps
+# at the slow corner for about 20 at the fast one, and BUFx2 17 for 9.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_cell_delay 9.0           ;# ps at the fast corner, with a short wire
 
 # Clock sinks that the ECO aligns, the nets of the core clock's own tree
 # that it may tap, and the registers whose clock does not come from the core

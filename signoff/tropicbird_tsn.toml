@@ -72,17 +72,17 @@ output_pct = [0, 40]
 # TEST PORTS
 # The tester drives and reads each chain 40% of the shift period from its
 # group's edge, and scan_phase 40% of a core cycle from the core clock's.
-# Outside shift the chains carry nothing and get a tenth of a core cycle.
+# Outside shift the chains carry nothing and get no share outside.
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.08]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.08]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_in*"
