@@ -15,11 +15,12 @@ source [file join [file dirname [info script]] tropicbird_tsn_ports.sdc]
 
 # SCAN PORTS
 # Outside shift the scan ports carry nothing. They are timed at the core clock
-# with nothing outside, which keeps their paths through the partitions
-# bounded; the far partitions' chains need the whole cycle across the die.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+# with 10 ps outside, the least share that sign-off accepts, which keeps their
+# paths through the partitions bounded; the far partitions' chains need
+# nearly the whole cycle across the die.
+set_input_delay {*}$core_outside -max 10 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 10 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -max 320 [get_ports scan_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_phase]

@@ -160,13 +160,13 @@ with 10 fF in the constraints. Bus bit 0 is the least significant.
      - in
      - 36
      - group clock of the chain
-     - 1.28 ns (shift), 80 ps (``func``)
+     - 1.28 ns (shift), 10 ps (``func``)
      - west
    * - ``scan_out``
      - out
      - 36
      - group clock of the chain
-     - 1.28 ns (shift), 80 ps (``func``)
+     - 1.28 ns (shift), 10 ps (``func``)
      - west
    * - ``scan_phase``
      - out
@@ -186,7 +186,11 @@ every cycle whose number modulo 4 is g, so each group shifts at 312.5 MHz and
 800 ps after the group before it. ``scan_phase`` is 1 in each ``clk_core`` cycle
 that begins with an edge that clocks group 0, so a tester that samples it at a
 rising edge sees 1 one edge after each edge of group 0. It is 0 in the other
-three cycles, and whenever ``test_mode`` is 0. Its budget is 40% of the core
+three cycles, and whenever ``test_mode`` is 0. While ``rst_core_n`` is low in
+test mode, every group clock passes every pulse and the ring holds group 0,
+so the reset stages of every partition are clocked and the ring leaves reset
+in a known phase; ``scan_phase`` then follows the phase from the first cycle
+after ``rst_core_n`` rises. Its budget is 40% of the core
 period, as the scan ports have 40% of the 3.2 ns group period. In shift every
 register of the top is on group 0's clock, and the functional pins keep their
 budgets against that clock, except the APB pins, which the tester drives with

@@ -409,7 +409,10 @@ Partition p takes ``scan_in[4p+3:4p]`` and drives ``scan_out[4p+3:4p]``. The
 top's own chains are bits 35 to 32.
 
 The ring is a one-hot register of four flops on ``clk_core`` that runs while
-``test_mode`` is 1 and recovers from any start state. Its bit g enables the
+``test_mode`` is 1 and recovers from any start state. While the core reset pin
+is low it holds group 0 and every gate passes every pulse, so a pattern
+simulation that starts from an unknown state in test mode sees known group
+clocks after reset (the four-state check found them unknown before). Its bit g enables the
 clock gates of group g, so they pass the pulse of each cycle whose number
 modulo 4 is g. Each group then shifts at 312.5 MHz, 800 ps after the group
 before it, which spreads the shift current over four edges. Outside test mode
@@ -431,8 +434,9 @@ APB pins get the same 1,280 ps against ``clk_shift_g0``, and the other
 functional pins keep their functional budgets against that clock.
 ``scan_phase`` is timed against ``clk_core`` in both modes, with 320 ps
 outside, 40% of the core period. Outside shift the scan ports carry nothing
-and are timed at the core clock with 80 ps outside, which keeps their paths
-through the partitions bounded.
+and are timed at the core clock with 10 ps outside (the flow allows none),
+which keeps their paths through the partitions bounded. The chains of the far
+partitions cross some 750 um of the die, which takes nearly the whole cycle.
 
 
 Resets

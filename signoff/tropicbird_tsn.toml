@@ -72,17 +72,18 @@ output_pct = [0, 40]
 # TEST PORTS
 # The tester drives and reads each chain 40% of the shift period from its
 # group's edge, and scan_phase 40% of a core cycle from the core clock's.
-# Outside shift the chains carry nothing and get no share outside.
+# Outside shift the chains carry nothing and get 10 ps outside, the least
+# share that the constraints check accepts.
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = "scan_in*"
@@ -98,6 +99,13 @@ output_pct = [0, 40]
 name = "scan_phase"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.32]
+
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are 32-bit words, so the byte offset is not decoded, and every access is allowed whatever its protection attributes"
 
 # CROSSINGS
 
