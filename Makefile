@@ -130,6 +130,10 @@ $(call stage,$(1),report_timing,$(BUILD)/$(1)/4_place.odb $(FLOW_SDC_$(1)),$(BUI
 $(BUILD)/$(1)/reports/$(1)_place.png: $(BUILD)/$(1)/stamps/place.done scripts/picture.tcl
 	@echo "== $(1) picture"
 	$$(call picture,$(1),$(BUILD)/$(1)/4_place.def,$$@)
+
+$(BUILD)/$(1)/reports/$(1)_routed.png: $(BUILD)/$(1)/final.def scripts/picture.tcl
+	@echo "== $(1) routed picture"
+	$$(call picture,$(1),$(BUILD)/$(1)/final.def,$$@)
 endef
 
 $(foreach lvl,$(LEVELS),$(eval $(call level,$(lvl))))
@@ -212,7 +216,7 @@ cts:       $(call stamps,cts)
 groute:    $(call stamps,groute)
 route:     $(call stamps,route) $(call stamps,eco) $(call stamps,report_route)
 gds:       $(call stamps,gds)
-pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png)
+pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png $(BUILD)/$(lvl)/reports/$(lvl)_routed.png)
 
 # Sign-off's early checks read each level's placed DEF.
 early: $(foreach lvl,$(selected),early-$(lvl))

@@ -479,9 +479,10 @@ Floorplan
 Partition
 ---------
 
-The partition's core is 1.6 times as wide as it is tall. The run recorded as
-Band slices and fences placed it in a die of 200.3 um by 126.1 um (derived
-below). Signals route on M2 to M6.
+The partition's core is 1.6 times as wide as it is tall. The routed partition
+of the run recorded as Partition clock tree, routed ECO and a passing sign-off
+run has a die of 195.3 um by 122.9 um (derived below). Signals route on M2 to
+M6.
 
 * Copy A's logic is placed in the west half and copy B's in the east half,
   each in a fence of its own. A strip down the middle, sized from the area of
@@ -502,8 +503,8 @@ below). Signals route on M2 to M6.
 Top
 ---
 
-The same run placed the top in a die of 844.7 um by 313.2 um. Signals route on
-M2 to M7.
+The routed top of the run recorded as Top routed has a die of 824.4 um by
+306.7 um. Signals route on M2 to M7.
 
 * Two rows of four partitions, all unrotated. Column c holds port 2c in the
   bottom row and port 2c+1 in the top row, so the south pins run in port order
@@ -559,7 +560,8 @@ of the first synthesis at 8 queues:
      - 8,672
    * - scan swap of every flop (``DFFHQNx`` to ``SDFHx`` of the same size)
      - +1,014
-   * - tree, repair and hold buffers still to come, 15%
+   * - tree, repair and hold buffers still to come, 15% (8% from the routed
+       partition on)
      - +1,453
    * - taps, two end caps a row and one every 25 um
      - +134
@@ -577,8 +579,10 @@ placed, at 58.0% utilization. The later netlist of the run recorded as Band
 slices and fences was a little smaller and gave 200.3 um by 126.1 um.
 Utilization is counted on the final layout as standard cells (taps, tree and
 repair buffers included, fill and decap excluded) plus SRAMs, over the core
-area, and is to reach 63% there. That figure is an estimate until the
-partition is routed.
+area, and is to reach 63% there. With 15% for buffers the routed partition
+came to 59.6%, because the tree, repair and hold buffers took 8% of the
+scanned cell area. The flow now counts 8%, which gives a core of 23,300 um²
+and 62.1% on the final layout of the routed partition.
 
 The top's outline follows from the partitions, the channels and the bands:
 
@@ -621,6 +625,34 @@ The eight partitions take 202,000 um² of the 264,600 um² die. The top's own
 logic, about 11,400 cells at synthesis and 20,533 after placement and repair
 in that run, is small against the bands, which are set by pins, band
 registers and wires rather than by cell area.
+
+Outlines at RTL freeze
+----------------------
+
+Both outlines are derived by the flow from the frozen RTL at the specified
+utilization (63% for the partition) and measured on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width
+     - die height
+     - die area
+     - placed cells
+     - utilization
+   * - ``tsn_port``
+     - 195.264 um
+     - 122.850 um
+     - 23,988 um²
+     - 65,744
+     - 62.1%
+   * - ``tropicbird_tsn``
+     - 824.364 um
+     - 306.720 um
+     - 252,849 um²
+     - 29,258 of its own, 555,210 with the partitions
+     -
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
 top, twice the planned estimates of 32,000 and 24,000. The partition at 8
