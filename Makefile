@@ -330,12 +330,12 @@ ir-table:
 # workloads (the partition first, since the top needs its run), then every
 # own check. Each step runs whatever an earlier one gave.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RUNS := tsn_port:func tsn_port:shift tropicbird_tsn:func tropicbird_tsn:shift
+SIGNOFF_RUNS := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
 OWN_CHECKS := targets targets-bad ir-table flat-timing flat-timing-bad reset-x reset-x-bad \
               scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
 
 signoff-run-%:
-	signoff run signoff/$(word 1,$(subst :, ,$*)).toml -D workload=$(word 2,$(subst :, ,$*)) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(word 1,$(subst ., ,$*)).toml -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) --record
 
 own-checks:
 	@passed=0; failed=0; \

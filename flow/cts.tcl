@@ -80,6 +80,9 @@ if {[llength [info procs tool_tree_options]] > 0} {
 if {[info exists tree_cluster_span]} {
   lappend tree_options -sink_clustering_max_diameter $tree_cluster_span
 }
+if {[info exists tree_rule_levels]} {
+  lappend tree_options -apply_ndr $tree_rule_levels
+}
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
 place_tree_leaves
 legalize

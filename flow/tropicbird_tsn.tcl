@@ -492,6 +492,12 @@ set tree_skew 40                  ;# ps
 set tree_slew 45                  ;# ps at the slow corner, for 60 ps at the typical one
 set hold_margin 10                ;# ps
 
+# With blocks over most of the core the tree gave every level of its nets a
+# double-width rule, and the double-width M4 wires of the root broke the
+# deck's rule against even multiples of the minimum width (M4.W.3, 4,738
+# markers). The top's tree keeps the plain width.
+set tree_rule_levels none
+
 # The tree's estimates put the top's registers 280 ps later than extraction
 # does after routing, and the partitions' pins by up to 170 ps apart, so
 # hold cells placed before routing went to the wrong paths (12% of the cell

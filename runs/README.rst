@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner
-unless the row says otherwise; hold, overflow and DRC are blank until the
-stage that gives them. Each record tells the cause, the fix and the figures
+One row for each run that decided something. Setup slack is at the slow
+corner and hold the worst of the slow and fast corners; hold, overflow and DRC
+are blank until the stage that gives them. Each record tells the cause, the fix and the figures
 before and after.
 
 .. list-table::
@@ -119,3 +119,23 @@ before and after.
      -
      -
      - 19,715
+   * - Partition clock tree, routed ECO and a passing sign-off run
+     - tsn_port
+     - sign-off (routed)
+     - +12.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,208
+     - 65,744
+   * - Top routed: clock sinks aligned against sign-off's extraction
+     - tropicbird_tsn
+     - ECO (routed)
+     - -77.4
+     - -2,730
+     - +7.8
+     - 5
+     - 0
+     - 3,613
+     - 29,258

@@ -4,6 +4,6 @@
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +apb_fixed"
 from_ns = "steady_from_ns"      # the window in which every port grants back to back
 to_ns = "steady_to_ns"

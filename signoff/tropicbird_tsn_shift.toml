@@ -4,4 +4,4 @@
 
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +apb_fixed"

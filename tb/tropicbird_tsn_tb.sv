@@ -108,9 +108,11 @@ module tropicbird_tsn_tb;
     end
   end
 
+  // +apb_fixed keeps the APB clock at its specified period throughout, as a
+  // power workload must run every clock no faster than the constraints.
   task automatic apb_fast(input bit fast);
     @(posedge clk_apb);
-    apb_half_ns = fast ? 2.0 : APB_PERIOD_NS / 2.0;
+    apb_half_ns = (fast && !$test$plusargs("apb_fixed")) ? 2.0 : APB_PERIOD_NS / 2.0;
   endtask
 
   // WATCHDOG
