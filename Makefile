@@ -308,7 +308,7 @@ TARGET_TOP_DEF ?= $(BUILD)/tropicbird_tsn/final.def
 TARGET_PORT_DEF ?= $(BUILD)/tsn_port/final.def
 IR_TABLE := $(BUILD)/signoff/ir_by_mode.rst
 
-.PHONY: targets targets-bad ir-table own-checks signoff
+.PHONY: targets targets-bad ir-table own-checks signoff bumps
 targets:
 	@python3 scripts/layout_targets.py slvt --top $(TARGET_TOP_DEF) --partition $(TARGET_PORT_DEF) --lef $(TARGET_LEFS)
 	@python3 scripts/layout_targets.py hold $(TARGET_PORT_DEF) $(TARGET_TOP_DEF) --lef $(TARGET_LEFS)
@@ -319,6 +319,10 @@ targets:
 
 targets-bad:
 	@tests/targets_bad.sh
+
+# The top's supply bumps for sign-off, on its routed M9 and M8 straps
+bumps: $(BUILD)/tropicbird_tsn/stamps/eco.done scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(BUILD)/tropicbird_tsn/final.def signoff/tropicbird_tsn_bumps.toml
 
 # Static IR of each level and workload from the four sign-off runs, and their
 # sum per workload against the chip's limit.
@@ -348,7 +352,7 @@ own-checks:
 	test $$failed -eq 0
 
 signoff:
-	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract LEVEL=
+	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps LEVEL=
 	@failed=0; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "==== signoff $$run"; \

@@ -174,22 +174,36 @@ Own checks
      - Simulates a level's latest netlist in shift and passes a pattern
        through every chain. It must also fail on a netlist with a broken
        chain.
-     - by hand
+     - CI (partition), ``make signoff`` (both levels)
+   * - four-state reset
+     - Simulates the top and one partition in the simulator's four-state
+       mode from an unknown start, with both resets at their minimum length
+       and longer, from functional and from test mode, and checks that no
+       control output is unknown after reset. It must also fail when a reset
+       is never asserted.
+     - CI
+   * - layout targets
+     - SLVT share of cells, hold-buffer share of cell area, partition
+       utilization, plain channels, placed cells and SRAMs, and whether any
+       SDC limits clock-path slew, on each level's final DEF; each check must
+       fail on its own bad input.
+     - CI
+   * - IR table
+     - The static drop of each level, workload and rail from the four
+       sign-off runs, and their sum per workload at 1.25 times the power
+       against 3%.
+     - ``make signoff``
+   * - flat timing
+     - Links both levels' final netlists with their own parasitics (the
+       partition's for each instance) and times them flat in both modes at
+       the slow and fast corners, with the flat clock skew over every core
+       register. It must also fail when one partition's clock is late.
+     - ``make signoff``
 
 
 Not covered yet
 ===============
 
-* No mutants have been run, and no coverage figures have been measured.
-* No gate-level run has been made, from random start states or otherwise.
-  Sign-off makes them on the final netlists, which need the routed layout.
-* The scan shift simulation has not been run on the final netlist of either
-  level.
-* Timing has been closed only after placement at the slow corner. Routed
-  timing, hold, the fast corner, the clock tree's skew over both levels, and
-  the SLVT and hold-buffer shares of the final layout are not checked yet.
-* The ``resets`` run holds ``rst_core_n`` for 64 ns and ``rst_apb_n`` for
-  40 ns, not for the specified minimums of 3.2 ns and 10 ns.
 * The SRAM arrays are not tested through the chains, and there is no memory
   test. Capture (``test_mode`` 1, ``scan_en`` 0) is not timed and no patterns
   are generated for it.
@@ -202,5 +216,7 @@ Not covered yet
   same cycle, and counters reaching saturation are not forced by any run.
 * The frame end is checked against the time at the pins in whole
   nanoseconds, not against a finer time.
-* The workload powers and the IR results are not measured, and the SRAM
-  figures rest on an abstract model.
+* The four-state reset check leaves the APB reset alone unproven: with
+  ``rst_apb_n`` never asserted the RTL still passes, because the bridge's
+  state machine takes its known branch from an unknown state.
+* The SRAM figures of power and IR rest on an abstract model of the SRAM.
