@@ -1,12 +1,69 @@
 Excerpts of the sign-off reports
 ================================
 
-Partition, whole run (variant func, first routed layout)
---------------------------------------------------------
+One line per check, from each run's report: the first failing item where
+there is one, else the first item.
 
-One line per check from the run's report, the first failing item where there
-is one. The rows that say "remove the row" failed only because the pending
-list still held rows from before the layout existed; their own items passed.
+Partition, workload func (layout of commit 5e3f44c)
+---------------------------------------------------
+
+.. code-block:: text
+
+   verdict: PASS
+   PASS  lock         files: 0 of 2 locked files are missing or changed
+   PASS  design       keys: 0 keys missing from the design's JSON
+   PASS  bench        run/test=workload: BENCH PASS
+   PASS  coverage     pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+   PASS  mutants      all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent); see build/signoff/tsn_port-func/mutants/mutants.csv
+   PASS  gatesim      synth/test=workload: passes from seed1, seed2, seed3, ones
+   PASS  size         mapped: 0 cell types with no Liberty and no [[macro]] entry
+   PASS  equiv        ports: the same port bits as the synthesised netlist
+   PASS  rtl          ports: the same port bits as the RTL
+   PASS  structure    latch: 0 unlisted latches
+   PASS  crossings    clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+   N/A   frozen       the configuration freezes nothing
+   PASS  placement    placed: 0 instances are not placed
+   PASS  macros       inside: 0 macros are not placed inside the die
+   PASS  grid         nets: 0 kinds of supply net are missing
+   PASS  routing      inside: 0 signal nets have a wire or pin wholly outside the die
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        annotated: 100 % (at least 95), of 281150 pins
+   PASS  ir           drop/VDD: 0.35314 % (at most 0.6), 2.47 mV at clkbuf_leaf_80_clk (16.848, 120.15)
+   PASS  drc          gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   PASS  lvs          gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   PASS  corners      typical: a typical corner is needed for power and clock slew
+   PASS  parasitics   SS: 0 of 67060 loaded nets have no or partial parasitics (unrouted or open?)
+   PASS  slack        setup/func/SS: 0.012618 ns (at least 0), u_copy_b/u_queue.u_store.read_word[20]$_DFFE_PP_/QN to u_copy_b/u_queue.err_uncorrectable$_SDFF_...
+   PASS  clocks       tree/func: 13522 clock pins
+   PASS  electrical   slew/func/SS: 0 pins over; worst u_copy_b/_45662_/B1 0.2378 ns (at most 0.32)
+   PASS  sdc          read/func: holds at 3 corners
+   PASS  constrained  views: 0 cells or macros on signal nets have no Liberty view
+   PASS  exceptions   reasons: 0 of 4 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Partition, workload shift (same layout)
+---------------------------------------
+
+.. code-block:: text
+
+   verdict: PASS
+   power 29.01 mW, IR drop 0.270 %
+
+Top, workload func (layout of commit b1be94a)
+---------------------------------------------
+
+The ``ir`` item of this run could not judge VDD, because the bump list of the
+earlier, wider die had a point outside this one. With the list generated from
+the routed straps, ``--only power,ir`` gave:
+
+.. code-block:: text
+
+   fail drop/VDD: 10.841 % (at most 1.8), 75.9 mV at u_port0 (120.384, 66.328)
+   fail drop/VSS: 8.5869 % (at most 1.8), 60.1 mV at u_port2 (322.128, 65.72)
 
 .. code-block:: text
 
@@ -15,41 +72,38 @@ list still held rows from before the layout existed; their own items passed.
    PASS  design       keys: 0 keys missing from the design's JSON
    PASS  bench        run/test=workload: BENCH PASS
    PASS  coverage     pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
-   FAIL  mutants      all: 56.667 % (at least 85), 17 of 30 caught (4 others proved equivalent); see build/signoff/tsn_port-func/mutants/mutants.csv
-   OPEN  gatesim      final/test=gates: fails from seed1, seed2, seed3, ones: BENCH FAIL 18590.8 ns cycle 23238: queue 1 kept a 75-byte frame that fits its window exactly; see /var/cache/...
-   OPEN  gatesim      final/test=apb: fails from seed1, seed2, seed3, ones: BENCH FAIL 6464.0 ns cycle 8080: port 2 offset 00000110 read 005a3c69, expected ff5a3c69; see /var/cache/trop...
+   PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent); see build/signoff/tropicbird_tsn-func/mutants/mutants.csv
+   PASS  gatesim      synth/test=workload: passes from seed1, seed2, seed3, ones
    PASS  size         mapped: 0 cell types with no Liberty and no [[macro]] entry
-   FAIL  equiv        pending/*: nothing fails under the pending row tsn_port:equiv: remove the row
-   FAIL  rtl          pending/*: nothing fails under the pending row tsn_port:rtl: remove the row
-   FAIL  structure    pending/*: nothing fails under the pending row tsn_port:structure: remove the row
-   FAIL  crossings    pending/*: nothing fails under the pending row tsn_port:crossings: remove the row
+   PASS  equiv        ports: the same port bits as the synthesised netlist
+   PASS  rtl          ports: the same port bits as the RTL
+   PASS  structure    latch: 0 unlisted latches
+   PASS  crossings    clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
    N/A   frozen       the configuration freezes nothing
-   FAIL  placement    pending/*: nothing fails under the pending row tsn_port:placement: remove the row
-   FAIL  macros       pending/*: nothing fails under the pending row tsn_port:macros: remove the row
-   FAIL  grid         pending/*: nothing fails under the pending row tsn_port:grid: remove the row
-   FAIL  routing      pending/*: nothing fails under the pending row tsn_port:routing: remove the row
-   FAIL  antenna      pending/*: nothing fails under the pending row tsn_port:antenna: remove the row
-   FAIL  power        pending/*: nothing fails under the pending row tsn_port:power: remove the row
-   OPEN  ir           drop/VDD: 2.2866 % (at most 0.6), 16 mV at clkbuf_leaf_2262_clk (97.2, 73.71)
-   OPEN  ir           drop/VSS: 2.1767 % (at most 0.6), 15.2 mV at clkbuf_leaf_1812_clk (96.93, 62.64)
-   FAIL  drc          pending/*: nothing fails under the pending row tsn_port:drc: remove the row
-   FAIL  lvs          pending/*: nothing fails under the pending row tsn_port:lvs: remove the row
-   FAIL  corners      pending/*: nothing fails under the pending row tsn_port:corners: remove the row
-   FAIL  parasitics   pending/*: nothing fails under the pending row tsn_port:parasitics: remove the row
-   FAIL  slack        pending/*: nothing fails under the pending row tsn_port:slack: remove the row
-   OPEN  clocks       slew/func/TT: 79.28 ps (at most 60), u_copy_a/u_gate.written[174]$_SDFFE_PP0P_/CLK; 39 of 13516 pins over
-   OPEN  clocks       slew/shift/TT: 79.28 ps (at most 60), u_copy_a/u_gate.written[174]$_SDFFE_PP0P_/CLK; 39 of 13516 pins over
-   FAIL  electrical   pending/*: nothing fails under the pending row tsn_port:electrical: remove the row
-   FAIL  sdc          pending/*: nothing fails under the pending row tsn_port:sdc: remove the row
-   FAIL  constrained  pending/*: nothing fails under the pending row tsn_port:constrained: remove the row
-   FAIL  exceptions   pending/*: nothing fails under the pending row tsn_port:exceptions: remove the row
+   PASS  placement    placed: 0 instances are not placed
+   PASS  macros       inside: 0 macros are not placed inside the die
+   PASS  grid         nets: 0 kinds of supply net are missing
+   PASS  routing      inside: 0 signal nets have a wire or pin wholly outside the die
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        annotated: 100 % (at least 95), of 90324 pins
+   FAIL  ir           drop/VDD: power.sources: ['M9', 838.58, 32.58] lies on no wire of VDD
+   FAIL  drc          rule/M4.W.3: 4830 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (24.72, 156.66) in tropicbird_tsn, (...
+   PASS  lvs          gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   PASS  corners      typical: a typical corner is needed for power and clock slew
+   PASS  parasitics   SS: 0 of 30603 loaded nets have no or partial parasitics (unrouted or open?)
+   OPEN  slack        setup/func/SS: -0.083572 ns (at least 0), mac_grant_ready[1] to u_mac_egress/port_ready[1]$_DFF_P_/D; 169 of 9589 endpoints miss, by 3.28...
+   PASS  clocks       tree/func: 4080 clock pins
+   PASS  electrical   slew/func/SS: 0 pins over; worst u_port7/cfg_addr[0] 0.2321 ns (at most 0.3197)
+   PASS  sdc          read/func: holds at 3 corners
+   PASS  constrained  views: 0 cells or macros on signal nets have no Liberty view
+   PASS  exceptions   reasons: 0 of 10 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  levels       tsn_port: build/signoff/tsn_port-func/report.json says PASS
+   PASS  goals        bench_grant_gap_cycles/min: 84 (at least 84)
    N/A   faults       no [[fault]] is listed for this run
-   OPEN  record       run: runs/signoff.csv has no row for tsn_port-func: run once with --record, and commit it
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
 
-CI, clean clone of commit 193dc1d (26 min 40 s)
+CI, clean clone of commit b1be94a (60 min 17 s)
 -----------------------------------------------
 
 The clone had no lock folder beside it, so lock was not applicable there;
@@ -57,26 +111,34 @@ the lock check passes in the working checkout (``make lock``).
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  bench        13 of 13 items passed, 69 s
-   PASS  mutants      2 of 2 items passed, 416 s
-   SIGNOFF PARTIAL tsn_port-func (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  bench        14 of 14 items passed, 62 s
-   PASS  mutants      2 of 2 items passed, 569 s
-   SIGNOFF PARTIAL tropicbird_tsn-func (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-   PASS  placement    2 of 2 items passed, 7 s
-   PASS  exceptions   3 of 3 items passed, 105 s
-   PASS  constrained  19 of 19 items passed, 105 s
-   PASS  sdc          20 of 20 items passed, 105 s
+   ==== lock
+   ==== ci-signoff-tsn_port
+   SIGNOFF PARTIAL tsn_port-func (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   ==== ci-signoff-tropicbird_tsn
+   SIGNOFF PARTIAL tropicbird_tsn-func (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   ==== place
+   ==== early
    SIGNOFF PARTIAL tsn_port-func (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
-   PASS  placement    2 of 2 items passed, 6 s
-   PASS  constrained  19 of 19 items passed, 36 s
-   PASS  exceptions   3 of 3 items passed, 36 s
-   PASS  sdc          21 of 21 items passed, 36 s
    SIGNOFF PARTIAL tropicbird_tsn-func (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+   ==== check-floorplan
    the bad floorplan failed, as it must
+   ==== equiv
+   ==== layout-tsn_port
+   ==== layout-tropicbird_tsn
+   ==== targets
+   slvt PASS
+   hold PASS
+   utilization PASS
+   channels PASS
+   size PASS
+   ==== targets-bad
+   14 of 14 bad cases failed as they must
+   ==== reset-x
+   ==== reset-x-bad
+   reset-x-bad: every run without its reset failed, as it must
+   ==== scan-sim-tsn_port
    SCAN PASS: 4 chains
+   ==== scan-sim-broken-tsn_port
    SCAN FAIL: 1 of 4 chains
    the broken chain failed, as it must
-   10 passed, 0 failed
+   15 passed, 0 failed

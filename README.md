@@ -11,107 +11,141 @@ and time to all sixteen copies, and the quarantine and reload of a port whose
 copies disagree. The design is specified in [doc/spec.rst](doc/spec.rst) and
 its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![Placed top: two rows of four partitions, the west band, and the band slices north of each partition](doc/figures/tropicbird_tsn_place.png)
+![Routed top: two rows of four partitions, the west band, and the bands between and around the rows](doc/figures/tropicbird_tsn_routed.png)
 
-The placed top (picture made by `make pictures`; the partition's is
-[doc/figures/tsn_port_place.png](doc/figures/tsn_port_place.png)).
+The routed top, 824.4 um by 306.7 um, and below it the routed partition,
+195.3 um by 122.9 um, with its six SRAMs along the south edge (pictures made
+by `make pictures` from the final DEFs; the placed layouts are in
+`doc/figures/` too).
 
-**Status: not signed off.** The partition is routed to GDS and has had one
-whole sign-off run; the top is placed, its clock tree is a trial, and it is
-not routed. RTL is not frozen. Each figure below names its run; the run
-records are in [runs/](runs/README.rst), and the tree they describe is
-commit 193dc1d unless the record says otherwise.
+![Routed partition: copy A west, copy B east, the shared strip between them](doc/figures/tsn_port_routed.png)
+
+## Status
+
+**RTL freeze: commit ded8b12.** The RTL has not changed since. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in `runs/`.
+
+**The partition is signed off**: `SIGNOFF PASS` in both workloads, func and
+shift (record r06, layout of commit 5e3f44c, unchanged since).
+
+**The top is routed to GDS and not signed off.** Its sign-off runs (record
+r08, layout of commit b1be94a) leave setup, IR and DRC open, each in
+`signoff/pending` with its figure: setup at the MAC ready inputs, the supply
+grid between the bumps and the partitions, and M4 markers that lie inside the
+partitions. Record r07 gives the top's clock work.
+
+Figures below name the run that made them; the run records are in
+[runs/](runs/README.rst) and excerpts of the sign-off reports in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). Unless a record says
+otherwise, the top's figures are of the layout of commit b1be94a and the
+partition's of commit 5e3f44c.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition (routed, sign-off, func) | 800 ps, setup and hold >= 0 | setup +2.8 ps (SS), hold +5.3 ps (SS), +6.7 ps (FF) | partition's whole sign-off run |
-| core clock, top (placed, slow corner) | 800 ps | -14.6 ps setup; not routed | top placement after the shift bound on scan ports |
+| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +12.6 ps (SS), hold +19.3 ps (SS), +10.0 ps (FF) | r06, partition sign-off, workload func |
+| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -83.6 ps (SS, MAC ready inputs), hold +7.9 ps (FF); shift: setup -34.3 ps, hold -79.3 ps | r08, top sign-off, workload func |
+| core clock, flat across the hierarchy | 800 ps | func: setup -100.1 ps (slow), hold -16.2 ps (slow), -11.1 ps (fast); shift: hold -42.5 ps (fast) | r08, `make flat-timing` |
+| core skew through the hierarchy | 120 ps, flat | 95.7 ps (slow), 83.1 ps (fast) over 112,104 registers | r08, `make flat-timing` |
 | MAC ready to compared grant | at most 7 cycles | 6 cycles | bench `test=latency` (sign-off bench check) |
 | mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | bench `test=workload` |
-| cells per partition | ceiling 64,000 (planned 32,000) | 58,269 synthesized, 70,035 placed and routed | partition's whole sign-off run |
-| top's own cells | ceiling 48,000 (planned 24,000) | 13,747 synthesized, 19,715 placed | top placement |
-| queues per port | 8 to 20 | 8 | first synthesis and the queue count |
-| partition utilization | 63 % | 62.0 % | partition's whole sign-off run |
-| SLVT share of cells | at most 35 % | partition 7.1 %, top 9.4 % (placed) | band slices and fences; top placement |
-| hold buffers | under 7 % of cell area | partition 2.7 % (routed); top 6.7 % (trial, global route) | partition routed to GDS |
-| core skew through the hierarchy | 120 ps, flat | partition alone 82 ps; flat not measured | partition's whole sign-off run |
-| static IR drop, partition share | 0.6 % | 0.52 % VDD, 0.50 % VSS (func workload) | rerun of `ir` on the current partition layout |
-| static IR drop, top share | 1.8 % | not measured | |
-| clock-pin slew at TT | at most 60 ps | 96.8 ps on the current partition layout | rerun of `clocks` |
-| channels between partitions | at most 12 um | passes the floorplan check | `make check-floorplan` |
-| mutants caught | 26 of 30, 14 of 20 control | partition 27 and 18, top 26 and 14 | mutants and coverage |
-| line and branch coverage | 90 % | 98.3 % and 96.7 % (top bench) | mutants and coverage |
-| functional power, partition | | 89.1 mW (SRAMs 23.9 mW) | partition's whole sign-off run |
+| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,744 placed and routed | r06 |
+| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 29,509 routed | r08 |
+| placed cells and SRAMs, whole chip | about 280,000 and 48 (corrected to about 530,000 in the specification) | 555,461 and 48 | `make targets` on both final DEFs |
+| partition utilization | 63 % | 62.1 % | r06 |
+| SLVT share of cells | at most 35 % | partition 7.1 %, top 15.5 %, chip 7.6 % | `make targets` |
+| hold buffers | under 7 % of cell area | partition 2.45 %, top 6.92 % | `make targets` |
+| channels between partitions | at most 12 um | 6.48 um | `make targets` |
+| clock-pin slew at TT | at most 60 ps | partition 25.1 ps, top 25.3 ps | r06, r08 |
+| static IR drop, partition share | 0.6 % | func 0.45 %, shift 0.27 % | r06 |
+| static IR drop, top share | 1.8 % | func: VDD 10.84 %, VSS 8.59 % | r08, `--only power,ir` |
+| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r06, r08 |
+| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r06, r08 |
+| power, workload func at TT | | partition 51.5 mW (SRAMs 23.9 mW, clock 8.6 mW); top 424.0 mW with the eight partitions | r06, r08 |
 
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface, integration notes, review table and test plan
-  in `doc/`;
-- the whole RTL at full size, eight partitions of two copies and the top, 48
-  SRAMs;
+  in `doc/`, with both routed outlines;
+- the whole RTL at full size, frozen at commit ded8b12;
 - the self-checking testbench with the reference model of a port, ten runs,
-  passing at both levels in sign-off's bench check; mutants and coverage pass
-  their bars at both levels;
-- the flow at both levels through placement on the designed floorplans,
-  placed timing within 15 ps of the period at both levels, the floorplan
-  check, sign-off's early checks and equivalence of each placed netlist, all
-  in CI;
-- scan chains stitched at both levels, the chain map in `scan/chain_map.txt`,
-  and a shift simulation of every chain (the partition's in CI);
-- the partition routed to GDS with no router violations.
+  passing at both levels in sign-off's bench check and on the final netlists
+  (gatesim) at both levels; the four-state check after reset (`make reset-x`)
+  passes at both levels, and fails when a reset is never asserted;
+- both levels routed to GDS by the flow of one script per stage, with a
+  scripted ECO stage on the routed database, in CI through detailed routing;
+- the partition signed off in both workloads; its views for the top (LEF and
+  one Liberty per corner, each written in a session of its own, from
+  sign-off's extraction and an SDC without a driving cell);
+- scan chains stitched at both levels, the chain and group map in
+  `scan/chain_map.txt` (`make scan-map`), and the shift simulation of every
+  chain of both final netlists (36 chains at the top);
+- the project's own checks, each seen to fail on a bad input: flat timing and
+  skew, SLVT share, hold-buffer share, utilization, channels, placed cells and
+  SRAMs, the IR table, the clock slew rule, the four-state check, the
+  floorplan check and the scan shift simulation.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure, or below):
 
-- the partition's clock-pin slew at the typical corner (96.8 ps for 60);
-- gate-level runs on the routed partition: the whole run's final-netlist
-  benches were built from a testbench edited during the run; rebuilt from one
-  testbench they pass, but sign-off has not rerun them;
-- the top's clock tree (setup -118.8 ps after the trial tree), its routing,
-  GDS and every sign-off check that needs them, flat timing and skew across
-  the hierarchy, IR of the top, and the shift workload's IR at both levels;
-- the project's own checks that are not written yet: four-state check after
-  reset, flat timing, SLVT and hold-buffer shares as scripts, clock-pin slew;
-- no run is recorded in `runs/signoff.csv`, so `record` is open at both
-  levels.
+- the top's setup at the MAC ready inputs (up to -83.6 ps at SS, 169
+  endpoints in all): the top's clock arrives some 740 ps after its pin, and
+  the 5 % derates on that latency take more than the window that the 520 ps
+  budget outside leaves; a shorter clock at the top is needed;
+- in shift mode, hold from the chain inputs to the partitions' chain pins
+  (-79.3 ps) and setup from the phase ring to the top's group gate (-34.3 ps);
+- the top's static IR drop (VDD 10.84 %, VSS 8.59 % against a share of
+  1.8 %): the partitions draw their current through the top's M7 straps
+  onto their M6 straps, and that grid is too thin;
+- 4,830 DRC markers of M4.W.3 inside the partitions, over and beside their
+  SRAMs, found by the top's run; the partition's own run drew other windows
+  and passed, so the partition's DRC pass does not cover those rows, and the
+  partition must be mended and signed off again;
+- flat timing fails on the same kinds of path as the top's sign-off, and
+  flat hold from the partitions' outputs at the fast corner (-11.1 ps);
+- the IR table of the four runs (`make ir-table`) fails for the top's share.
 
 ## Building
 
 The project needs the machine's ASAP7 kit and flow platform (`$FLOW_HOME`), the
-open tools (Verilator, OpenROAD, Yosys, KLayout), the `signoff` command, and
-the synthesis, layout, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) names with their versions and the steps
-they run. `build/` holds every result and is never committed.
+open tools (Verilator, OpenROAD, Yosys, KLayout), the `signoff` command, which
+is the project's sign-off, and the synthesis, layout, simulation and
+equivalence tools that [tools/README.rst](tools/README.rst) names with their
+versions and the steps they run. `build/` holds every result and is never
+committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the flow at full size through placement at both levels, sign-off's early checks on the placed layouts, the floorplan check, and equivalence of each placed netlist with the RTL |
-| `make` | every result built so far, from a clean checkout |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets and the four-state check with their bad inputs, and the partition's scan shift simulation |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each level in workloads func and shift (partition first), then every own check (`make own-checks`) |
+| `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO, routed timing and GDS |
 | `make bench` | the ten testbench runs in the simulator |
-| `make place LEVEL=tsn_port` | one level through placement (`LEVEL=tropicbird_tsn` for the top) |
-| `make cts groute route gds LEVEL=tsn_port` | the partition's clock tree, routing and GDS (outside CI) |
-| `make scan-sim LEVEL=tsn_port` | scan shift simulation through every chain of the netlist |
-| `make pictures` | the layout pictures |
+| `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
+| `make targets`, `make ir-table` | the layout targets on the final DEFs, and the IR table of the four sign-off runs (`targets-bad` must fail) |
+| `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
+| `make scan-sim LEVEL=tsn_port` | scan shift simulation through every chain of the netlist (`scan-sim-broken` must fail) |
+| `make pictures` | the layout pictures, placed and routed |
 
 CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean
-clone of commit 193dc1d it ended `10 passed, 0 failed` in 26 min 40 s (8
-threads); short excerpts of that run and of the partition's whole sign-off
-run are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
+clone of commit b1be94a it ended `15 passed, 0 failed` in 60 min 17 s at 8
+threads, beside a sign-off run on the same machine; excerpts are in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
-| `tb/` | the self-checking testbench, the reference model of a port and simulation models |
+| `tb/` | the self-checking testbench, the four-state reset benches, the reference model of a port and simulation models |
 | `constraints/` | SDC by level and mode (flow, func, shift) |
-| `flow/` | one Tcl script per layout stage |
+| `flow/` | one Tcl script per layout stage, and the extraction that the top's ECO uses |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `signoff/pending` lists every open item |
-| `tools/` | the tool make include, synthesis script and hooks |
+| `tools/` | the tool make includes, synthesis script and hooks |
+| `scan/` | the chain and group map, generated by `make scan-map` |
 | `doc/` | specification, interface, integration notes, review table, test plan |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tests/` | test inputs of the project's own checks |
