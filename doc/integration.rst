@@ -6,8 +6,8 @@ Tropicbird-TSN is delivered as one hard block, ``tropicbird_tsn``, with its
 eight port partitions placed inside it. It sits between the switch core and
 gPTP block to the north, the eight egress MACs to the south, and the APB
 interconnect, reset and clock sources, safety island and tester to the west.
-Its latest placement, recorded as Band slices and fences, is 844.7 um by
-313.2 um. The final outline comes with the hand-off views.
+Its routed layout, recorded as Top sign-off, is 824.4 um by 306.7 um
+(252,849 um²), with each partition 195.3 um by 122.9 um.
 
 These notes give what chip integration needs beyond the port and register
 rules, which are in the interface specification.
@@ -202,9 +202,58 @@ partitions and 1.8% in the top). The drop in the package and bumps is the
 chip's.
 
 The SRAMs take 192 mW in ``func`` and 19.2 mW in ``shift`` (48 SRAMs at 4 mW
-and 0.4 mW). The logic's power under the two workloads, full load and shift
-at 50% toggle, comes with the per-mode IR results and has not been measured
-yet.
+and 0.4 mW). At the typical corner the block takes 424.0 mW under the full
+load, of which 51.5 mW in each partition, and each partition 29.0 mW in
+shift at 50% toggle.
+
+The static drop under each workload, from the sign-off runs on the layouts
+of the partition's commit 5e3f44c and the top's commit b1be94a (the top's
+func figures from the run of ``power`` and ``ir`` alone, with the bumps of
+the routed straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - workload
+     - VDD
+     - VSS
+     - share
+   * - partition
+     - func
+     - 0.35%
+     - 0.45%
+     - 0.6%
+   * - partition
+     - shift
+     - 0.24%
+     - 0.27%
+     - 0.6%
+   * - top
+     - func
+     - 10.84%
+     - 8.59%
+     - 1.8%
+   * - top
+     - shift
+     - 6.12%
+     - 4.84%
+     - 1.8%
+   * - sum
+     - func
+     - 11.19%
+     - 9.04%
+     - 2.4%
+   * - sum
+     - shift
+     - 6.36%
+     - 5.11%
+     - 2.4%
+
+The top's grid misses its share in both workloads: the partitions draw
+their current through the top's M7 straps onto their own M6 straps, and the
+worst drop lies in the partitions of the two western columns. The grid has to
+be strengthened before the block is handed over.
 
 Layers
 ------
@@ -216,8 +265,10 @@ area. The chip should not route over it.
 Hand-off views
 ==============
 
-The Makefile builds every view from the final layout. None has been built
-yet, and the block is not signed off.
+The Makefile builds the partition's views (LEF and a Liberty model for each
+corner) from its final layout, and the top's GDS, netlist and SPEF (in the
+sign-off run's folder) from the top's. The top's own LEF and Liberty are not
+built yet, and the block is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -80,10 +80,14 @@ mended the shift-mode hold misses, and cost the chain ports 587 ps of setup
 in functional mode (their path through the partition has 300 ps there), and
 took the hold cells to 7.3 % of cell area. It was not kept.
 
-Third run (workload shift)
---------------------------
+Third run (workload shift, bumps from the routed straps)
+--------------------------------------------------------
 
-See the runs table and the excerpts.
+Every check but ``slack``, ``ir`` and ``drc`` passes; those three are open
+under their pending rows. Slack is that of the second run. IR in shift:
+VDD 6.12 % (42.8 mV at ``u_port0``), VSS 4.84 % (33.9 mV at ``u_port2``).
+With the mended bump list, the second run's layout gave VDD 10.84 % (75.9 mV
+at ``u_port0``) and VSS 8.59 % in workload func (``--only power,ir``).
 
 Not run: any fix of the MAC ready setup, of the IR drop or of the partition's
 M4 markers; each needs a new layout and new runs of both levels.

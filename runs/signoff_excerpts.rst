@@ -142,3 +142,27 @@ the lock check passes in the working checkout (``make lock``).
    SCAN FAIL: 1 of 4 chains
    the broken chain failed, as it must
    15 passed, 0 failed
+
+Power of each SRAM (from ``power/instances.tsv``)
+-------------------------------------------------
+
+The table holds each instance's power from its Liberty view; ``macro_mw``
+adds 3.83 mW to each SRAM in workload func and 0.27 mW in workload shift, as
+signoff/tsn_port_func.toml and _shift.toml derive. The partition's figure
+``macro_power_mw`` is the sum: 23.92 mW (func) and 2.43 mW (shift), so each
+SRAM stands at 3.96 to 4.00 mW and 0.40 to 0.41 mW. At the top each
+partition counts with the 51.55 mW (func) of its own run.
+
+.. code-block:: text
+
+   partition, workload func, Liberty power in W
+   u_copy_a/u_gate.u_memory.u_macro           fakeram_256x64  total 0.000129
+   u_copy_a/u_queue.u_store.u_bank0.u_macro   fakeram_256x64  total 0.000169
+   u_copy_a/u_queue.u_store.u_bank1.u_macro   fakeram_256x64  total 0.000170
+   u_copy_b/u_gate.u_memory.u_macro           fakeram_256x64  total 0.000129
+   u_copy_b/u_queue.u_store.u_bank0.u_macro   fakeram_256x64  total 0.000169
+   u_copy_b/u_queue.u_store.u_bank1.u_macro   fakeram_256x64  total 0.000171
+   partition, workload shift
+   u_copy_a/u_gate.u_memory.u_macro           fakeram_256x64  total 0.000133
+   u_copy_a/u_queue.u_store.u_bank0.u_macro   fakeram_256x64  total 0.000137
+   (the other four alike)

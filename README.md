@@ -60,7 +60,7 @@ partition's of commit 5e3f44c.
 | channels between partitions | at most 12 um | 6.48 um | `make targets` |
 | clock-pin slew at TT | at most 60 ps | partition 25.1 ps, top 25.3 ps | r06, r08 |
 | static IR drop, partition share | 0.6 % | func 0.45 %, shift 0.27 % | r06 |
-| static IR drop, top share | 1.8 % | func: VDD 10.84 %, VSS 8.59 % | r08, `--only power,ir` |
+| static IR drop, top share | 1.8 % | func: VDD 10.84 %, VSS 8.59 %; shift: VDD 6.12 %, VSS 4.84 % | r08 |
 | line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r06, r08 |
 | mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r06, r08 |
 | power, workload func at TT | | partition 51.5 mW (SRAMs 23.9 mW, clock 8.6 mW); top 424.0 mW with the eight partitions | r06, r08 |
@@ -97,16 +97,18 @@ Open (each stands in `signoff/pending` with its figure, or below):
   budget outside leaves; a shorter clock at the top is needed;
 - in shift mode, hold from the chain inputs to the partitions' chain pins
   (-79.3 ps) and setup from the phase ring to the top's group gate (-34.3 ps);
-- the top's static IR drop (VDD 10.84 %, VSS 8.59 % against a share of
-  1.8 %): the partitions draw their current through the top's M7 straps
-  onto their M6 straps, and that grid is too thin;
+- the top's static IR drop (func VDD 10.84 %, VSS 8.59 %; shift 6.12 % and
+  4.84 %; share 1.8 %): the partitions draw their current through the top's
+  M7 straps onto their M6 straps, and that grid is too thin; the per-mode
+  table is in the integration notes;
 - 4,830 DRC markers of M4.W.3 inside the partitions, over and beside their
   SRAMs, found by the top's run; the partition's own run drew other windows
   and passed, so the partition's DRC pass does not cover those rows, and the
   partition must be mended and signed off again;
 - flat timing fails on the same kinds of path as the top's sign-off, and
   flat hold from the partitions' outputs at the fast corner (-11.1 ps);
-- the IR table of the four runs (`make ir-table`) fails for the top's share.
+- the IR table of the four runs (`make ir-table`) fails for the top's share,
+  and on the top's functional run, whose IR item could not judge VDD.
 
 ## Building
 
