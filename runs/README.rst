@@ -139,3 +139,13 @@ before and after.
      - 0
      - 3,613
      - 29,258
+   * - Top sign-off, workloads func and shift
+     - tropicbird_tsn
+     - sign-off (routed)
+     - -83.6
+     - -3,280
+     - -79.3 (shift)
+     - 5
+     - 4,830 (M4.W.3, inside the partitions)
+     - 3,637
+     - 29,509

@@ -103,6 +103,47 @@ the routed straps, ``--only power,ir`` gave:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
 
+Top, workload shift (layout of commit b1be94a)
+----------------------------------------------
+
+.. code-block:: text
+
+   verdict: OPEN
+   PASS  lock         files: 0 of 2 locked files are missing or changed
+   PASS  design       keys: 0 keys missing from the design's JSON
+   PASS  bench        run/test=workload: BENCH PASS
+   PASS  coverage     pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+   PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent); see build/signoff/tropicbird_tsn-shift/mutants/mutants.csv
+   PASS  gatesim      synth/test=workload: passes from seed1, seed2, seed3, ones
+   PASS  size         mapped: 0 cell types with no Liberty and no [[macro]] entry
+   PASS  equiv        ports: the same port bits as the synthesised netlist
+   PASS  rtl          ports: the same port bits as the RTL
+   PASS  structure    latch: 0 unlisted latches
+   PASS  crossings    clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+   N/A   frozen       the configuration freezes nothing
+   PASS  placement    placed: 0 instances are not placed
+   PASS  macros       inside: 0 macros are not placed inside the die
+   PASS  grid         nets: 0 kinds of supply net are missing
+   PASS  routing      inside: 0 signal nets have a wire or pin wholly outside the die
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        annotated: 100 % (at least 95), of 90324 pins
+   OPEN  ir           drop/VDD: 6.1196 % (at most 1.8), 42.8 mV at u_port0 (120.384, 66.328)
+   OPEN  drc          rule/M4.W.3: 4830 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (24.72, 156.66) in tropicbird_tsn, (...
+   PASS  lvs          gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   PASS  corners      typical: a typical corner is needed for power and clock slew
+   PASS  parasitics   SS: 0 of 30603 loaded nets have no or partial parasitics (unrouted or open?)
+   OPEN  slack        setup/func/SS: -0.083572 ns (at least 0), mac_grant_ready[1] to u_mac_egress/port_ready[1]$_DFF_P_/D; 169 of 9589 endpoints miss, by 3.28...
+   PASS  clocks       tree/func: 4080 clock pins
+   PASS  electrical   slew/func/SS: 0 pins over; worst u_port7/cfg_addr[0] 0.2321 ns (at most 0.3197)
+   PASS  sdc          read/func: holds at 3 corners
+   PASS  constrained  views: 0 cells or macros on signal nets have no Liberty view
+   PASS  exceptions   reasons: 0 of 10 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  levels       tsn_port: build/signoff/tsn_port-shift/report.json says PASS
+   PASS  goals        bench_grant_gap_cycles/min: 84 (at least 84)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
 CI, clean clone of commit b1be94a (60 min 17 s)
 -----------------------------------------------
 
