@@ -132,8 +132,10 @@ committed.
 | `make pictures` | the layout pictures, placed and routed |
 
 CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean
-clone of commit b1be94a it ended `15 passed, 0 failed` in 60 min 17 s at 8
-threads, beside a sign-off run on the same machine; excerpts are in
+clone of commit 3515743 it ended `15 passed, 0 failed` in 48 min 21 s at 8
+threads, beside a sign-off run on the same machine (commit b1be94a: the same
+in 60 min 17 s); later commits change only documents, records and the
+pending list. Excerpts are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 ## Layout of the repository
