@@ -13,6 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_grid
 pdngen
 
+# A level may rework the vias that pdngen made, before the grid is checked.
+if {[llength [info procs finish_grid]] > 0} {
+  finish_grid
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_pdn

@@ -3,7 +3,7 @@ set top tsn_port
 # FLOORPLAN
 set aspect_ratio 1.6              ;# core width over height
 set target_utilization 0.63       ;# on the final layout, SRAMs included
-set buffer_growth 0.08            ;# tree, repair and hold buffers after the scan swap
+set buffer_growth 0.067           ;# tree, repair and hold buffers after the scan swap, as routed
 set core_margin 1.08              ;# die edge to core, four rows
 set tap_distance 25.0
 
@@ -66,7 +66,7 @@ proc scan_partition_ports {} {
 # Scanned cell area, plus the buffers still to come, plus taps and SRAMs, at
 # the target utilization and aspect ratio.
 proc core_size {} {
-  global aspect_ratio target_utilization buffer_growth tap_distance sram_master sram_pin_channel copy_sides
+  global aspect_ratio target_utilization buffer_growth tap_distance sram_master sram_pin_channel sram_halo copy_sides
   set cells 0.0
   set scan_growth 0.0
   set srams 0.0
@@ -87,22 +87,30 @@ proc core_size {} {
   }
   set final_cells [expr {($cells + $scan_growth) * (1.0 + $buffer_growth)}]
 
-  # Taps: two end caps a row and one tap each tap_distance, so a second pass.
+  # SRAM rows
+  set sram [[ord::get_db] findMaster $sram_master]
+  set srams_per_copy [expr {round($srams / [master_area $sram] / ([llength $copy_sides] / 2))}]
+  set sram_span [expr {2 * $srams_per_copy * ([ord::dbu_to_microns [$sram getWidth]] + $sram_pin_channel)}]
+  set sram_rows [expr {ceil(([ord::dbu_to_microns [$sram getHeight]] + $sram_halo) / 0.27)}]
+
+  # Taps: an end cap at each end of a row and, with alternate rows offset,
+  # one tap each two tap distances along it. Rows beside the SRAMs run only
+  # between the two SRAM rows. The taps follow the outline, so a second pass.
+  # The height is whole rows, so the width takes what rounding leaves.
   set tap_area [master_area [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]]
   set taps 0.0
   for {set pass 0} {$pass < 2} {incr pass} {
     set core_area [expr {($final_cells + $taps + $srams) / $target_utilization}]
-    set width [expr {sqrt($core_area * $aspect_ratio)}]
-    set height [expr {$core_area / $width}]
-    set rows [expr {ceil($height / 0.27)}]
-    set taps [expr {$rows * (2 + ceil($width / $tap_distance)) * $tap_area}]
+    set rows [expr {round(sqrt($core_area / $aspect_ratio) / 0.27)}]
+    set height [expr {$rows * 0.27}]
+    set width [expr {$core_area / $height}]
+    set row_length [expr {$rows * $width - $sram_rows * $sram_span}]
+    set taps [expr {(2 * $rows + $row_length / (2 * $tap_distance)) * $tap_area}]
   }
 
   # Both rows of SRAMs, with their channels and a channel's width of logic
   # between them, must fit side by side.
-  set sram [[ord::get_db] findMaster $sram_master]
-  set srams_per_copy [expr {round($srams / [master_area $sram] / ([llength $copy_sides] / 2))}]
-  set least_width [expr {2 * $srams_per_copy * ([ord::dbu_to_microns [$sram getWidth]] + $sram_pin_channel) + 2 * $sram_pin_channel}]
+  set least_width [expr {$sram_span + 2 * $sram_pin_channel}]
   if {$width < $least_width} {
     puts "core width held at $least_width um, the width of the SRAM rows"
     set width $least_width
@@ -112,7 +120,7 @@ proc core_size {} {
   write_report floorplan_size.txt [format {core size of %s
   synthesized cells    %9.1f um2
   scan swap            %9.1f um2 (%d flops)
-  buffers to come      %9.1f um2 (%.0f%%)
+  buffers to come      %9.1f um2 (%.1f%%)
   taps                 %9.1f um2
   SRAMs                %9.1f um2
   sum                  %9.1f um2
@@ -162,7 +170,8 @@ proc place_macros {} {
 set row_halo_x $sram_pin_channel
 set row_halo_y $sram_halo
 
-# MAC pins in the middle of the south edge, in bit order; all others north.
+# MAC pins in the middle of the south edge, in bit order, and the clock in
+# the middle of the north edge; all others north.
 proc place_ports {} {
   global south_pins south_span core_llx core_urx pin_layer_vertical pin_layer_horizontal
   set south {}
@@ -173,11 +182,16 @@ proc place_ports {} {
   }
   set north {}
   foreach port [lmap object [get_ports *] {get_name $object}] {
-    if {$port ni $south} {
+    if {$port ni $south && $port ne "clk"} {
       lappend north $port
     }
   }
   set middle [expr {($core_llx + $core_urx) / 2.0}]
+
+  # The top feeds all eight copies from one balanced tree to this point.
+  set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle $die_top] -force_to_die_boundary
+
   set from [expr {$middle - $south_span / 2.0}]
   set to [expr {$middle + $south_span / 2.0}]
   set_io_pin_constraint -pin_names $south -region bottom:$from-$to
@@ -254,6 +268,48 @@ proc define_grid {} {
   define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
     -halo [lrepeat 4 $sram_halo]
   add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# pdngen fills the whole SRAM supply pin, 0.096 um tall, with the M4 of its
+# M4-M5 vias. The SRAM has no layout, so that M4 stands alone in the GDS and
+# breaks M4.W.3, which forbids an even multiple of the 0.024 um minimum
+# width. Each such via is made again with one row of cuts and no enclosure,
+# which leaves 0.024 um of M4 as on the core straps.
+proc finish_grid {} {
+  set block [ord::get_db_block]
+  set one_row [dict create]
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} {
+          continue
+        }
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne "M4" ||
+            ([$params getNumCutRows] == 1 && [$params getYBottomEnclosure] == 0)} {
+          continue
+        }
+        set name [$via getName]
+        if {![dict exists $one_row $name]} {
+          $params setNumCutRows 1
+          $params setYBottomEnclosure 0
+          $params setYTopEnclosure 0
+          set trimmed [odb::dbVia_create $block ${name}_one_row]
+          $trimmed setViaGenerateRule [$via getViaGenerateRule]
+          $trimmed setViaParams $params
+          dict set one_row $name $trimmed
+        }
+        odb::dbSBox_create $swire [dict get $one_row $name] {*}[$box getViaXY] [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr count
+      }
+    }
+  }
+  puts "M4-M5 vias made again with one row of cuts: $count"
 }
 
 # PLACEMENT

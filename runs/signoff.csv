@@ -37,18 +37,18 @@ tsn_port-func,bench_grant_gap_cycles,84
 tsn_port-func,bench_ready_to_grant_cycles,6
 tsn_port-func,bench_steady_from_ns,11311
 tsn_port-func,bench_steady_to_ns,14604
-tsn_port-func,cell_area_um2,10207.8
-tsn_port-func,core_area_um2,23305.7
-tsn_port-func,die_area_um2,23988.2
+tsn_port-func,cell_area_um2,10211.1
+tsn_port-func,core_area_um2,23000.4
+tsn_port-func,die_area_um2,23678.4
 tsn_port-func,excepted_endpoints,0
 tsn_port-func,exceptions,4
-tsn_port-func,hold_slack_ns,0.010032
+tsn_port-func,hold_slack_ns,0.010342
 tsn_port-func,period_ns,0.8
-tsn_port-func,power_mw,51.5477
-tsn_port-func,setup_slack_ns,0.012618
+tsn_port-func,power_mw,51.478
+tsn_port-func,setup_slack_ns,0.015634
 tsn_port-func,synth_cells,58424
 tsn_port-func,timed_endpoints,54718
-tsn_port-func,wire_length_um,370524
+tsn_port-func,wire_length_um,373378
 tsn_port-shift,bench_grant_gap_cycles,84
 tsn_port-shift,bench_ready_to_grant_cycles,6
 tsn_port-shift,bench_steady_from_ns,11311

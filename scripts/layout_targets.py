@@ -10,8 +10,8 @@ from pathlib import Path
 SLVT_MAX_PCT = 35.0
 HOLD_MAX_PCT = 7.0
 UTILIZATION_PCT = 63.0
-# 63% within 3 points, half the 15% that the outline allows for tree, repair and hold buffers
-UTILIZATION_BAND_PCT = 3.0
+# 63% within one point, since the outline is sized from the cell growth of the routed layout
+UTILIZATION_BAND_PCT = 1.0
 CHANNEL_MAX_UM = 12.0
 IR_MAX_PCT = 3.0
 IR_POWER_SCALE = 1.25

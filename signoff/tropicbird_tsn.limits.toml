@@ -75,3 +75,11 @@ max = 84.4
 [[goal]]
 figure = "bench_max_ready_to_grant_cycles" # MAC ready to compared grant, without contention
 max = 7
+
+# OUTLINE
+# Two rows of four partitions at their 63% outline, channels of at most
+# 12 um, and the bands that the top's own logic and distribution need.
+
+[[goal]]
+figure = "die_area_um2"
+max = 258000.0

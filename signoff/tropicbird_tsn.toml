@@ -2,16 +2,18 @@ include = ["signoff/tropicbird_tsn.limits.toml", "signoff/tropicbird_tsn_$worklo
 name = "tropicbird_tsn-$workload"
 design = "designs/tropicbird_tsn.json"
 
-# The two IR workloads are variants of this file: -D workload=shift.
+# The two IR workloads are variants of this file: -D workload=shift. A
+# layout built elsewhere is read with -D build=FOLDER.
 # port_views names the partition's timing views.
 [vars]
+build = "build"
 workload = "func"
-port_views = "build/tsn_port/views"
+port_views = "$build/tsn_port/views"
 
 [files]
-synth = "build/tropicbird_tsn/synth/tropicbird_tsn.v"
-def = "build/tropicbird_tsn/final.def"
-gds = "build/tropicbird_tsn/final.gds"
+synth = "$build/tropicbird_tsn/synth/tropicbird_tsn.v"
+def = "$build/tropicbird_tsn/final.def"
+gds = "$build/tropicbird_tsn/final.gds"
 
 # MODES
 
@@ -32,7 +34,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "tsn_port"
 lef = "$port_views/tsn_port.lef"
-gds = "build/tsn_port/final.gds"
+gds = "$build/tsn_port/final.gds"
 lib = { slow = "$port_views/tsn_port_slow.lib", typical = "$port_views/tsn_port_typical.lib", fast = "$port_views/tsn_port_fast.lib" }
 report = "build/signoff/tsn_port-$workload/report.json"
 

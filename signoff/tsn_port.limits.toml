@@ -20,3 +20,12 @@ name = "clk"
 modes = ["shift"]
 period_ns = 3.2                # one pulse in four of the core clock
 uncertainty_ns = [0.008, 0.024]
+
+# OUTLINE
+# The outline that 63% utilization gives at the frozen RTL: cells, taps and
+# the six SRAMs over the core, with the core margin, at 1.6:1.
+
+[[goal]]
+figure = "die_area_um2"
+min = 23000.0
+max = 23700.0

@@ -35,6 +35,8 @@ must_fail "2 hold buffers" \
 # UTILIZATION
 must_fail "utilization 0.9%" \
   $check utilization $cases/util.def $lef
+must_fail "utilization 61.5%" \
+  $check utilization $cases/util_low.def $lef
 must_fail "COMPONENTS section has no END" \
   $check utilization $cases/truncated.def $lef
 must_fail "unparsed line in COMPONENTS" \
