@@ -34,3 +34,10 @@ proc tool_routed_repair {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -hold_args -skip_pin_swap -repair_args -skip_pin_swap
 }
+
+# NET LAYERS
+# Keeps the named nets to a range of routing layers in global and detailed
+# routing.
+proc tool_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
