@@ -7,7 +7,10 @@ and had only the requirements and the plan. They worked concrete cases through
 it and reported the faults they could show. Every finding below held, and the
 plan now carries its fix. Rows 1 to 17 come from the first review. Rows 18 to
 23 come from a second review of the revised plan. Row 24 is a fault that we
-found during implementation.
+found during implementation. Rows 25 to 31 come from a third review, of the
+changed top floorplan, clock distribution, scan entry and timing views, made
+before they were built. Row 32 is a gap in our own checking that the top's
+sign-off showed.
 
 Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
 says what each one drives and checks. The floorplan check, the early sign-off
@@ -226,3 +229,77 @@ Checks marked "at sign-off" need the routed layout and have not run yet.
        reset once per copy, and the output forces come from reset
        synchronizers beside their pins.
      - placed timing in CI's flow run, both levels
+   * - 25
+     - The phase ring and ``scan_phase`` are core registers. Clocked straight
+       from the hub, they would come about 300 ps before the mean of the
+       top's registers, far outside the 120 ps skew over all core
+       registers.
+     - serious
+     - The ring and ``scan_phase`` take a buffer of their own at the hub with
+       a pad of buffers behind it that brings them to the top's mean. The
+       gates' enables then leave the ring late and are taken early at the
+       hub, which leaves most of the period.
+     - flat timing (``make flat-timing``, ring registers in the skew),
+       sign-off ``clocks`` and ``slack`` in shift
+   * - 26
+     - Top and partition registers share one mean at the slow corner only.
+       With one set of wire values, wire delay does not scale between
+       corners while cell delay halves, so a wire-heavy branch comes late at
+       the fast corner and costs hold cells.
+     - serious
+     - Every trunk is made of one buffer cell over legs of equal length, the
+       pads are set on extracted wires after each routing, and the grant
+       stages, whose registers face the MAC pins, have trunks of their own
+       whose pad is chosen from both corners.
+     - flat timing at both corners, the pad reports of the routed ECO
+   * - 27
+     - The router moves clock wires, so trunks drawn equal can route unequal.
+     - minor
+     - The trunks are set after the tree, pads are measured again after each
+       routing of the ECO, and the partitions' pin spread is reported.
+     - the ECO's pad report (spread of the eight partition pins)
+   * - 28
+     - A gate enable held at 1 by case analysis hides every register behind
+       it from the flow.
+     - minor
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, as
+       before; only sign-off's modes hold them.
+     - the flow's check of unconstrained endpoints in CI
+   * - 29
+     - The chain inputs' hold delay sized at one corner could cost shift
+       setup, and two corners in one session mix a gated clock's latency.
+     - minor
+     - The chain inputs of ports 2 to 7 are timed for hold in the flow from
+       their group gate's output, as in shift, and their setup is bounded by
+       the shift period less its 40 % outside.
+     - sign-off ``slack`` in shift at SS, TT and FF, and the scan shift
+       simulation of all 36 chains
+   * - 30
+     - The APB registers follow the test clock mux from a leaf of the top's
+       tree, about 130 ps after the other registers of group 0 in shift.
+     - minor
+     - The mux's core clock input takes a trunk of its own from the top's
+       gate at the hub, with a pad that brings the APB registers to the
+       top's mean, and the APB inputs' hold is timed in the flow against the
+       core clock's mean as in shift.
+     - sign-off ``slack`` (hold in shift), flat timing in shift
+   * - 31
+     - Mirrored partitions land off the routing tracks unless placed with the
+       macro placement command, and the floorplan check must judge each
+       instance's orientation.
+     - minor
+     - The top row is placed mirrored (MX) by the macro placement command,
+       and the floorplan check wants MX for ports 1, 3, 5 and 7 with their
+       band slices along their lower edge.
+     - the floorplan check in CI, sign-off ``drc``
+   * - 32
+     - The partition's own DRC drew 52 of its 260 windows, and none over its
+       SRAMs, where pdngen had drawn 0.096 um of M4 in every SRAM supply via.
+       The top's run, whose windows cover all eight instances, found 4,830
+       M4.W.3 markers, so the partition's pass did not cover those rows.
+     - serious
+     - The SRAM grid's vias are made again with one row of cuts and no
+       enclosure. The rule's lines were run on the whole partition as a
+       stand-in (3,960 markers before, none after), and the top's sign-off
+       judges all eight instances.
+     - sign-off ``drc`` of the top

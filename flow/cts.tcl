@@ -80,8 +80,19 @@ if {[llength [info procs tool_tree_options]] > 0} {
 if {[info exists tree_cluster_span]} {
   lappend tree_options -sink_clustering_max_diameter $tree_cluster_span
 }
+if {[info exists tree_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
 if {[info exists tree_rule_levels]} {
   lappend tree_options -apply_ndr $tree_rule_levels
+}
+if {[info exists tree_own_latency] && $tree_own_latency} {
+  lappend tree_options -no_insertion_delay
+}
+# A level that lays its own trunks has the tree builder build only the nets
+# that it names.
+if {[llength [info procs build_clock_trunks]] > 0} {
+  lappend tree_options -clk_nets [build_clock_trunks]
 }
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers {*}$tree_options
 place_tree_leaves
@@ -99,6 +110,16 @@ foreach {pin net} $sram_clocks {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength [info procs build_clock_trunks]] > 0} {
+  build_apb_trunk
+  build_grant_trunks
+  legalize
+  estimate_parasitics -placement
+  set pad_estimate 1
+  align_clock_sinks cts
+  legalize
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1 > [report_file cts_skew.txt]
 
 # CONSTRAINTS

@@ -70,11 +70,12 @@ proc route_all {} {
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer
 }
 
-# CLOCK SINKS AND REPAIR
-# A level that moves clock sinks against the extracted tree checks them once
-# more after routing, and only then repairs setup and hold, on routed and
-# extracted wires, since hold cells placed against the old sinks would be
-# wasted. Other levels repair on the extracted wires and route again.
+# CLOCK ALIGNMENT AND REPAIR
+# A level that aligns parts of its clock against the extracted tree (pads at
+# the top) does so once more after each routing, and only then repairs setup
+# and hold, on routed and extracted wires, since hold cells placed against
+# the old clock would be wasted. Other levels repair on the extracted wires
+# and route again.
 if {[llength [info procs align_clock_sinks]] > 0} {
   foreach round {1 2} {
     align_clock_sinks $round

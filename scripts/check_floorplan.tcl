@@ -535,9 +535,9 @@ if {$level eq "tsn_port"} {
 }
 
 # TOP
-# Port 2c in the bottom row and 2c+1 in the top row of column c, upright,
-# channels within a row at most 12 um and free of cells, each band's cells
-# inside its band.
+# Port 2c in the bottom row, upright, and 2c+1 in the top row of column c,
+# mirrored so that its north edge faces the middle band, channels within a
+# row at most 12 um and free of cells, each band's cells inside its band.
 if {$level eq "tropicbird_tsn"} {
   set origins [dict create]
   foreach inst $macros {
@@ -558,7 +558,8 @@ if {$level eq "tropicbird_tsn"} {
       set channel [um [expr {$x - [lindex $west 2]}]]
       check "channel west of u_port$port" [expr {$channel >= 0 && $channel <= 12.0}] "$channel um"
     }
-    check "u_port$port" [expr {$orient eq "R0" && $in_row && $in_column && $ordered}] \
+    set wanted [expr {$port % 2 ? "MX" : "R0"}]
+    check "u_port$port" [expr {$orient eq $wanted && $in_row && $in_column && $ordered}] \
       "$orient, column [expr {$port / 2}], [expr {$port % 2 ? "top" : "bottom"}] row"
   }
 
@@ -575,9 +576,10 @@ if {$level eq "tropicbird_tsn"} {
   }
   check "channels empty" [expr {$in_channels == 0}] "$in_channels cells in channels"
 
-  # Band registers of port P in the band directly north of u_portP, the grant
-  # stages under their column in port order, enqueue and time pins at the
-  # centre of the north edge.
+  # Band registers of port P in the middle band along u_portP's north edge
+  # (its lower edge in the mirrored top row), the grant stages under their
+  # column in port order, enqueue and time pins at the centre of the north
+  # edge.
   foreach inst $macros {
     if {![regexp {^u_port(\d)$} [$inst getName] -> port]} {
       continue
@@ -589,7 +591,11 @@ if {$level eq "tropicbird_tsn"} {
       continue
     }
     set box [lindex [[$group getRegion] getBoundaries] 0]
-    set above [expr {abs([$box yMin] - [$part yMax]) < [ord::microns_to_dbu 0.1]}]
+    if {$port % 2} {
+      set above [expr {abs([$box yMax] - [$part yMin]) < [ord::microns_to_dbu 0.1]}]
+    } else {
+      set above [expr {abs([$box yMin] - [$part yMax]) < [ord::microns_to_dbu 0.1]}]
+    }
     set over [expr {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]}]
     check "band$port" [expr {$above && $over}] \
       "slice [um [$box xMin]] to [um [$box xMax]] at [um [$box yMin]], u_port$port [um [$part xMin]] to [um [$part xMax]] up to [um [$part yMax]]"
