@@ -25,25 +25,27 @@ Pins
      - Pins
      - Connects to
    * - north
-     - ``enq_valid``, ``enq_ready``, ``enq_data[63:0]``, ``ptp_time[63:0]``
-     - 130
-     - switch core, gPTP block
+     - ``enq_valid``, ``enq_ready``, ``enq_data[63:0]``, ``ptp_time[63:0]``,
+       ``clk_core``
+     - 131
+     - switch core, gPTP block, core clock source
    * - south
      - ``mac_grant_valid[7:0]``, ``mac_grant_ready[7:0]``,
        ``mac_grant_data[511:0]``
      - 528
      - the eight MACs
    * - west
-     - APB4 (``apb_*``), ``safety_quarantine[7:0]``, ``clk_core``,
+     - APB4 (``apb_*``), ``safety_quarantine[7:0]``,
        ``rst_core_n``, ``clk_apb``, ``rst_apb_n``, ``test_mode``, ``scan_en``,
        ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_phase``
-     - 179
+     - 178
      - interconnect, safety island, clock and reset sources, tester
 
 The south pins come in port order from west to east, 66 for each port. Ports
 2c and 2c+1 leave from the block's column c, so the MACs of two ports share
 each quarter of the south edge. The north pins sit together at the centre of
-the north edge. ``rst_core_n`` stands at the south end of the west edge.
+the north edge, with ``clk_core`` at the very centre. ``rst_core_n`` stands at
+the south end of the west edge.
 
 ``safety_quarantine[p]`` is the registered quarantine flag of port p. It is 0
 after reset.
@@ -54,10 +56,10 @@ Clocks
 
 ``clk_core`` runs at 1.25 GHz, one byte time of a 10 Gb/s line, and is timed
 at the slow corner (SS, 0.63 V, 100 C). The block builds its own tree from the
-pin, with at most 120 ps of skew over all its registers. Port budgets count
-from the mean clock arrival at the block's port registers. The insertion
-delay from the pin to that mean is given in the block's Liberty model, and the
-chip's tree must deliver the clock to the pin earlier by that amount.
+pin at the centre of the north edge, with at most 120 ps of skew over all its
+registers. Port budgets count from the mean clock arrival at the block's
+registers, about 500 ps after the pin at SS. The chip's tree must deliver the
+clock to the pin earlier by that amount.
 
 ``clk_apb`` runs at 100 MHz, asynchronous to ``clk_core``. No phase relation
 is needed. Both clocks must run while the resets are asserted, because the
@@ -195,21 +197,28 @@ Power and IR drop
 -----------------
 
 VDD and VSS bumps stand over the whole block at a 50 um pitch for each rail,
-about 17 by 6 of each, on the M9 and M8 straps. The block keeps its own static
-drop, from the bumps to any cell, within 3% of each rail at 1.25 times the
-workload power, which is 2.4% at the workload power (0.6% inside the
-partitions and 1.8% in the top). The drop in the package and bumps is the
-chip's.
+VSS half a pitch from VDD in x and y, on the block's M9 straps; the array is
+in ``signoff/tropicbird_tsn_bumps.toml``, which ``scripts/bump_sources.py``
+writes from the routed straps. The block keeps its own static drop, from the
+bumps to any cell, within 3% of each rail at 1.25 times the workload power,
+which is 2.4% at the workload power (0.6% inside the partitions and 1.8% in
+the top). The drop in the package and bumps is the chip's.
 
 The SRAMs take 192 mW in ``func`` and 19.2 mW in ``shift`` (48 SRAMs at 4 mW
-and 0.4 mW). At the typical corner the block takes 424.0 mW under the full
-load, of which 51.5 mW in each partition, and each partition 29.0 mW in
-shift at 50% toggle.
+and 0.4 mW). At the typical corner each partition takes 51.5 mW under the
+full load and 29.2 mW in shift at 50% toggle.
 
-The static drop under each workload, from the sign-off runs on the layouts
-of the partition's commit 5e3f44c and the top's commit b1be94a (the top's
-func figures from the run of ``power`` and ``ir`` alone, with the bumps of
-the routed straps):
+The top's grid is sized from that current. The specification's IR section
+gives the split of the top's 12.6 mV over bumps, M9, M8, M7, the vias and the
+partitions' M6. In short: a group of six M7 straps lies on each partition's
+centre line, where sign-off feeds the partition's current in; M8 rows of both
+nets alternate every 2.7 um and carry it to the bump columns, 9 to 15 um from
+those centre lines; nine M9 straps of each net in a bump pitch take it to the
+bumps.
+
+The static drop under each workload, from the sign-off runs of the record
+Top clock from the north centre (partition at commit 7aeb34c, top at commit
+70f61ce):
 
 .. list-table::
    :header-rows: 1
@@ -221,39 +230,28 @@ the routed straps):
      - share
    * - partition
      - func
-     - 0.35%
-     - 0.45%
+     - 0.37%
+     - 0.34%
      - 0.6%
    * - partition
      - shift
+     - 0.30%
      - 0.24%
-     - 0.27%
      - 0.6%
    * - top
      - func
-     - 10.84%
-     - 8.59%
-     - 1.8%
-   * - top
-     - shift
-     - 6.12%
-     - 4.84%
+     - 1.29%
+     - 1.70%
      - 1.8%
    * - sum
      - func
-     - 11.19%
-     - 9.04%
-     - 2.4%
-   * - sum
-     - shift
-     - 6.36%
-     - 5.11%
+     - 1.66%
+     - 2.04%
      - 2.4%
 
-The top's grid misses its share in both workloads: the partitions draw
-their current through the top's M7 straps onto their own M6 straps, and the
-worst drop lies in the partitions of the two western columns. The grid has to
-be strengthened before the block is handed over.
+The partitions' own 0.288 um pin straps take about a quarter of the top's
+share, since the current must reach the nearest M7 cut from the middle of a
+strap.
 
 Layers
 ------

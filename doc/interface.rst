@@ -35,7 +35,7 @@ with 10 fF in the constraints. Bus bit 0 is the least significant.
      - 1
      - 1.25 GHz
      -
-     - west
+     - north
    * - ``rst_core_n``
      - in
      - 1

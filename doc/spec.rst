@@ -480,9 +480,8 @@ Partition
 ---------
 
 The partition's core is 1.6 times as wide as it is tall. The routed partition
-of the run recorded as Partition clock tree, routed ECO and a passing sign-off
-run has a die of 195.3 um by 122.9 um (derived below). Signals route on M2 to
-M6.
+of the run recorded as Top clock from the north centre has a die of 194.0 um
+by 122.0 um (derived below). Signals route on M2 to M6.
 
 * Copy A's logic is placed in the west half and copy B's in the east half,
   each in a fence of its own. A strip down the middle, sized from the area of
@@ -496,38 +495,93 @@ M6.
   SRAMs are mirrored (MY) and copy B's are not. Each SRAM has a pin channel of
   6.48 um of its own, which carries wires only.
 * The 66 ``mac_*`` pins sit in a 48 um span in the middle of the south edge,
-  between the two rows of SRAMs. The other 228 pins are on the north edge.
+  between the two rows of SRAMs. The other 228 pins are on the north edge,
+  the clock pin at its centre.
 * The grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply
-  stripes, and M6 straps, which are the partition's supply pins.
+  stripes, and M6 straps, which are the partition's supply pins. The vias
+  from M5 to the SRAMs' 0.096 um supply stripes have one row of cuts and no
+  M4 enclosure, since the SRAM has no layout and a via's M4 filling the whole
+  stripe would stand alone at an even multiple of the minimum width.
 
 Top
 ---
 
-The routed top of the run recorded as Top routed has a die of 824.4 um by
-306.7 um. Signals route on M2 to M7.
+The routed top of the run recorded as Top clock from the north centre has a
+die of 819.3 um by 303.8 um. Signals route on M2 to M7.
 
-* Two rows of four partitions, all unrotated. Column c holds port 2c in the
-  bottom row and port 2c+1 in the top row, so the south pins run in port order
-  0 to 7 from west to east, and each column is one shift group.
-* Each partition has its band slice (``u_bandP``) on its north edge: in the
-  north band for the top row and in the middle band for the bottom row. The
-  rest of those bands is a lane for the wires that run along them.
+* Two rows of four partitions. Column c holds port 2c in the bottom row and
+  port 2c+1 in the top row, so the south pins run in port order 0 to 7 from
+  west to east, and each column is one shift group. The top row is mirrored
+  (MX), so that both rows turn their north edge, which carries the clock pin
+  and every partition pin but the MAC pins, to the middle band.
+* The middle band holds every partition's band slice (``u_bandP``) along that
+  partition's edge, the bottom row's on its south side and the top row's on
+  its north side, with a lane between them for the wires along the band and
+  the clock hub at its centre.
 * The enqueue and time pins, the skid buffer and the time input register sit
-  at the centre of the north edge. The south band holds the egress slices in
-  port order, each under its port's 66 pins.
-* The west band holds the APB, register, reset and test logic beside its pins.
-  The register distribution, the quarantine control, the time row registers
-  and the group clock gates are not fenced, so that placement puts them amid
-  their loads. ``rst_core_n`` stands at the south end of the west edge, because
-  it clears the egress slices' synchronizers along the south band.
+  at the centre of the north edge. ``clk_core`` stands at the centre of the
+  north edge, between them. The south band holds the grant stages in port
+  order, each under its port's 66 pins.
+* The west band holds the APB, register, reset and quarantine logic and the
+  test clock mux beside their pins. The register distribution and the time
+  row registers are not fenced, so that placement puts them amid their loads.
+  ``rst_core_n`` stands at the south end of the west edge, because it clears
+  the grant stages' synchronizers along the south band.
 * Channels between the partitions of a row are 6.48 um wide and carry no
   logic.
-* The top row's MAC signals run south on M7 over the bottom row, which routes
-  only up to M6.
-* VDD and VSS bumps stand at a 50 um pitch for each rail over the whole top,
-  about 17 by 6 of each. They feed M9 and M8 straps, M7 straps join M8 to the
-  M6 straps of every partition, and the bands have their own rails.
+* The top row's MAC signals run south on M7, over their own partition, across
+  the middle band and over the bottom-row partition, which route only up to
+  M6. The grant stage under the pins is the register at the top end of each.
+* VDD and VSS bumps stand at a 50 um pitch for each rail over the whole top.
+  They feed M9 and M8 straps, M7 straps join M8 to the M6 straps of every
+  partition, and the bands have their own rails. The power grid section of
+  the integration notes derives the sizes.
 
+Clock distribution
+------------------
+
+The core clock reaches every register of the top and every partition's
+clock pin through the same kind of stage, a ``BUFx12f`` cell over a leg of
+wire in a band, so that the arrivals track between the corners by
+construction.
+
+* A root buffer under the pin drives one wire down the channel between
+  columns 1 and 2 to the hub buffer in the middle of the middle band.
+* The hub buffer clocks the nine group clock gates (``ICGx4`` cells), and
+  through a buffer and pad of its own the four-flop phase ring and
+  ``scan_phase``. The ring and the gates' enables thus stay within the hub.
+* Each partition's gate drives six equal legs of about 50 um along the middle
+  band to its partition's clock pin at the centre of the north edge: out to
+  the mouth of the channel beside its column pair and back to its column. The
+  eight trunks are mirror images of one another.
+* ``u_gate_top`` drives, through one buffer, the tree that the tree builder
+  builds over the top's registers, a trunk to the test clock mux in the west
+  band, and the grant stages' trunks. Each grant stage's trunk has four equal
+  legs along the middle band (going past its column and back where it lies
+  nearer the hub), one leg down over the bottom row on M7, and a buffer and
+  four leaf buffers in the stage.
+* Pads of the same buffer, set on extracted wires after each routing, bring
+  the top's register mean to the partitions' pins plus the partition's own
+  mean latency (190.6 ps at SS in its view), and the ring and the APB
+  registers to that mean. The grant stages' pad is a hold cell chosen from
+  both corners for the MAC inputs' window.
+
+.. list-table:: Clock aims
+   :header-rows: 1
+
+   * - quantity
+     - aim
+   * - top's share of the insertion delay, pin to partition clock pin
+     - about 300 ps at SS
+   * - spread of the eight partition clock pins
+     - under 15 ps at each corner
+   * - skew over all core registers, flat
+     - at most 120 ps at each corner and mode
+   * - hold cells
+     - under 7% of cell area at each level
+
+The measured figures are in the record of the run and in the targets table
+of the README.
 
 Sizes and margins
 =================
@@ -629,8 +683,10 @@ registers and wires rather than by cell area.
 Outlines at RTL freeze
 ----------------------
 
-Both outlines are derived by the flow from the frozen RTL at the specified
-utilization (63% for the partition) and measured on the routed layouts:
+Both outlines are derived by the flow from the frozen RTL, the partition's at
+63% utilization from the cell growth of its routed layout (6.7% over the
+scanned cells), and measured on the routed layouts of the run recorded as Top
+clock from the north centre:
 
 .. list-table::
    :header-rows: 1
@@ -642,16 +698,16 @@ utilization (63% for the partition) and measured on the routed layouts:
      - placed cells
      - utilization
    * - ``tsn_port``
-     - 195.264 um
-     - 122.850 um
-     - 23,988 um²
-     - 65,744
-     - 62.1%
+     - 194.022 um
+     - 122.040 um
+     - 23,678 um²
+     - 65,973
+     - 63.0%
    * - ``tropicbird_tsn``
-     - 824.364 um
-     - 306.720 um
-     - 252,849 um²
-     - 29,258 of its own, 555,210 with the partitions
+     - 819.342 um
+     - 303.750 um
+     - 248,875 um²
+     - 28,980 of its own, 556,764 with the partitions
      -
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
@@ -673,9 +729,16 @@ SLVT and 90 ps in RVT, and a ``BUFx4`` into the 10 fF pin load about 35 ps in
 SLVT and 52 ps in RVT. With 5% OCV that leaves about 160 ps (SLVT) or 105 ps
 (RVT) for the flop's lateness and the wire to the pin. The 120 ps of skew
 allowed over the block would use most of the RVT figure, so the output flops
-are SLVT and the tree reaches them at or before the mean arrival. The input
-side has room to spare, since its buffer and setup take well under 100 ps. This
-is the tightest budget of the block, on 528 pins along one edge.
+are SLVT and the grant stages have trunks of their own.
+
+The input side is bound by its window rather than its delay. The budget
+counts from the late mean arrival and the capture from the early one, so the
+5% derates on the clock path take its share twice, about 90 ps of a 500 ps
+clock at SS and 55 ps at FF once the edges' slopes are counted. The ready
+inputs' hold at FF then needs about 35 ps of delay there, which costs about
+2.3 times as much at SS. The grant stages' trunk is made so that their
+registers come on the top's mean at SS and a little early at FF. This is the
+tightest budget of the block, on 528 pins along one edge.
 
 Partition port budgets
 ----------------------
@@ -724,8 +787,9 @@ is a register in the port's band slice or egress slice, beside the partition.
 
 Inside, ``rst_n`` drives only the three reset registers of ``port_ingress``,
 which in turn spread the reset over the partition with a whole cycle to do
-it. Every partition output is loaded with 20 fF, the top row's 130 um run
-south on M7 over a bottom-row partition, where no repeater can stand. In shift
+it. Every partition output is loaded with 20 fF, a run of about 125 um on M7
+over a partition, where no repeater can stand; the top row's MAC outputs make
+two such runs with a repeater between them in the middle band. In shift
 the tester has 40% of the 3.2 ns period (1,280 ps) before the top's scan pins,
 which leaves the top 420 ps to carry a chain's scan input from the west pins
 to its partition, up to about 700 um for ports 6 and 7.
@@ -753,9 +817,55 @@ and 0.13 mW of leakage. Each SRAM's clock is gated by its chip enable, and at
 full load a descriptor bank is accessed about once in 84 cycles, 0.04 mW, so
 ``macro_mw`` is 3.83 mW in ``func``. In ``shift`` the clock is stopped, the
 Liberty gives its leakage and the input pins' own energy, and ``macro_mw`` is
-0.27 mW. A busier SRAM therefore counts above 4 mW. The workload powers have
-not been measured, and the SRAM figures rest on an abstract model with one set
-of values for every corner, so they are estimates.
+0.27 mW. A busier SRAM therefore counts above 4 mW. The SRAM figures rest on
+an abstract model with one set of values for every corner, so they are
+estimates.
+
+The top's grid is sized from the current. At full load each partition draws
+51.5 mW, 73.6 mA on each rail, which sign-off feeds in at the middle of each
+of its 11 M6 pin straps of a net (6.7 mA each), so a partition enters the top
+on a line down its centre. The top's share of 12.6 mV is split as follows for
+the worst partition on VDD (model of M6 to M9 with sign-off's sheet and cut
+resistances, about 11% above sign-off's own figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - size
+     - drop
+   * - bump
+     - 16 um pad over three M9 straps of its net
+     - 0 (ideal source)
+   * - M9
+     - 1.6 um straps, nine of each net in a 50 um bump pitch
+     - 1.5 mV
+   * - V8
+     - 15 by 14 cuts at 0.114 um
+     - 0.03 mV
+   * - M8
+     - 1.7 um rows 1.0 um apart, the nets alternating every 2.7 um
+     - 5.2 mV
+   * - V7
+     - 15 by 5 cuts at 0.114 um
+     - 0.1 mV
+   * - M7
+     - groups of six 0.544 um straps, three of each net, on each
+       partition's centre line, every 22.4 um
+     - 2.0 mV
+   * - V6
+     - 4 by 7 cuts at 0.078 um
+     - 0.6 mV
+   * - partition M6 entry
+     - 0.288 um pin strap, 0.322 um from its middle to the nearest cut
+     - 3.3 mV
+   * - total
+     -
+     - 12.8 mV
+
+M7 groups take 17% of the layer, which leaves the MAC wires about 290 of
+every 350 tracks. The partitions' own pin straps take a quarter of the share;
+wider straps (0.576 um) would give back 2 mV.
 
 Clock skew, hold and threshold mix
 ----------------------------------

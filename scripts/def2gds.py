@@ -29,7 +29,46 @@ result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
+# MIRRORED BLOCKS
+# A block placed FS in the DEF came out with its origin at the DEF's point,
+# so that it lay one block height below its place. Each block instance that
+# lies so is moved up by its height, and any other misplaced one is an error.
+blocks = set()
+for lef in os.environ['DEF2GDS_LEFS'].split():
+    for macro in re.split(r'^MACRO ', open(lef).read(), flags=re.M)[1:]:
+        kind = re.search(r'^\s*CLASS (\S+)', macro, re.M)
+        if kind and kind.group(1) == 'BLOCK':
+            blocks.add(macro.split()[0])
+text = open(os.environ['DEF2GDS_DEF']).read()
+units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+components = text[text.index('\nCOMPONENTS'):text.index('\nEND COMPONENTS')]
+places = {}
+for master, x, y in re.findall(r'^\s*- \S+ (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)', components, re.M):
+    if master in blocks:
+        places.setdefault(master, []).append((int(x) / units, int(y) / units))
+
+
+def at(box_x, box_y, points):
+    return any(abs(x - box_x) < 1e-3 and abs(y - box_y) < 1e-3 for x, y in points)
+
+
 errors = 0
+moved = 0
+for inst in list(result.cell(top).each_inst()):
+    name = inst.cell.name
+    if name not in places or inst.cell.bbox().empty():
+        continue
+    box = inst.dbbox()
+    if at(box.left, box.bottom, places[name]):
+        continue
+    if at(box.left, box.top, places[name]):
+        inst.transform(db.DTrans(db.DVector(0, box.height())))
+        moved += 1
+        continue
+    print('block %s at %.3f %.3f is not at any of its DEF places' % (name, box.left, box.bottom))
+    errors += 1
+print('moved %d mirrored block instances to their DEF places' % moved)
+
 allowed = re.compile(os.environ.get('DEF2GDS_EMPTY', '^$'))
 for cell in result.each_cell():
     if cell.is_empty() and not allowed.match(cell.name):

@@ -145,6 +145,13 @@ reason = "in test mode the synchronizers are bypassed so that the tester drives 
 
 [[crossing]]
 scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "in functional mode scan_en is 0, so a chain input reaches no register of a partition, whose chain pins lead only to scan inputs; its setup is declared false there and the tester holds it"
+
+[[crossing]]
+scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "set by the tester before the clocks start; test_mode changes only while both resets are asserted"
 
