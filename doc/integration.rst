@@ -243,10 +243,20 @@ Top clock from the north centre (partition at commit 7aeb34c, top at commit
      - 1.29%
      - 1.70%
      - 1.8%
+   * - top
+     - shift
+     - 0.73%
+     - 0.97%
+     - 1.8%
    * - sum
      - func
      - 1.66%
      - 2.04%
+     - 2.4%
+   * - sum
+     - shift
+     - 1.03%
+     - 1.21%
      - 2.4%
 
 The partitions' own 0.288 um pin straps take about a quarter of the top's

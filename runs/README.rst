@@ -149,3 +149,23 @@ before and after.
      - 4,830 (M4.W.3, inside the partitions)
      - 3,637
      - 29,509
+   * - Partition at 63 %, clock pin at the north centre, one-row SRAM vias
+     - tsn_port
+     - sign-off (routed)
+     - +15.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,211
+     - 65,973
+   * - Top clock from the north centre, grid from the current
+     - tropicbird_tsn
+     - sign-off (routed)
+     - -35.9
+     - -347
+     - +3.7
+     - 14 edges at the adjusted capacity
+     - 0 (509 windows)
+     - 3,633
+     - 28,980

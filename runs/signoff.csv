@@ -3,19 +3,19 @@ tropicbird_tsn-func,bench_grant_gap_cycles,84
 tropicbird_tsn-func,bench_ready_to_grant_cycles,6
 tropicbird_tsn-func,bench_steady_from_ns,11311
 tropicbird_tsn-func,bench_steady_to_ns,14604
-tropicbird_tsn-func,cell_area_um2,3636.79
-tropicbird_tsn-func,core_area_um2,250410
-tropicbird_tsn-func,die_area_um2,252849
-tropicbird_tsn-func,excepted_endpoints,480
-tropicbird_tsn-func,exceptions,10
-tropicbird_tsn-func,hold_slack_ns,-0.079325
+tropicbird_tsn-func,cell_area_um2,3632.81
+tropicbird_tsn-func,core_area_um2,246454
+tropicbird_tsn-func,die_area_um2,248875
+tropicbird_tsn-func,excepted_endpoints,516
+tropicbird_tsn-func,exceptions,11
+tropicbird_tsn-func,hold_slack_ns,0.003651
 tropicbird_tsn-func,max_delays_ns,2.4
 tropicbird_tsn-func,period_ns,0.8
-tropicbird_tsn-func,power_mw,423.996
-tropicbird_tsn-func,setup_slack_ns,-0.083572
+tropicbird_tsn-func,power_mw,424.977
+tropicbird_tsn-func,setup_slack_ns,-0.035862
 tropicbird_tsn-func,synth_cells,14008
-tropicbird_tsn-func,timed_endpoints,20421
-tropicbird_tsn-func,wire_length_um,608344
+tropicbird_tsn-func,timed_endpoints,20385
+tropicbird_tsn-func,wire_length_um,559174
 tropicbird_tsn-shift,bench_grant_gap_cycles,84
 tropicbird_tsn-shift,bench_ready_to_grant_cycles,6
 tropicbird_tsn-shift,bench_steady_from_ns,11311

@@ -11,10 +11,10 @@ and time to all sixteen copies, and the quarantine and reload of a port whose
 copies disagree. The design is specified in [doc/spec.rst](doc/spec.rst) and
 its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![Routed top: two rows of four partitions, the west band, and the bands between and around the rows](doc/figures/tropicbird_tsn_routed.png)
+![Routed top: two rows of four partitions, the top row mirrored, the middle band with the clock hub, the west band and the bands north and south](doc/figures/tropicbird_tsn_routed.png)
 
-The routed top, 824.4 um by 306.7 um, and below it the routed partition,
-195.3 um by 122.9 um, with its six SRAMs along the south edge (pictures made
+The routed top, 819.3 um by 303.8 um, and below it the routed partition,
+194.0 um by 122.0 um, with its six SRAMs along the south edge (pictures made
 by `make pictures` from the final DEFs; the placed layouts are in
 `doc/figures/` too).
 
@@ -27,50 +27,54 @@ change needs a reason from a report, a review or a failing test, and is
 recorded in `runs/`.
 
 **The partition is signed off**: `SIGNOFF PASS` in both workloads, func and
-shift (record r06, layout of commit 5e3f44c, unchanged since).
+shift (record r09, layout of commit 7aeb34c, unchanged since).
 
-**The top is routed to GDS and not signed off.** Its sign-off runs (record
-r08, layout of commit b1be94a) leave setup, IR and DRC open, each in
-`signoff/pending` with its figure: setup at the MAC ready inputs, the supply
-grid between the bumps and the partitions, and M4 markers that lie inside the
-partitions. Record r07 gives the top's clock work.
+**The top is routed to GDS and not signed off.** Its whole sign-off runs in
+both workloads (record r09, layout of commit 70f61ce, GDS of commit e63b494)
+end `SIGNOFF OPEN`: every check passes, drc, lvs, ir, clocks, crossings and
+the die-area goal among them, but setup at the MAC ready inputs (-35.9 ps at
+SS on 16 endpoints), which `signoff/pending` lists with its figure.
 
 Figures below name the run that made them; the run records are in
 [runs/](runs/README.rst) and excerpts of the sign-off reports in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). Unless a record says
-otherwise, the top's figures are of the layout of commit b1be94a and the
-partition's of commit 5e3f44c.
+otherwise, the figures are of record r09: the partition's layout of commit
+7aeb34c and the top's of commit 70f61ce, whose flow is unchanged at the
+commits that follow (the GDS merge of commit e63b494 moves the mirrored
+partitions to their places in the GDS).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +12.6 ps (SS), hold +19.3 ps (SS), +10.0 ps (FF) | r06, partition sign-off, workload func |
-| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -83.6 ps (SS, MAC ready inputs), hold +7.9 ps (FF); shift: setup -34.3 ps, hold -79.3 ps | r08, top sign-off, workload func |
-| core clock, flat across the hierarchy | 800 ps | func: setup -100.1 ps (slow), hold -16.2 ps (slow), -11.1 ps (fast); shift: hold -42.5 ps (fast) | r08, `make flat-timing` |
-| core skew through the hierarchy | 120 ps, flat | 95.7 ps (slow), 83.1 ps (fast) over 112,104 registers | r08, `make flat-timing` |
+| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +15.6 ps (SS), hold +27.5 ps (SS), +10.3 ps (FF) | r09, partition sign-off, func |
+| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -35.9 ps at SS on the MAC ready inputs (16 endpoints), every hold item passes; shift: every setup and hold item passes at SS, TT and FF | r09, top sign-off |
+| core clock, flat across the hierarchy | 800 ps | func: setup -38.0 ps (slow, MAC ready inputs), hold +19.8 ps (slow), +6.4 ps (fast); shift: setup +16.0 ps, hold +19.8 ps (slow), +3.7 ps (fast) | r09, `make flat-timing` |
+| core skew through the hierarchy | 120 ps, flat | func 66.2 ps (slow), 44.2 ps (fast); shift 58.2 ps (slow), 38.8 ps (fast) | r09, `make flat-timing` |
+| top clock, pin to partition clock pins | (aim about 300 ps, spread under 15 ps) | 301 ps, spread 15.2 ps (SS late); 164 ps, spread 10.3 ps (FF early) | r09, ECO of the top |
 | MAC ready to compared grant | at most 7 cycles | 6 cycles | bench `test=latency` (sign-off bench check) |
 | mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | bench `test=workload` |
-| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,744 placed and routed | r06 |
-| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 29,509 routed | r08 |
-| placed cells and SRAMs, whole chip | about 280,000 and 48 (corrected to about 530,000 in the specification) | 555,461 and 48 | `make targets` on both final DEFs |
-| partition utilization | 63 % | 62.1 % | r06 |
-| SLVT share of cells | at most 35 % | partition 7.1 %, top 15.5 %, chip 7.6 % | `make targets` |
-| hold buffers | under 7 % of cell area | partition 2.45 %, top 6.92 % | `make targets` |
-| channels between partitions | at most 12 um | 6.48 um | `make targets` |
-| clock-pin slew at TT | at most 60 ps | partition 25.1 ps, top 25.3 ps | r06, r08 |
-| static IR drop, partition share | 0.6 % | func 0.45 %, shift 0.27 % | r06 |
-| static IR drop, top share | 1.8 % | func: VDD 10.84 %, VSS 8.59 %; shift: VDD 6.12 %, VSS 4.84 % | r08 |
-| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r06, r08 |
-| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r06, r08 |
-| power, workload func at TT | | partition 51.5 mW (SRAMs 23.9 mW, clock 8.6 mW); top 424.0 mW with the eight partitions | r06, r08 |
+| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,973 placed and routed | r09 |
+| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 28,980 routed | r09 |
+| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,678 um2; 248,875 um2 | r09, sign-off goals |
+| partition utilization | 63 % | 63.0 % | r09 |
+| SLVT share of cells | at most 35 % | partition 7.0 %, top 18.1 %, chip 7.6 % | `make targets` on the r09 layouts |
+| hold buffers | under 7 % of cell area | partition 2.38 %, top 3.65 % | `make targets` on the r09 layouts |
+| channels between partitions | at most 12 um | 6.47 um | `make targets` |
+| clock-pin slew at TT | at most 60 ps | partition 26.4 ps, top 20.0 ps | r09 |
+| static IR drop, partition share | 0.6 % | func 0.37 %, shift 0.30 % | r09 |
+| static IR drop, top share | 1.8 % | func: VDD 1.29 %, VSS 1.70 %; shift: VDD 0.73 %, VSS 0.97 % | r09 |
+| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r09 |
+| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r09 |
+| power, workload func at TT | | partition 51.5 mW; top 425.0 mW with the eight partitions | r09 |
 
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface, integration notes, review table and test plan
-  in `doc/`, with both routed outlines;
+  in `doc/`, with both routed outlines, the clock distribution and the
+  top's grid budget;
 - the whole RTL at full size, frozen at commit ded8b12;
 - the self-checking testbench with the reference model of a port, ten runs,
   passing at both levels in sign-off's bench check and on the final netlists
@@ -78,37 +82,37 @@ Closed:
   passes at both levels, and fails when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
   scripted ECO stage on the routed database, in CI through detailed routing;
-- the partition signed off in both workloads; its views for the top (LEF and
-  one Liberty per corner, each written in a session of its own, from
-  sign-off's extraction and an SDC without a driving cell);
+- the partition signed off in both workloads, at 63 % utilization inside its
+  die-area goal, with the SRAM grid vias that broke M4.W.3 mended; its views
+  for the top (LEF and one Liberty per corner, each written in a session of
+  its own, from sign-off's extraction and an SDC without a driving cell);
+- the top's clock from the north centre through a hub in the middle band,
+  with equal trunks to the partitions and the grant stages, about 500 ps of
+  clock at SS instead of 741 ps; flat hold closed in both modes at both
+  corners and flat skew at most 66 ps;
+- the top's grid sized from the current, within its 1.8 % share;
 - scan chains stitched at both levels, the chain and group map in
   `scan/chain_map.txt` (`make scan-map`), and the shift simulation of every
   chain of both final netlists (36 chains at the top);
 - the project's own checks, each seen to fail on a bad input: flat timing and
-  skew, SLVT share, hold-buffer share, utilization, channels, placed cells and
-  SRAMs, the IR table, the clock slew rule, the four-state check, the
-  floorplan check and the scan shift simulation.
+  skew, SLVT share, hold-buffer share, utilization (62 to 64 %), channels,
+  placed cells and SRAMs, the IR table, the clock slew rule, the four-state
+  check, the floorplan check and the scan shift simulation.
 
 Open (each stands in `signoff/pending` with its figure, or below):
 
-- the top's setup at the MAC ready inputs (up to -83.6 ps at SS, 169
-  endpoints in all): the top's clock arrives some 740 ps after its pin, and
-  the 5 % derates on that latency take more than the window that the 520 ps
-  budget outside leaves; a shorter clock at the top is needed;
-- in shift mode, hold from the chain inputs to the partitions' chain pins
-  (-79.3 ps) and setup from the phase ring to the top's group gate (-34.3 ps);
-- the top's static IR drop (func VDD 10.84 %, VSS 8.59 %; shift 6.12 % and
-  4.84 %; share 1.8 %): the partitions draw their current through the top's
-  M7 straps onto their M6 straps, and that grid is too thin; the per-mode
-  table is in the integration notes;
-- 4,830 DRC markers of M4.W.3 inside the partitions, over and beside their
-  SRAMs, found by the top's run; the partition's own run drew other windows
-  and passed, so the partition's DRC pass does not cover those rows, and the
-  partition must be mended and signed off again;
-- flat timing fails on the same kinds of path as the top's sign-off, and
-  flat hold from the partitions' outputs at the fast corner (-11.1 ps);
-- the IR table of the four runs (`make ir-table`) fails for the top's share,
-  and on the top's functional run, whose IR item could not judge VDD.
+- the top's setup at the MAC ready inputs, -35.9 ps at SS on 16 endpoints
+  (flat: -38.0 ps): the port budget counts from the late mean clock arrival
+  and the capture from the early one, so with about 500 ps of clock the 5 %
+  derates and the hold cells that the fast corner asks for take more than
+  the 280 ps inside; three attempts are recorded in r09;
+- flat timing therefore fails in func at the slow corner on those paths;
+- `make signoff` has not been run end to end as one command; its parts were
+  run one by one (both levels' layouts, the four whole sign-off runs, each
+  own check);
+- sign-off's DRC draws a sample of windows (509 of the top's 2,542 in func);
+  the M4 fault inside the partitions was found so, and the new M8 and M9
+  widths of the top's grid are judged only in the windows drawn.
 
 ## Building
 
@@ -132,10 +136,9 @@ committed.
 | `make pictures` | the layout pictures, placed and routed |
 
 CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean
-clone of commit 3515743 it ended `15 passed, 0 failed` in 48 min 21 s at 8
-threads, beside a sign-off run on the same machine (commit b1be94a: the same
-in 60 min 17 s); later commits change only documents, records and the
-pending list. Excerpts are in
+clone of commit e63b494 it ended `15 passed, 0 failed` in 37 min 37 s at 8
+threads, beside a sign-off run on the same machine; later commits change
+only documents, records and the pending list. Excerpts are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 ## Layout of the repository
