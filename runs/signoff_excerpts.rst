@@ -133,7 +133,42 @@ Top, workload shift (same layout)
 
 .. code-block:: text
 
-TOP_SHIFT_LINES
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  design       14 of 14 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  parasitics   3 of 3 items passed, 91 s
+   PASS  electrical   13 of 13 items passed, 92 s
+   OPEN  slack        41 of 42 items passed, 93 s
+     fail setup/func/SS: -0.035862 ns (at least 0), mac_grant_ready[1] to u_mac_egress/g_slice[1].grant_valid_q$_DFF_P_/D; 16 of 9553 endpoints miss, by 0.3465 ns in all [open: pending row]
+   PASS  corners      11 of 11 items passed, 94 s
+   PASS  crossings    10 of 10 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 215 s
+   PASS  clocks       16 of 16 items passed, 334 s
+   PASS  exceptions   3 of 3 items passed, 384 s
+   PASS  rtl          6 of 6 items passed, 394 s
+   PASS  bench        14 of 14 items passed, 394 s
+   PASS  constrained  19 of 19 items passed, 400 s
+   PASS  sdc          21 of 21 items passed, 425 s
+   PASS  macros       7 of 7 items passed, 440 s
+   PASS  power        4 of 4 items passed, 482 s
+   PASS  coverage     3 of 3 items passed, 506 s
+   PASS  gatesim      20 of 20 items passed, 533 s
+   PASS  routing      6 of 6 items passed, 670 s
+   PASS  lvs          7 of 7 items passed, 882 s
+   PASS  ir           2 of 2 items passed, 924 s
+   PASS  mutants      2 of 2 items passed, 1733 s
+   PASS  drc          3 of 3 items passed, 3589 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tropicbird_tsn-shift (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 CI, clean clone of commit e63b494 (37 min 37 s)
 -----------------------------------------------

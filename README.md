@@ -94,6 +94,9 @@ Closed:
 - scan chains stitched at both levels, the chain and group map in
   `scan/chain_map.txt` (`make scan-map`), and the shift simulation of every
   chain of both final netlists (36 chains at the top);
+- the IR table of the four sign-off runs (`make ir-table`): the two levels'
+  drops add to at most 2.56 % of each rail at 1.25 times the workload power
+  (limit 3 %);
 - the project's own checks, each seen to fail on a bad input: flat timing and
   skew, SLVT share, hold-buffer share, utilization (62 to 64 %), channels,
   placed cells and SRAMs, the IR table, the clock slew rule, the four-state
