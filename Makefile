@@ -86,6 +86,10 @@ include tools/tools.mk
 include tools/flat_timing.mk
 include tools/xcheck.mk
 -include tools/sim.mk
+-include tools/views.mk
+-include tools/model_check.mk
+-include scripts/scan_map.mk
+-include scripts/bumps.mk
 -include tb/bench.mk
 
 # STAMPS
@@ -287,7 +291,7 @@ scan-sim-broken-%:
 scan-run-%:
 	$(call scan_sim,$*,$(SCAN_NETLIST),$(SCAN_RUN_DIR))
 
-# The chip's chain and group map, from both levels' stitch reports.
+# The chip's chain and group map, traced through both levels' final netlists.
 scan-map:
 	BUILD=$(BUILD) python3 scripts/scan_chains.py map scan/chain_map.txt
 
@@ -331,15 +335,20 @@ ir-table:
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sign-off command on each level under both
-# workloads (the partition first, since the top needs its run), then every
-# own check. Each step runs whatever an earlier one gave.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_RUNS := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
-OWN_CHECKS := targets targets-bad ir-table flat-timing flat-timing-bad reset-x reset-x-bad \
-              scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
+# workloads (the partition first, since the top needs its run), the hand-off
+# views from the signed-off databases, then every own check. The checks that
+# need only the layouts run beside the sign-off runs. Each step runs whatever
+# an earlier one gave.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
+LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad \
+                 scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
+SIGNED_CHECKS := ir-table bump-current flat-timing flat-timing-bad model-check model-check-stale
+OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 
 signoff-run-%:
-	signoff run signoff/$(word 1,$(subst ., ,$*)).toml -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(word 1,$(subst ., ,$*)).toml -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -353,20 +362,27 @@ own-checks:
 
 signoff:
 	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps LEVEL=
-	@failed=0; \
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(BUILD)/signoff/layout_checks.log 2>&1 & \
+	checks=$$!; failed=0; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "==== signoff $$run"; \
 	  $(MAKE) --no-print-directory signoff-run-$$run || failed=$$((failed+1)); \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed=$$((failed+1)); \
-	echo "sign-off: $$failed of 5 steps failed"; \
+	echo "==== views"; \
+	$(MAKE) --no-print-directory views LEVEL= || failed=$$((failed+1)); \
+	echo "==== own checks on the layouts (run beside sign-off, $(BUILD)/signoff/layout_checks.log)"; \
+	wait $$checks || failed=$$((failed+1)); \
+	grep -E '^(====|FAILED|own checks)' $(BUILD)/signoff/layout_checks.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNED_CHECKS)" || failed=$$((failed+1)); \
+	echo "sign-off: $$failed of 7 steps failed"; \
 	test $$failed -eq 0
 
 # CI
 # From the RTL freeze, coverage runs with the bench and the mutants.
 CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
-            scan-sim-tsn_port scan-sim-broken-tsn_port
+            scan-map-check scan-map-check-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 
 # A level through detailed routing, its routed timing and its GDS
 layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done

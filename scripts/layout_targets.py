@@ -504,7 +504,8 @@ def read_ir(path, name, root):
         return None, [f'{path}: report of {report.get("name")}, not {name}']
     if 'ir_drop_pct' not in report.get('figures', {}):
         return None, [f'{path}: no figure ir_drop_pct']
-    result = {'rails': {}, 'shares': set(), 'stale': False}
+    result = {'rails': {}, 'shares': set(), 'stale': False, 'where': {},
+              'power_mw': report['figures'].get('power_mw')}
     for item in report.get('checks', {}).get('ir', {}).get('items', []):
         if not item.get('name', '').startswith('drop/'):
             continue
@@ -512,6 +513,10 @@ def read_ir(path, name, root):
         if not drop:
             return None, [f'{path}: unparsed ir item {item.get("name")}: {item.get("text")}']
         result['rails'][item['name'][5:]] = float(drop[1])
+        where = re.search(r'([\d.]+) mV at (.+)$', item['text'])
+        if not where:
+            return None, [f'{path}: no drop in mV and place in ir item {item.get("name")}: {item.get("text")}']
+        result['where'][item['name'][5:]] = (float(where[1]), where[2])
         share = re.search(r'at most ([\d.]+)', item['text'])
         if share:
             result['shares'].add(float(share[1]))
@@ -603,6 +608,21 @@ def check_ir(arguments):
                 'A missing report or figure is shown as missing, a report of an earlier layout as stale,',
                 'and either fails.', '']
         text += table
+        text += ['', 'Each level and workload, with its power at the power corner of its run (typical).', '']
+        handoff = []
+        for level in levels:
+            for mode in arguments.modes:
+                result = results[level, mode]
+                if not result:
+                    handoff.append([level, mode, 'missing'] + [''] * 5)
+                    continue
+                power = 'missing' if result['power_mw'] is None else f'{result["power_mw"]:.1f}'
+                for rail in sorted(result['rails']):
+                    millivolts, where = result['where'][rail]
+                    handoff.append([level, mode, rail, power, f'{millivolts:.2f}', f'{result["rails"][rail]:.3f}',
+                                    '/'.join(f'{share:g}' for share in sorted(result['shares'])), where])
+        text += simple_table(['Level', 'Mode', 'Rail', 'Power (mW)', 'Drop (mV)', 'Drop (%)', 'Share (%)',
+                              'Worst at (um)'], handoff)
         text += ['', 'Reports:', '']
         text += [f'* {source}' for source in sources] or ['* none']
         try:

@@ -36,7 +36,7 @@ name = "tsn_port"
 lef = "$port_views/tsn_port.lef"
 gds = "$build/tsn_port/final.gds"
 lib = { slow = "$port_views/tsn_port_slow.lib", typical = "$port_views/tsn_port_typical.lib", fast = "$port_views/tsn_port_fast.lib" }
-report = "build/signoff/tsn_port-$workload/report.json"
+report = "$build/signoff/tsn_port-$workload/report.json"
 
 # SHIFT MODE PORTS
 # In shift the functional pins keep their budgets against group 0's clock,
