@@ -344,7 +344,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
 LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad \
                  scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
-SIGNED_CHECKS := ir-table bump-current flat-timing flat-timing-bad model-check model-check-stale
+SIGNED_CHECKS := ir-table bump-current bump-current-bad flat-timing flat-timing-bad model-check model-check-stale
 OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 
 signoff-run-%:

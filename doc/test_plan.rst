@@ -199,6 +199,24 @@ Own checks
        the slow and fast corners, with the flat clock skew over every core
        register. It must also fail when one partition's clock is late.
      - ``make signoff``
+   * - chain map
+     - Traces every chain through both final netlists, from its
+       ``scan_in`` to its ``scan_out``, and holds the committed chain map to
+       the result. It must also fail, at the right register, on a partition
+       netlist whose chains 0 and 1 trade scan inputs.
+     - CI, ``make signoff``
+   * - model check
+     - Times each level's boundary paths at every corner from its routed
+       netlist and sign-off's parasitics and through its timing model in a
+       wrapper, and fails on a difference of over 10 ps. It must also fail on
+       a top model written from the database before routing.
+     - ``make signoff``
+   * - bump currents
+     - Takes the current of every supply bump from the top's static IR
+       solution of each workload, and fails unless each rail's total equals
+       the workload power over 0.7 V within 0.1%. It must also fail when the
+       totals are held to a 0.8 V supply.
+     - ``make signoff``
 
 
 Not covered yet
@@ -220,3 +238,7 @@ Not covered yet
   ``rst_apb_n`` never asserted the RTL still passes, because the bridge's
   state machine takes its known branch from an unknown state.
 * The SRAM figures of power and IR rest on an abstract model of the SRAM.
+* The top's timing models are checked against the layout in ``func`` only,
+  because its ``shift`` clocks are generated on gates inside the block.
+* The bump currents follow sign-off's IR model, which loads each partition
+  at one point, so the bumps over the partitions' centres read high.

@@ -259,6 +259,7 @@ def main():
     parser.add_argument('--build', default='build')
     parser.add_argument('--workloads', nargs='+', default=['func', 'shift'])
     parser.add_argument('--picture', help='PNG bump map, one panel per workload from the top down')
+    parser.add_argument('--volts', type=float, default=SUPPLY_V, help='supply voltage that the totals are held to')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -268,7 +269,7 @@ def main():
     for workload in args.workloads:
         ir_dir = os.path.join(args.build, 'signoff', '%s-%s' % (TOP, workload), 'ir')
         power = workload_power(args.build, workload)
-        expected = power['total_w'] / SUPPLY_V
+        expected = power['total_w'] / args.volts
         result = {'workload': workload, 'power': power, 'expected': expected,
                   'bumps': {}, 'centres': {}, 'mutual': {}}
         for rail in RAILS:
