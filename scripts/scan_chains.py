@@ -569,14 +569,16 @@ def chain_include(level, rows, width):
     lines = ['localparam int CHAINS = %d;' % len(rows),
              'localparam int WIDTH = %d;' % width,
              'localparam int GROUPS = %d;' % (4 if top else 1),
-             'localparam realtime PERIOD = %s;' % ('0.8ns' if top else '3.2ns'),
              'localparam int PORT [CHAINS] = \'{%s};' % ', '.join(str(row['port']) for row in rows),
              'localparam int LENGTH [CHAINS] = \'{%s};' % ', '.join(str(row['length']) for row in rows),
              'localparam bit INVERTED [CHAINS] = \'{%s};' % ', '.join(str(row['inverted']) for row in rows),
              'localparam int GROUP [CHAINS] = \'{%s};' % ', '.join(str(row['group'] if top else 0) for row in rows),
-             '`define SCAN_CLOCK %s' % ('clk_core' if top else 'clk')]
+             '`define SCAN_CLOCK %s' % ('clk_core' if top else 'clk'),
+             '`define SCAN_RESET %s' % ('rst_core_n' if top else 'rst_n')]
     if top:
-        lines.append('`define SCAN_PHASE scan_phase')
+        lines += ['`define SCAN_PHASE scan_phase',
+                  '`define SCAN_APB_CLOCK clk_apb',
+                  '`define SCAN_APB_RESET rst_apb_n']
     return '\n'.join(lines) + '\n'
 
 
