@@ -10,12 +10,14 @@ plan now carries its fix. Rows 1 to 17 come from the first review. Rows 18 to
 found during implementation. Rows 25 to 31 come from a third review, of the
 changed top floorplan, clock distribution, scan entry and timing views, made
 before they were built. Row 32 is a gap in our own checking that the top's
-sign-off showed.
+sign-off of record r08 showed.
 
 Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
 says what each one drives and checks. The floorplan check, the early sign-off
 check, equivalence and the flow's placed timing run in CI at both levels.
-Checks marked "at sign-off" need the routed layout and have not run yet.
+Checks marked "at sign-off" need the routed layout. They ran in the whole
+sign-off runs of record r09, which pass at the partition in both workloads
+and leave only the top's setup at the MAC ready inputs open.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +103,11 @@ Checks marked "at sign-off" need the routed layout and have not run yet.
        32,000 cells), so a core at 63% after synthesis ended at 72 to 78% on
        the final layout.
      - serious
-     - The flow sizes the outline from the scanned area plus 15% and the
-       taps, plus the SRAMs, on every run. The latest placement gave a
-       partition of 200.3 um by 126.1 um and a top of 844.7 um by 313.2 um.
+     - The flow sizes the outline from the scanned area plus the buffers
+       still to come (15% at first, 6.7% from the routed growth at RTL
+       freeze) and the taps, plus the SRAMs, on every run. The routed layouts
+       of record r09 give a partition of 194.0 um by 122.0 um at 63.0% and a
+       top of 819.3 um by 303.8 um.
      - floorplan check in CI (utilization of the placed design),
        utilization of the final layout at sign-off
    * - 10
@@ -162,7 +166,7 @@ Checks marked "at sign-off" need the routed layout and have not run yet.
      - minor
      - ``NUM_QUEUES`` is set from the first synthesis, and an estimate still
        missed is corrected in the specification. It is 8, and the partition
-       has about 58,000 cells.
+       has about 58,000 cells (58,218 in record r01, 58,424 in record r09).
      - the first synthesis run record, the specification's corrected sizes
    * - 18
      - Sign-off's mode SDCs set ``test_mode`` and ``scan_en`` by case analysis,
@@ -219,10 +223,10 @@ Checks marked "at sign-off" need the routed layout and have not run yet.
      - ``test=shift`` (``scan_phase`` every fourth cycle), the shift-mode SDC
        (chains timed against their group clocks)
    * - 24
-     - The first placement of the top missed by 2.5 ns. Resets and control
-       signals crossed the die from the west band in one cycle and fanned out
-       to every flop inside the far partitions, and the output forces ran
-       from the west band to the north and south pins.
+     - The first placement of the top (record r02) missed by 2.5 ns. Resets
+       and control signals crossed the die from the west band in one cycle
+       and fanned out to every flop inside the far partitions, and the output
+       forces ran from the west band to the north and south pins.
      - serious
      - A band slice beside each partition holds the last stage of every
        signal into it and the first stage back. The partition registers its
@@ -295,11 +299,12 @@ Checks marked "at sign-off" need the routed layout and have not run yet.
    * - 32
      - The partition's own DRC drew 52 of its 260 windows, and none over its
        SRAMs, where pdngen had drawn 0.096 um of M4 in every SRAM supply via.
-       The top's run, whose windows cover all eight instances, found 4,830
-       M4.W.3 markers, so the partition's pass did not cover those rows.
+       The top's run of record r08, whose windows cover all eight instances,
+       found 4,830 M4.W.3 markers, so the partition's pass did not cover
+       those rows.
      - serious
      - The SRAM grid's vias are made again with one row of cuts and no
        enclosure. The rule's lines were run on the whole partition as a
-       stand-in (3,960 markers before, none after), and the top's sign-off
-       judges all eight instances.
+       stand-in (3,960 markers before, none after, record r09), and the
+       top's sign-off judges all eight instances.
      - sign-off ``drc`` of the top

@@ -12,9 +12,9 @@ comparator lets a grant out only when both copies agree.
 The core clock is 1.25 GHz, so one cycle is one byte time on a 10 Gb/s line.
 The block is built on ASAP7 in two levels, a port partition that is hardened
 once and placed eight times, and a top that holds the common logic. All
-together it has about 530,000 placed cells and 48 SRAMs. The rules at its
-ports and registers, with every figure a testbench needs, are given in the
-interface specification.
+together the final layout has 556,764 placed cells (record r09) and 48 SRAMs.
+The rules at its ports and registers, with every figure a testbench needs, are
+given in the interface specification.
 
 
 Levels and copies
@@ -32,8 +32,8 @@ Levels and copies
    * - partition
      - ``tsn_port``
      - ``u_port0`` to ``u_port7``
-     - 58,218 each
-     - 63,214 each
+     - 58,424 each
+     - 65,973 each
    * - copy
      - ``port_sched``
      - ``u_copy_a``, ``u_copy_b``
@@ -42,18 +42,17 @@ Levels and copies
    * - top
      - ``tropicbird_tsn``
      -
-     - about 11,400 of its own
-     - 20,533 of its own
+     - 14,008 of its own
+     - 28,980 of its own
 
-The partition's synthesized count comes from the run recorded as First
-synthesis and the queue count, and the placed counts and the top's figures
-from the run recorded as Band slices and fences. The placed counts include the
-repair buffers, but not the taps, and not yet the clock tree or hold buffers.
+All four counts come from the sign-off runs of record r09, on the partition
+layout of commit 7aeb34c and the top of commit 70f61ce. The placed counts are
+those of the routed layouts, with the clock tree, repair and hold buffers.
 
 The sizing parameter ``NUM_QUEUES`` is a constant of the package ``tsn_pkg``
 and is 8. We had planned 16 queues and 32,000 cells per partition. The first
-synthesis gave 80,437 cells per partition at 16 queues and 58,218 at 8, so 8,
-the accepted value nearest the plan, was chosen. Queue numbers are 5 bits wide
+synthesis (record r01) gave 80,437 cells per partition at 16 queues and 58,218
+at 8, so 8, the accepted value nearest the plan, was chosen. Queue numbers are 5 bits wide
 at every value of the parameter, and queues 8 to 31 are dropped as out of
 range.
 
@@ -434,9 +433,11 @@ APB pins get the same 1,280 ps against ``clk_shift_g0``, and the other
 functional pins keep their functional budgets against that clock.
 ``scan_phase`` is timed against ``clk_core`` in both modes, with 320 ps
 outside, 40% of the core period. Outside shift the scan ports carry nothing
-and are timed at the core clock with 10 ps outside (the flow allows none),
-which keeps their paths through the partitions bounded. The chains of the far
-partitions cross some 750 um of the die, which takes nearly the whole cycle.
+and are timed at the core clock with 10 ps outside (the flow allows none).
+In ``func`` the setup of paths from ``scan_in`` is declared false, because
+with ``scan_en`` at 0 a chain input reaches no register, and their hold
+stays timed. In shift the chains of the far partitions cross about 750 um of
+the die from the west pins, which is why they get the group's whole period.
 
 
 Resets
@@ -562,8 +563,8 @@ construction.
   four leaf buffers in the stage.
 * Pads of the same buffer, set on extracted wires after each routing, bring
   the top's register mean to the partitions' pins plus the partition's own
-  mean latency (190.6 ps at SS in its view), and the ring and the APB
-  registers to that mean. The grant stages' pad is a hold cell chosen from
+  mean latency (190.6 ps at SS in the timing view of record r09's
+  partition), and the ring and the APB registers to that mean. The grant stages' pad is a hold cell chosen from
   both corners for the MAC inputs' window.
 
 .. list-table:: Clock aims
@@ -580,8 +581,8 @@ construction.
    * - hold cells
      - under 7% of cell area at each level
 
-The measured figures are in the record of the run and in the targets table
-of the README.
+The measured figures are in record r09 and in the targets table of the
+README.
 
 Sizes and margins
 =================
@@ -614,8 +615,8 @@ of the first synthesis at 8 queues:
      - 8,672
    * - scan swap of every flop (``DFFHQNx`` to ``SDFHx`` of the same size)
      - +1,014
-   * - tree, repair and hold buffers still to come, 15% (8% from the routed
-       partition on)
+   * - tree, repair and hold buffers still to come, 15% (later 8%, and
+       6.7% at RTL freeze)
      - +1,453
    * - taps, two end caps a row and one every 25 um
      - +134
@@ -633,12 +634,14 @@ placed, at 58.0% utilization. The later netlist of the run recorded as Band
 slices and fences was a little smaller and gave 200.3 um by 126.1 um.
 Utilization is counted on the final layout as standard cells (taps, tree and
 repair buffers included, fill and decap excluded) plus SRAMs, over the core
-area, and is to reach 63% there. With 15% for buffers the routed partition
-came to 59.6%, because the tree, repair and hold buffers took 8% of the
-scanned cell area. The flow now counts 8%, which gives a core of 23,300 um²
-and 62.1% on the final layout of the routed partition.
+area, and is to reach 63% there. With 15% for buffers the later routed
+partition of record r04 came to 59.6%, because the tree, repair and hold
+buffers took 8% of the scanned cell area. The flow then counted 8%, which gave a core of
+23,300 um² and 62.1% on the routed partition of record r06. At RTL freeze it
+counts the growth of the routed layout, as below.
 
-The top's outline follows from the partitions, the channels and the bands:
+The top's outline follows from the partitions, the channels and the bands.
+The flow derived it for the top layout of record r09 as follows:
 
 .. list-table::
    :header-rows: 1
@@ -647,38 +650,38 @@ The top's outline follows from the partitions, the channels and the bands:
    * - Top
      - um
    * - west band
-     - 21.7
-   * - four partitions of 200.3 um
-     - 801.2
+     - 21.65
+   * - four partitions of 194.02 um
+     - 776.09
    * - three channels of 6.48 um
-     - 19.4
+     - 19.44
    * - margins
-     - 2.2
+     - 2.16
    * - width
-     - 844.5
-   * - two partitions of 126.1 um
-     - 252.2
-   * - north band: halo, band slice, lane, centre block
-     - 27.3
-   * - middle band: two halos, band slice, lane
-     - 24.0
-   * - south band: egress slice, lane, halo
-     - 7.6
+     - 819.34
+   * - two partitions of 122.04 um
+     - 244.08
+   * - north band: halo, lane, centre block
+     - 9.72
+   * - middle band: two halos, both rows of band slices, lane
+     - 40.23
+   * - south band: grant stages, lane, halo
+     - 7.56
    * - margins
-     - 2.2
+     - 2.16
    * - height
-     - 313.2
+     - 303.75
 
 The flow sizes each band's lane for the wires that run along it, on M4 and
-M6 with half of their tracks taken (about 360 wires in the north and middle
-bands, 19.7 um). A band slice is eight rows (2.16 um). The west band is at
-least 21.6 um, so that its rows keep room for taps beside the partitions'
-halos. The run recorded as Band slices and fences placed the top at 844.7 um by
-313.2 um. The bands above are the flow's derivation with that run's partition.
-The eight partitions take 202,000 um² of the 264,600 um² die. The top's own
-logic, about 11,400 cells at synthesis and 20,533 after placement and repair
-in that run, is small against the bands, which are set by pins, band
-registers and wires rather than by cell area.
+M6 with half of their tracks taken (611 wires and 33.52 um in the middle
+band), and gives every lane at least 4.32 um for the repeaters of long wires.
+A band slice is eight rows (2.16 um). The west band is at least 21.6 um, so
+that its rows keep room for taps beside the partitions' halos. The eight
+partitions take 189,428 um² of the 248,875 um² die. The top's own logic,
+14,008 cells at synthesis and 28,980 on the routed layout in record r09, is
+small against the bands, which are set by pins, band registers and wires
+rather than by cell area. The first top with band slices (record r03) kept
+the top row's slices in the north band and placed at 844.7 um by 313.2 um.
 
 Outlines at RTL freeze
 ----------------------
@@ -712,8 +715,9 @@ clock from the north centre:
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
 top, twice the planned estimates of 32,000 and 24,000. The partition at 8
-queues stays under its ceiling, at 58,218 cells. The planned size is
-corrected here rather than the design padded or cut to reach it.
+queues stays under its ceiling, at 58,424 synthesized cells in record r09.
+The planned size is corrected here rather than the design padded or cut to
+reach it.
 
 MAC timing
 ----------
@@ -733,12 +737,15 @@ are SLVT and the grant stages have trunks of their own.
 
 The input side is bound by its window rather than its delay. The budget
 counts from the late mean arrival and the capture from the early one, so the
-5% derates on the clock path take its share twice, about 90 ps of a 500 ps
-clock at SS and 55 ps at FF once the edges' slopes are counted. The ready
-inputs' hold at FF then needs about 35 ps of delay there, which costs about
-2.3 times as much at SS. The grant stages' trunk is made so that their
-registers come on the top's mean at SS and a little early at FF. This is the
-tightest budget of the block, on 528 pins along one edge.
+5% derates on the clock path take its share twice, about 90 ps at SS and
+55 ps at FF once the edges' slopes are counted, with the top's registers
+494 ps behind the clock pin at SS (record r09). The ready inputs' hold at FF
+then needs about 35 ps of delay there, which costs about 2.3 times as much
+at SS. The grant stages' trunk is made so that their registers come on the
+top's mean at SS and a little early at FF. This is the tightest budget of the
+block, on 528 pins along one edge. On the final layout the ready inputs still
+miss setup by 35.9 ps at SS on 16 endpoints (top sign-off, record r09), and
+the miss stands in the pending list.
 
 Partition port budgets
 ----------------------
@@ -822,11 +829,11 @@ an abstract model with one set of values for every corner, so they are
 estimates.
 
 The top's grid is sized from the current. At full load each partition draws
-51.5 mW, 73.6 mA on each rail, which sign-off feeds in at the middle of each
-of its 11 M6 pin straps of a net (6.7 mA each), so a partition enters the top
-on a line down its centre. The top's share of 12.6 mV is split as follows for
+51.5 mW in its sign-off run of record r09, 73.6 mA on each rail, which
+sign-off feeds in at the middle of each of its 11 M6 pin straps of a net
+(6.7 mA each), so a partition enters the top on a line down its centre. The top's share of 12.6 mV is split as follows for
 the worst partition on VDD (model of M6 to M9 with sign-off's sheet and cut
-resistances, about 11% above sign-off's own figure):
+resistances):
 
 .. list-table::
    :header-rows: 1
@@ -863,6 +870,10 @@ resistances, about 11% above sign-off's own figure):
      -
      - 12.8 mV
 
+Sign-off's IR check of record r09 finds less than the model, 9.0 mV
+(1.29%) on VDD and 11.9 mV (1.70%) on VSS in ``func``, and 5.1 mV and 6.8 mV
+in ``shift``.
+
 M7 groups take 17% of the layer, which leaves the MAC wires about 290 of
 every 350 tracks. The partitions' own pin straps take a quarter of the share;
 wider straps (0.576 um) would give back 2 mV.
@@ -876,7 +887,8 @@ Clock skew, hold and threshold mix
 * Hold buffers stay under 7% of cell area. The SRAM inputs need 50 ps of hold
   at every corner in the model. Each partition has 444 such pins (74 on each
   of six SRAMs), and one hold buffer of about 0.07 um² on each is about 0.4%
-  of the partition's synthesized cell area (8,672 um²). The SRAM clock pins hang on the register tree
+  of the partition's synthesized cell area (8,672 um² in the first
+  synthesis, record r01). The SRAM clock pins hang on the register tree
   rather than a separate macro tree, which would add its offset to every one
   of those paths. The rest of the budget covers hold in shift between groups
   and across partition boundaries.

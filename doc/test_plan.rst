@@ -17,9 +17,10 @@ check, equivalence and the placed timing run in CI at both levels.
 Bench runs
 ==========
 
-Each run is selected with ``+test=NAME``, and the ten runs together take about
-20 seconds in the simulator. Every run checks each grant at the MAC pins and
-the MAC rule, and ends by comparing the counters with the model. Most runs
+Each run is selected with ``+test=NAME``, and the ten runs together took
+31 seconds in the simulator in the bench check of record r09. Every run checks
+each grant at the MAC pins and the MAC rule, and ends by comparing the
+counters with the model. Most runs
 load their registers with a 4 ns APB clock to save simulated time. The
 ``apb`` and ``resets`` runs, and the measured window of ``workload``, use the
 specified 10 ns.
