@@ -437,7 +437,7 @@ and are timed at the core clock with 10 ps outside (the flow allows none).
 In ``func`` the setup of paths from ``scan_in`` is declared false, because
 with ``scan_en`` at 0 a chain input reaches no register, and their hold
 stays timed. In shift the chains of the far partitions cross about 750 um of
-the die from the west pins, which is why they get the group's whole period.
+the die from the west pins, within the 1.92 ns that the budget leaves inside.
 
 
 Resets
