@@ -60,6 +60,7 @@ LAYOUT_LIBS_tsn_port       := $(SRAM_LIB)
 LAYOUT_LEFS_tropicbird_tsn := $(VIEWS)/tsn_port.lef
 LAYOUT_LIBS_tropicbird_tsn := $(VIEWS)/tsn_port_slow.lib
 LAYOUT_NEEDS_tropicbird_tsn := $(BUILD)/tsn_port/stamps/abstract.done
+GDS_NEEDS_tropicbird_tsn    := $(BUILD)/tsn_port/stamps/gds.done
 
 # $(call layout_env,LEVEL,CORNER): the slow corner unless another is named
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
@@ -166,8 +167,8 @@ $(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
 	@cat $(BUILD)/$(1)/reports/route_timing_slow.txt $(BUILD)/$(1)/reports/route_timing_fast.txt
 	@touch $$@
 
-$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/eco.done
-	$$(call hash,$(BUILD)/$(1)/final.def scripts/def2gds.py,$(PLATFORM_DIR))
+$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/eco.done $(GDS_NEEDS_$(1))
+	$$(call hash,$(BUILD)/$(1)/final.def scripts/def2gds.py $$(GDS_CELLS_$(1)),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/stamps/gds.done: $(BUILD)/$(1)/stamps/gds.hash
 	@echo "== $(1) gds"
