@@ -343,7 +343,7 @@ ir-table:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
-LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad \
+LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad views-bad \
                  scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
 SIGNED_CHECKS := ir-table bump-current bump-current-bad flat-timing flat-timing-bad model-check model-check-stale
 OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
@@ -383,7 +383,7 @@ signoff:
 # From the RTL freeze, coverage runs with the bench and the mutants.
 CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
-            scan-map-check scan-map-check-bad scan-sim-tsn_port scan-sim-broken-tsn_port
+            scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 
 # A level through detailed routing, its routed timing and its GDS
 layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done

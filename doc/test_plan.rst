@@ -206,6 +206,11 @@ Own checks
        the result. It must also fail, at the right register, on a partition
        netlist whose chains 0 and 1 trade scan inputs.
      - CI, ``make signoff``
+   * - hand-off abstract
+     - Writes each level's abstract only where every supply has pins on the
+       top layer of its straps (the partition's M6, the top's M9 under the
+       bumps). It must also refuse a top whose VDD pins were moved off M9.
+     - CI, ``make views``
    * - model check
      - Times each level's boundary paths at every corner from its routed
        netlist and sign-off's parasitics and through its timing model in a

@@ -7,6 +7,9 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 set top [[ord::get_db_block] getName]
+if {[info exists ::env(VIEW_CASE)] && $::env(VIEW_CASE) ne ""} {
+  source $::env(VIEW_CASE)
+}
 
 # PARASITICS
 # Sign-off's extraction of this corner. The top's holds the top-level nets
