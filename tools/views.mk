@@ -51,7 +51,7 @@ define view_session
 	@mkdir -p $(dir $(6)) $(VIEW_LOGS)
 	@start=$$(date +%s); \
 	VIEW_DB=$(1) VIEW_SPEF="$(2)" VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_LIBS="$(5)" VIEW_OUT=$(6) \
-	VIEW_SDC="$(VIEW_SDC)" VIEW_ESTIMATE="$(VIEW_ESTIMATE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_SDC="$(VIEW_SDC)" VIEW_ESTIMATE="$(VIEW_ESTIMATE)" VIEW_CASE="$(VIEW_CASE)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_LOGS)/$(notdir $(6)).log flow/views.tcl \
 	  > /dev/null 2>&1 && test -s $(6) || { rm -f $(6); tail -30 $(VIEW_LOGS)/$(notdir $(6)).log; exit 1; }; \
 	echo "$(notdir $(6)) $$(( $$(date +%s) - start )) s" >> $(VIEW_LOGS)/sessions.txt
@@ -126,7 +126,7 @@ $(VIEW_DIR)/MANIFEST.txt: $(view_files)
 	    echo "  by      $(if $(by.$(file)),$(by.$(file)) in a $(LAYOUT_TOOL) session,a copy)";) \
 	} > $@
 
-.PHONY: views view-one
+.PHONY: views view-one views-bad
 views:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(VIEWS_MK) -j $(VIEW_JOBS) $(VIEW_DIR)/MANIFEST.txt
 	@cat $(VIEW_LOGS)/sessions.txt
@@ -135,6 +135,18 @@ views:
 # for none), VIEW_MODE, VIEW_CORNER and VIEW_OUT. VIEW_ESTIMATE=1
 # times the wires from the placement where VIEW_SPEF is empty.
 view-one: $(if $(VIEW_MODE),$(call view_libs,$(VIEW_LEVEL),$(VIEW_MODE),$(VIEW_CORNER)))
-	$(call view_session,$(VIEW_DB),$(VIEW_SPEF),$(VIEW_MODE),$(VIEW_CORNER),$(call view_libs,$(VIEW_LEVEL),$(VIEW_MODE),$(VIEW_CORNER)),$(VIEW_OUT))
+	$(call view_session,$(VIEW_DB),$(VIEW_SPEF),$(VIEW_MODE),$(VIEW_CORNER),$(if $(VIEW_MODE),$(call view_libs,$(VIEW_LEVEL),$(VIEW_MODE),$(VIEW_CORNER))),$(VIEW_OUT))
+
+# The abstract of a top whose VDD pins are off M9 must not be written.
+views-bad:
+	@mkdir -p $(VIEW_DIR)/bad/logs
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(VIEWS_MK) view-one VIEW_LEVEL=tropicbird_tsn \
+	    VIEW_DB=$(VIEW_DB_tropicbird_tsn) VIEW_CASE=tests/cases/lef_supply_off_m9.tcl \
+	    VIEW_OUT=$(VIEW_DIR)/bad/tropicbird_tsn.lef VIEW_LOGS=$(VIEW_DIR)/bad/logs > $(VIEW_DIR)/bad/run.log 2>&1; then \
+	  echo "an abstract without VDD pins on M9 was written"; exit 1; fi
+	@grep -q 'VDD has no pin on its top strap layer' $(VIEW_DIR)/bad/logs/tropicbird_tsn.lef.log \
+	  || { tail -20 $(VIEW_DIR)/bad/run.log; exit 1; }
+	@grep 'VDD has no pin' $(VIEW_DIR)/bad/logs/tropicbird_tsn.lef.log | head -1
+	@echo "the abstract without VDD pins on M9 was refused, as it must"
 
 endif
