@@ -12,9 +12,10 @@ comparator lets a grant out only when both copies agree.
 The core clock is 1.25 GHz, so one cycle is one byte time on a 10 Gb/s line.
 The block is built on ASAP7 in two levels, a port partition that is hardened
 once and placed eight times, and a top that holds the common logic. All
-together the final layout has 556,764 placed cells (record r09) and 48 SRAMs.
-The rules at its ports and registers, with every figure a testbench needs, are
-given in the interface specification.
+together it has about 530,000 placed cells and 48 SRAMs, and the final
+layout has 556,764 placed cells (record r09). The rules at its ports and
+registers, with every figure a testbench needs, are given in the interface
+specification.
 
 
 Levels and copies
@@ -740,8 +741,11 @@ counts from the late mean arrival and the capture from the early one, so the
 5% derates on the clock path take its share twice, about 90 ps at SS and
 55 ps at FF once the edges' slopes are counted, with the top's registers
 494 ps behind the clock pin at SS (record r09). The ready inputs' hold at FF
-then needs about 35 ps of delay there, which costs about 2.3 times as much
-at SS. The grant stages' trunk is made so that their registers come on the
+then needs about 35 ps of delay there. Repair gives it with four HB1 cells
+a path, which take 128 ps at SS on the routed top (record r09). A chain of
+RVT ``BUFx2`` in their place, sized at 9 ps a cell at FF, took 28.5 ps a cell
+at SS (record r10), so no choice of hold cell opens the window. The grant
+stages' trunk is made so that their registers come on the
 top's mean at SS and a little early at FF. This is the tightest budget of the
 block, on 528 pins along one edge. On the final layout the ready inputs still
 miss setup by 35.9 ps at SS on 16 endpoints (top sign-off, record r09), and
