@@ -38,7 +38,8 @@ def main(log, commit):
             elif line.startswith('  ') and runs[current] and line.strip().startswith(('fail', 'note')):
                 runs[current].append(line)
         else:
-            if line.startswith(('==== ', 'FAILED', 'own checks', 'sign-off:', 'rc=')) or \
+            if line.startswith(('==== ', 'FAILED', 'FAIL ', 'own checks', 'sign-off:', 'rc=', 'ir: ')) or \
+                    line.endswith(('as it must', 'as they must')) or \
                     re.match(r'^\S+\.(lib|lef|sdc) \d+ s$', line) or \
                     re.match(r'^(tropicbird_tsn|tsn_port) +(func|shift) +\S+ +(pass|fail)', line):
                 tail.append(line)
