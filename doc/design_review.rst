@@ -16,8 +16,9 @@ Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
 says what each one drives and checks. The floorplan check, the early sign-off
 check, equivalence and the flow's placed timing run in CI at both levels.
 Checks marked "at sign-off" need the routed layout. They ran in the whole
-sign-off runs of record r09, which pass at the partition in both workloads
-and leave only the top's setup at the MAC ready inputs open.
+sign-off runs of record r09 and again in the release run of record r10,
+which pass at the partition in both workloads and leave only the top's setup
+at the MAC ready inputs failing.
 
 .. list-table::
    :header-rows: 1

@@ -248,3 +248,7 @@ Not covered yet
   because its ``shift`` clocks are generated on gates inside the block.
 * The bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
+* Mutants survive in the release run (record r10): 3 of the partition's 30
+  and 2 of its 20 control mutants, 4 of the top's 30 and 6 of its 20. Each is
+  named in the report excerpts, and record r05 gives why the bench does not
+  reach them; each wants a better test.

@@ -169,3 +169,23 @@ before and after.
      - 0 (509 windows)
      - 3,633
      - 28,980
+   * - Release 1.0 (``make signoff`` from a clean checkout)
+     - tsn_port
+     - sign-off (routed, ``--release``)
+     - +15.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (52 windows)
+     - 10,211
+     - 65,973
+   * - Release 1.0 (``make signoff`` from a clean checkout)
+     - tropicbird_tsn
+     - sign-off (routed, ``--release``)
+     - -35.9
+     - -347
+     - +3.7
+     - 14 edges at the adjusted capacity
+     - 0 (509 windows)
+     - 3,633
+     - 28,980

@@ -8,140 +8,165 @@ egress port for Ethernet and tunneled CAN XL frames with 802.1Qbv gate lists,
 comparator checks before a grant leaves. The top (`tropicbird_tsn`) holds the
 APB bridge, the global registers, the distribution of registers, descriptors
 and time to all sixteen copies, and the quarantine and reload of a port whose
-copies disagree. The design is specified in [doc/spec.rst](doc/spec.rst) and
-its ports and registers in [doc/interface.rst](doc/interface.rst).
+copies disagree.
 
-![Routed top: two rows of four partitions, the top row mirrored, the middle band with the clock hub, the west band and the bands north and south](doc/figures/tropicbird_tsn_routed.png)
+<img src="doc/figures/tropicbird_tsn_routed.png" width="640" alt="Routed top: two rows of four partitions, the top row mirrored, the middle band with the clock hub, the west band and the bands north and south">
 
-The routed top, 819.3 um by 303.8 um, and below it the routed partition,
-194.0 um by 122.0 um, with its six SRAMs along the south edge (pictures made
-by `make pictures` from the final DEFs; the placed layouts are in
-`doc/figures/` too).
+The routed top, 819.3 um by 303.8 um, as laid out by the release run
+(`make pictures` on its final DEF; the partition, the placed layouts and the
+bump map are in `doc/figures/`).
 
-![Routed partition: copy A west, copy B east, the shared strip between them](doc/figures/tsn_port_routed.png)
+## Release 1.0
 
-## Status
+**Release 1.0 is commit 678426a.** `make signoff` ran once, as one command, on a
+clean checkout of that commit (record r10, Release 1.0, in `runs/`; 3 h 8 min 39 s
+at 8 threads), and every figure below is of that run unless its row says
+otherwise. It rebuilt both levels from the RTL to GDS, ran `signoff run
+--release` on both levels in workloads `func` and `shift`, built the hand-off
+views and ran every own check. Its layouts are those of record r09 (partition
+flow of commit 7aeb34c, top flow of commit 70f61ce): `make pictures` on its
+final DEFs gives the committed pictures byte for byte, and sign-off's record
+check finds every figure recorded in `runs/signoff.csv` unchanged in all four
+runs.
 
-**RTL freeze: commit ded8b12.** The RTL has not changed since. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded in `runs/`.
+| run | verdict |
+|---|---|
+| `tsn_port`, workload func | `SIGNOFF PASS` (29 passed) |
+| `tsn_port`, workload shift | `SIGNOFF PASS` (29 passed) |
+| `tropicbird_tsn`, workload func | `SIGNOFF FAIL` (29 passed; failed: slack) |
+| `tropicbird_tsn`, workload shift | `SIGNOFF FAIL` (29 passed; failed: slack) |
+| hand-off views | 18 sessions, every view of both levels built |
+| own checks on the layouts, beside the sign-off runs | 10 passed, 0 failed |
+| own checks on the sign-off results | 6 passed, 1 failed (flat timing) |
 
-**The partition is signed off**: `SIGNOFF PASS` in both workloads, func and
-shift (record r09, layout of commit 7aeb34c, unchanged since).
+The run ended `sign-off: 3 of 7 steps failed`.
 
-**The top is routed to GDS and not signed off.** Its whole sign-off runs in
-both workloads (record r09, layout of commit 70f61ce, GDS of commit e63b494)
-end `SIGNOFF OPEN`: every check passes, drc, lvs, ir, clocks, crossings and
-the die-area goal among them, but setup at the MAC ready inputs (-35.9 ps at
-SS on 16 endpoints), which `signoff/pending` lists with its figure.
-
-Figures below name the run that made them; the run records are in
-[runs/](runs/README.rst) and excerpts of the sign-off reports in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). Unless a record says
-otherwise, the figures are of record r09: the partition's layout of commit
-7aeb34c and the top's of commit 70f61ce, whose flow is unchanged at the
-commits that follow (the GDS merge of commit e63b494 moves the mirrored
-partitions to their places in the GDS).
+The top is **not signed off**: its ready inputs from the MACs miss setup by
+35.9 ps at SS on 16 endpoints, which `signoff/pending` lists with its
+figure; the release goes out with that miss. The partition is signed off.
+What the release contains, and what chip integration needs, is in the
+integration notes, [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
+Each row names the run that measured it. "r10" is the release run of commit
+678426a above; the layouts are those that it built.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +15.6 ps (SS), hold +27.5 ps (SS), +10.3 ps (FF) | r09, partition sign-off, func |
-| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -35.9 ps at SS on the MAC ready inputs (16 endpoints), every hold item passes; shift: every setup and hold item passes at SS, TT and FF | r09, top sign-off |
-| core clock, flat across the hierarchy | 800 ps | func: setup -38.0 ps (slow, MAC ready inputs), hold +19.8 ps (slow), +6.4 ps (fast); shift: setup +16.0 ps, hold +19.8 ps (slow), +3.7 ps (fast) | r09, `make flat-timing` |
-| core skew through the hierarchy | 120 ps, flat | func 66.2 ps (slow), 44.2 ps (fast); shift 58.2 ps (slow), 38.8 ps (fast) | r09, `make flat-timing` |
-| top clock, pin to partition clock pins | (aim about 300 ps, spread under 15 ps) | 301 ps, spread 15.2 ps (SS late); 164 ps, spread 10.3 ps (FF early) | r09, ECO of the top |
-| MAC ready to compared grant | at most 7 cycles | 6 cycles | bench `test=latency` (sign-off bench check) |
-| mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | bench `test=workload` |
-| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,973 placed and routed | r09 |
-| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 28,980 routed | r09 |
-| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,678 um2; 248,875 um2 | r09, sign-off goals |
-| partition utilization | 63 % | 63.0 % | r09 |
-| SLVT share of cells | at most 35 % | partition 7.0 %, top 18.1 %, chip 7.6 % | `make targets` on the r09 layouts |
-| hold buffers | under 7 % of cell area | partition 2.38 %, top 3.65 % | `make targets` on the r09 layouts |
-| channels between partitions | at most 12 um | 6.47 um | `make targets` |
-| clock-pin slew at TT | at most 60 ps | partition 26.4 ps, top 20.0 ps | r09 |
-| static IR drop, partition share | 0.6 % | func 0.37 %, shift 0.30 % | r09 |
-| static IR drop, top share | 1.8 % | func: VDD 1.29 %, VSS 1.70 %; shift: VDD 0.73 %, VSS 0.97 % | r09 |
-| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r09 |
-| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r09 |
-| power, workload func at TT | | partition 51.5 mW; top 425.0 mW with the eight partitions | r09 |
+| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +15.6 ps (SS), hold +27.5 ps (SS), +16.5 ps (TT), +10.3 ps (FF), the same in both workloads | r10, partition sign-off, func and shift |
+| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -35.9 ps at SS on the MAC ready inputs (16 endpoints, -0.35 ns in all), +53.7 ps (TT), +102.8 ps (FF); hold +19.8 ps (SS), +11.7 ps (TT), +6.4 ps (FF); shift: setup +15.9 ps (SS), hold +3.7 ps (FF) | r10, top sign-off, func |
+| core clock, flat across the hierarchy | 800 ps | func: setup -38.0 ps (SS, MAC ready inputs), +101.8 ps (FF); hold +19.8 ps (SS), +6.4 ps (FF); shift: setup +16.0 ps (SS), +264.3 ps (FF); hold +19.8 ps (SS), +3.7 ps (FF) | r10, `make flat-timing` |
+| core skew through the hierarchy | 120 ps, flat | func 66.2 ps (SS), 44.2 ps (FF); shift 58.2 ps (SS), 38.8 ps (FF), over 112,104 registers | r10, `make flat-timing` |
+| mean clock arrival at the top's registers, from the `clk_core` pin | (reference of the port budgets) | 460.5 ps (SS), 351.1 ps (TT), 289.6 ps (FF) | r10, top sign-off, func |
+| clock skew at the top, sign-off | 120 ps | 58.2 ps; port skew 29.1 ps | r10, top sign-off |
+| MAC ready to compared grant | at most 7 cycles | 6 cycles | r10, bench `test=latency` in sign-off's bench check |
+| mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | r10, bench `test=workload` |
+| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,973 placed and routed | r10 |
+| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 28,980 routed; 556,764 placed cells and 48 SRAMs with the partitions | r10; `make targets` |
+| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,678 um2 (194.022 x 122.040 um); 248,875 um2 (819.342 x 303.750 um) | r10, sign-off goals |
+| partition utilization | 63 % | 63.0 % | r10, `make targets` |
+| SLVT share of cells | at most 35 % | partition 7.0 %, top 18.1 %, chip 7.6 % | r10, `make targets` |
+| hold buffers | under 7 % of cell area | partition 2.38 %, top 3.65 % | r10, `make targets` |
+| channels between partitions | at most 12 um | 6.474 um | r10, `make targets` |
+| clock-pin slew at TT | at most 60 ps | partition 26.4 ps, top 20.0 ps | r10, sign-off |
+| static IR drop, partition share at workload power | 0.6 % | func: VDD 0.371 %, VSS 0.345 %; shift: VDD 0.297 %, VSS 0.240 % | r10, partition sign-off |
+| static IR drop, top share at workload power | 1.8 % | func: VDD 1.288 %, VSS 1.701 % (11.90 mV); shift: VDD 0.732 %, VSS 0.966 % | r10, top sign-off |
+| static IR drop, both levels at 1.25 times the workload power | 3 % | func 2.074 % (VDD), 2.557 % (VSS); shift 1.285 %, 1.508 % | r10, `make ir-table` |
+| bump current | (for the chip's package) | func: 607.1 mA a rail, at most 26.03 mA on a VDD bump and 21.96 mA on a VSS bump; shift: 353.5 mA, at most 14.82 and 12.47 mA | r10, `make bump-current` |
+| timing models against the layout | within 10 ps | worst difference 1.0 ps (top, func, SS), 0.7 ps (TT), 0.6 ps (FF); partition at most 0.5 ps in func and shift; a stale top model differs by up to 298.2 ps and fails | r10, `make model-check` |
+| scan chains on the final netlists | every chain shifts with the group stagger | 36 chains (32 of 3,379 registers, three of 1,011, one of 1,012), all pass | r10, `make scan-sim-tropicbird_tsn`, `make scan-map-check` |
+| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r10, sign-off coverage |
+| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r10, sign-off mutants |
+| power at TT | | partition 51.5 mW (func), 29.2 mW (shift); top 425.0 mW (func), 247.5 mW (shift), the eight partitions included | r10, sign-off power |
 
 ## What is closed and what is open
 
-Closed:
+Closed at release 1.0:
 
-- specification, interface, integration notes, review table and test plan
-  in `doc/`, with both routed outlines, the clock distribution and the
-  top's grid budget;
-- the whole RTL at full size, frozen at commit ded8b12;
+- specification, interface, integration notes, design review and test plan
+  in `doc/`;
+- the whole RTL at full size, frozen at commit ded8b12 and unchanged since;
 - the self-checking testbench with the reference model of a port, ten runs,
   passing at both levels in sign-off's bench check and on the final netlists
-  (gatesim) at both levels; the four-state check after reset (`make reset-x`)
-  passes at both levels, and fails when a reset is never asserted;
+  (gatesim); the four-state check after reset passes at both levels and fails
+  when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
-  scripted ECO stage on the routed database, in CI through detailed routing;
-- the partition signed off in both workloads, at 63 % utilization inside its
-  die-area goal, with the SRAM grid vias that broke M4.W.3 mended; its views
-  for the top (LEF and one Liberty per corner, each written in a session of
-  its own, from sign-off's extraction and an SDC without a driving cell);
-- the top's clock from the north centre through a hub in the middle band,
-  with equal trunks to the partitions and the grant stages, about 500 ps of
-  clock at SS instead of 741 ps; flat hold closed in both modes at both
-  corners and flat skew at most 66 ps;
-- the top's grid sized from the current, within its 1.8 % share;
-- scan chains stitched at both levels, the chain and group map in
-  `scan/chain_map.txt` (`make scan-map`), and the shift simulation of every
-  chain of both final netlists (36 chains at the top);
-- the IR table of the four sign-off runs (`make ir-table`): the two levels'
-  drops add to at most 2.56 % of each rail at 1.25 times the workload power
-  (limit 3 %);
-- the project's own checks, each seen to fail on a bad input: flat timing and
-  skew, SLVT share, hold-buffer share, utilization (62 to 64 %), channels,
-  placed cells and SRAMs, the IR table, the clock slew rule, the four-state
-  check, the floorplan check and the scan shift simulation.
+  scripted ECO stage on the routed database;
+- the partition signed off (`SIGNOFF PASS`, `--release`) in both workloads;
+- the top's hold in both modes at every corner, its IR drop, DRC, LVS,
+  clocks, crossings and die area, each passing in sign-off;
+- the hand-off views of both levels (`make views`): merged GDS, LEF with the
+  top's supply pins on M9, a Liberty model for each mode and corner, netlist,
+  SPEF for each corner and SDC for each mode, and the check that each model
+  stands for its layout within 10 ps, which fails on a stale model;
+- the scan chain map traced from the final netlists (`scan/chain_map.txt`),
+  and the shift simulation of all 36 chains on the final top netlist with the
+  group stagger and the tester's timing applied;
+- the IR table of both levels and workloads, and the current of every bump
+  of the top;
+- the project's own checks, each seen to fail on a bad input (listed in the
+  test plan).
 
 Open (each stands in `signoff/pending` with its figure, or below):
 
-- the top's setup at the MAC ready inputs, -35.9 ps at SS on 16 endpoints
-  (flat: -38.0 ps): the port budget counts from the late mean clock arrival
-  and the capture from the early one, so with about 500 ps of clock the 5 %
-  derates and the hold cells that the fast corner asks for take more than
-  the 280 ps inside; three attempts are recorded in r09;
-- flat timing therefore fails in func at the slow corner on those paths;
-- `make signoff` has not been run end to end as one command; its parts were
-  run one by one (both levels' layouts, the four whole sign-off runs, each
-  own check);
-- sign-off's DRC draws a sample of windows (509 of the top's 2,542 in func);
-  the M4 fault inside the partitions was found so, and the new M8 and M9
-  widths of the top's grid are judged only in the windows drawn.
+- the top's setup at the MAC ready inputs: -35.9 ps at SS on 16 endpoints
+  (-0.35 ns in all), an item of mode func that both workload runs time, so
+  `signoff run --release` at the top ends `SIGNOFF FAIL` in both workloads
+  with slack the one failing check; flat timing reads -38.0 ps there. The
+  port budget counts from the late mean clock arrival and the capture from
+  the early one, so with about 460 ps of clock at SS the 5 % derates and the
+  hold cells that FF asks for take more than the 280 ps inside. Four
+  attempts are recorded in r09 and r10;
+- `make signoff` therefore ends `sign-off: 3 of 7 steps failed`: the top's
+  two sign-off runs, and the own checks on the sign-off results, of which
+  flat timing fails on the same paths (the other 16 own checks pass, each
+  bad-input case among them failing as it must);
+- sign-off's DRC draws a sample of windows (509 of the top's 2,542 and 52
+  of the partition's 260 in the release run), so the rest of the GDS is
+  judged only by the router's own check, which found no marker;
+- sign-off's rtl check at the partition rests 24 of 41,108 compare points
+  on 20,000 random cycles instead of a proof (a note of its run);
+- the top's timing models are compared with its layout in func only, since
+  its shift clocks are generated on gates inside it;
+- capture (`test_mode` 1, `scan_en` 0) is neither timed nor signed off, no
+  test patterns are generated, and the SRAMs are not tested through the
+  chains;
+- the reset pins' bounds of 1.6 ns are not compared between the top's
+  models and its layout (maximum delays without a clock); the models read
+  them 128.7 ps and 482.2 ps longer than the layout at SS;
+- mutants survive: 3 of the partition's 30 and 2 of its 20 control mutants,
+  4 of the top's 30 and 6 of its 20, each named in the report excerpts, with
+  record r05 saying why the bench does not reach them; each wants a better
+  test;
+- the bump currents follow sign-off's IR model, which loads each partition
+  at one point, so the bumps over the partitions' centres read high.
 
 ## Building
 
-The project needs the machine's ASAP7 kit and flow platform (`$FLOW_HOME`), the
-open tools (Verilator, OpenROAD, Yosys, KLayout), the `signoff` command, which
-is the project's sign-off, and the synthesis, layout, simulation and
+The project needs the machine's ASAP7 kit and flow platform (`$FLOW_HOME`),
+the open tools (Verilator, OpenROAD, Yosys, KLayout), the `signoff` command,
+which is the project's sign-off, and the synthesis, layout, simulation and
 equivalence tools that [tools/README.rst](tools/README.rst) names with their
 versions and the steps they run. `build/` holds every result and is never
 committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets and the four-state check with their bad inputs, and the partition's scan shift simulation |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on each level in workloads func and shift (partition first), then every own check (`make own-checks`) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
+| `make signoff` | the release: both levels rebuilt to GDS, `signoff run --release` on each level in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
 | `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO, routed timing and GDS |
+| `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
+| `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
 | `make bench` | the ten testbench runs in the simulator |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
-| `make targets`, `make ir-table` | the layout targets on the final DEFs, and the IR table of the four sign-off runs (`targets-bad` must fail) |
+| `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
-| `make scan-sim LEVEL=tsn_port` | scan shift simulation through every chain of the netlist (`scan-sim-broken` must fail) |
+| `make scan-map-check`, `make scan-sim-tropicbird_tsn` | the chain map against the final netlists, and the scan shift simulation through every chain (`scan-map-check-bad`, `scan-sim-broken-tsn_port` must fail) |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean
-clone of commit e63b494 it ended `15 passed, 0 failed` in 37 min 37 s at 8
-threads, beside a sign-off run on the same machine; later commits change
-only documents, records and the pending list. Excerpts are in
+CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit 6357706 (the release commit with the pending row and the excerpt generator; later commits change only documents and records) it ended `18 passed, 0 failed` in 42 min 9 s at 8 threads, with an empty HOME.
+Excerpts of the release run's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
 ## Layout of the repository
@@ -150,12 +175,12 @@ only documents, records and the pending list. Excerpts are in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
 | `tb/` | the self-checking testbench, the four-state reset benches, the reference model of a port and simulation models |
-| `constraints/` | SDC by level and mode (flow, func, shift) |
-| `flow/` | one Tcl script per layout stage, and the extraction that the top's ECO uses |
-| `scripts/` | the project's own checks |
+| `constraints/` | SDC by level and mode (flow, func, shift, views) |
+| `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, and the hand-off views |
+| `scripts/` | the project's own checks and generators |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `signoff/pending` lists every open item |
 | `tools/` | the tool make includes, synthesis script and hooks |
 | `scan/` | the chain and group map, generated by `make scan-map` |
-| `doc/` | specification, interface, integration notes, review table, test plan |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `doc/` | specification, interface, integration notes, design review, test plan, figures |
+| `runs/` | the table of runs, a record of each run that decided something, report excerpts and `signoff.csv` |
 | `tests/` | test inputs of the project's own checks |
