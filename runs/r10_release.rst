@@ -2,10 +2,10 @@ Release 1.0
 ===========
 
 Run: ``make signoff THREADS=8`` once, as one command, on a clean checkout of
-commit 678426a in a folder of its own, with an empty build folder (16:23 UTC to
-19:32 UTC, 3 h 8 min 39 s at 8 threads). It built both levels from the RTL to GDS, ran ``signoff
-run --release`` on the partition and the top in workloads ``func`` and
-``shift``, built the hand-off views of both levels, and ran the own checks:
+commit 678426a in a folder of its own, with an empty build folder (2026-12-26,
+16:23 to 19:32 UTC, 3 h 8 min 39 s at 8 threads). It built both levels from
+the RTL to GDS, ran ``signoff run --release`` on the partition and the top
+in workloads ``func`` and ``shift``, built the hand-off views of both levels, and ran the own checks:
 those that need only the layouts beside the sign-off runs, and those that need
 the sign-off results after them.
 
@@ -16,7 +16,7 @@ The release is the first commit with the hand-off views, the model check,
 the chain map from the final netlists, the bump currents and the shift
 simulation at the tester's timing, all built by ``make signoff`` itself. The
 RTL, constraints and layout flow are those of record r09, so the run also
-shows that the closed layouts come back from a clean checkout.
+shows that the layouts come back from a clean checkout.
 
 Fourth attempt at the MAC ready inputs
 --------------------------------------
