@@ -165,7 +165,7 @@ committed.
 | `make scan-map-check`, `make scan-sim-tropicbird_tsn` | the chain map against the final netlists, and the scan shift simulation through every chain (`scan-map-check-bad`, `scan-sim-broken-tsn_port` must fail) |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit 6357706 (the release commit with the pending row and the excerpt generator; later commits change only documents and records) it ended `18 passed, 0 failed` in 42 min 9 s at 8 threads, with an empty HOME.
+CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit e3afa13 it ended `18 passed, 0 failed` in 36 min 39 s at 8 threads, with an empty HOME; the commits after it change only documents and the tools README. On commit 6357706 it had ended the same, in 42 min 9 s beside the release run.
 Excerpts of the release run's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
