@@ -59,14 +59,28 @@ LAYOUT_LEFS_tsn_port       := $(SRAM_LEF)
 LAYOUT_LIBS_tsn_port       := $(SRAM_LIB)
 LAYOUT_LEFS_tropicbird_tsn := $(VIEWS)/tsn_port.lef
 LAYOUT_LIBS_tropicbird_tsn := $(VIEWS)/tsn_port_slow.lib
+LAYOUT_LIBS_tropicbird_tsn_typical := $(VIEWS)/tsn_port_typical.lib
+LAYOUT_LIBS_tropicbird_tsn_fast    := $(VIEWS)/tsn_port_fast.lib
 LAYOUT_NEEDS_tropicbird_tsn := $(BUILD)/tsn_port/stamps/abstract.done
 GDS_NEEDS_tropicbird_tsn    := $(BUILD)/tsn_port/stamps/gds.done
+
+# The last layout stage of each level: the top trims its port paths after
+# the routed ECO.
+FINAL_tsn_port          := eco
+FINAL_tropicbird_tsn    := trim
+FINAL_DB_tsn_port       := 8_eco
+FINAL_DB_tropicbird_tsn := 9_trim
+
+# $(call layout_libs,LEVEL,CORNER): a partition's view of that corner, where
+# the level has one. A session with both corners loaded would otherwise time
+# the fast corner with the partition's slow clock-to-output.
+layout_libs = $(or $(LAYOUT_LIBS_$(1)_$(2)),$(LAYOUT_LIBS_$(1)))
 
 # $(call layout_env,LEVEL,CORNER): the slow corner unless another is named
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(LAYOUT_LEFS_$(1))" \
-	CORNER=$(or $(2),slow) LIB_FILES="$(LIBS_$(or $(2),slow)) $(LAYOUT_LIBS_$(1))" \
-	LIB_FILES_slow="$(LIBS_slow) $(LAYOUT_LIBS_$(1))" LIB_FILES_fast="$(LIBS_fast) $(LAYOUT_LIBS_$(1))" \
+	CORNER=$(or $(2),slow) LIB_FILES="$(LIBS_$(or $(2),slow)) $(call layout_libs,$(1),$(or $(2),slow))" \
+	LIB_FILES_slow="$(LIBS_slow) $(call layout_libs,$(1),slow)" LIB_FILES_fast="$(LIBS_fast) $(call layout_libs,$(1),fast)" \
 	SDC=$(FLOW_SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v
 
 # PICTURES
@@ -126,7 +140,7 @@ $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash
 	@cat $(BUILD)/$(1)/reports/synth_cells.txt
 	@touch $$@
 
-$(call stage,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SDC_$(1)) $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)),$(BUILD)/$(1)/stamps/synth.done $(LAYOUT_NEEDS_$(1)))
+$(call stage,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SDC_$(1)) $(LAYOUT_LEFS_$(1)) $(LAYOUT_LIBS_$(1)) $(LAYOUT_LIBS_$(1)_typical) $(LAYOUT_LIBS_$(1)_fast),$(BUILD)/$(1)/stamps/synth.done $(LAYOUT_NEEDS_$(1)))
 $(call stage,$(1),pdn,$(BUILD)/$(1)/1_floorplan.odb,$(BUILD)/$(1)/stamps/floorplan.done)
 $(call stage,$(1),scan_swap,$(BUILD)/$(1)/2_pdn.odb,$(BUILD)/$(1)/stamps/pdn.done)
 $(call stage,$(1),place,$(BUILD)/$(1)/3_scan.odb $(FLOW_SDC_$(1)) flow/scan_stitch.tcl,$(BUILD)/$(1)/stamps/scan_swap.done)
@@ -157,8 +171,8 @@ $(call stage,$(1),groute,$(BUILD)/$(1)/5_cts.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/
 $(call stage,$(1),route,$(BUILD)/$(1)/6_groute.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/groute.done)
 $(call stage,$(1),eco,$(BUILD)/$(1)/7_route.odb $(FLOW_SDC_$(1)),$(BUILD)/$(1)/stamps/route.done)
 
-$(BUILD)/$(1)/stamps/report_route.hash: FORCE $(BUILD)/$(1)/stamps/eco.done
-	$$(call hash,$(BUILD)/$(1)/8_eco.odb $(FLOW_SDC_$(1)) flow/setup.tcl flow/$(1).tcl flow/report_route.tcl $(LAYOUT_SETTINGS),$(PLATFORM_DIR))
+$(BUILD)/$(1)/stamps/report_route.hash: FORCE $(BUILD)/$(1)/stamps/$(FINAL_$(1)).done
+	$$(call hash,$(BUILD)/$(1)/$(FINAL_DB_$(1)).odb $(FLOW_SDC_$(1)) flow/setup.tcl flow/$(1).tcl flow/report_route.tcl $(LAYOUT_SETTINGS),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
 	@echo "== $(1) routed timing"
@@ -167,7 +181,7 @@ $(BUILD)/$(1)/stamps/report_route.done: $(BUILD)/$(1)/stamps/report_route.hash
 	@cat $(BUILD)/$(1)/reports/route_timing_slow.txt $(BUILD)/$(1)/reports/route_timing_fast.txt
 	@touch $$@
 
-$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/eco.done $(GDS_NEEDS_$(1))
+$(BUILD)/$(1)/stamps/gds.hash: FORCE $(BUILD)/$(1)/stamps/$(FINAL_$(1)).done $(GDS_NEEDS_$(1))
 	$$(call hash,$(BUILD)/$(1)/final.def scripts/def2gds.py $$(GDS_CELLS_$(1)),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/stamps/gds.done: $(BUILD)/$(1)/stamps/gds.hash
@@ -177,6 +191,11 @@ $(BUILD)/$(1)/stamps/gds.done: $(BUILD)/$(1)/stamps/gds.hash
 endef
 
 $(foreach lvl,$(LEVELS),$(eval $(call routing,$(lvl))))
+
+# PORT PATH TRIM
+# The top's port paths take faster flavors on the routed layout, in a stage
+# of its own, which writes the top's final DEF and netlist again.
+$(eval $(call stage,tropicbird_tsn,trim,$(BUILD)/tropicbird_tsn/8_eco.odb $(FLOW_SDC_tropicbird_tsn),$(BUILD)/tropicbird_tsn/stamps/eco.done))
 
 # GDS
 # The routed DEF and the kit's cell layouts merged by KLayout, with the
@@ -219,7 +238,7 @@ timing:    $(call stamps,report_timing)
 abstract:  $(BUILD)/tsn_port/stamps/abstract.done
 cts:       $(call stamps,cts)
 groute:    $(call stamps,groute)
-route:     $(call stamps,route) $(call stamps,eco) $(call stamps,report_route)
+route:     $(call stamps,route) $(call stamps,eco) $(foreach lvl,$(selected),$(BUILD)/$(lvl)/stamps/$(FINAL_$(lvl)).done) $(call stamps,report_route)
 gds:       $(call stamps,gds)
 pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png $(BUILD)/$(lvl)/reports/$(lvl)_routed.png)
 
@@ -248,8 +267,8 @@ equiv-%: $(BUILD)/%/stamps/place.done
 # sequential cells are our own, since the simulator takes no primitive
 # tables), shifts a pattern through every chain. At the top the partitions
 # are their routed netlists and the group clocks come from the design.
-scan_stage = $(lastword $(foreach stage,4_place 5_cts 8_eco,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
-scan_netlist = $(if $(filter 8_eco,$(call scan_stage,$(1))),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/$(call scan_stage,$(1)).v)
+scan_stage = $(lastword $(foreach stage,4_place 5_cts 8_eco $(FINAL_DB_$(1)),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+scan_netlist = $(if $(filter $(FINAL_DB_$(1)),$(call scan_stage,$(1))),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/$(call scan_stage,$(1)).v)
 SCAN_PARTS_tropicbird_tsn = $(BUILD)/tsn_port/final.v tb/models/fakeram_256x64.sv
 SCAN_PARTS_tsn_port       = tb/models/fakeram_256x64.sv
 SCAN_THREADS ?= 4
@@ -326,7 +345,7 @@ targets-bad:
 	@tests/targets_bad.sh
 
 # The top's supply bumps for sign-off, on its routed M9 and M8 straps
-bumps: $(BUILD)/tropicbird_tsn/stamps/eco.done scripts/bump_sources.py
+bumps: $(BUILD)/tropicbird_tsn/stamps/trim.done scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(BUILD)/tropicbird_tsn/final.def signoff/tropicbird_tsn_bumps.toml
 
 # Static IR of each level and workload from the four sign-off runs, and their
@@ -387,7 +406,7 @@ CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) place early check-fl
 
 # A level through detailed routing, its routed timing and its GDS
 layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
-	@cat $(BUILD)/$*/reports/route_summary.txt $(BUILD)/$*/reports/eco_summary.txt
+	@cat $(BUILD)/$*/reports/route_summary.txt $(BUILD)/$*/reports/eco_summary.txt $(wildcard $(BUILD)/$*/reports/trim_summary.txt)
 
 ci-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_ci/$*

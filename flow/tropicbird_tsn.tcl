@@ -1,4 +1,5 @@
 set top tropicbird_tsn
+set final_stage 9_trim
 
 # FLOORPLAN
 set partition_master tsn_port
