@@ -12,7 +12,7 @@ VIEW_SIGNOFF_DIR  ?= $(BUILD)/signoff
 VIEW_THREADS      ?= 4
 VIEW_JOBS         ?= 3
 VIEW_LOGS         ?= $(VIEW_DIR)/logs
-$(foreach level,$(LEVELS),$(eval VIEW_DB_$(level) ?= $(BUILD)/$(level)/8_eco.odb))
+$(foreach level,$(LEVELS),$(eval VIEW_DB_$(level) ?= $(BUILD)/$(level)/$(FINAL_DB_$(level)).odb))
 $(foreach level,$(LEVELS),$(eval VIEW_GDS_$(level) ?= $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval VIEW_NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
 
