@@ -10,7 +10,9 @@ plan now carries its fix. Rows 1 to 17 come from the first review. Rows 18 to
 found during implementation. Rows 25 to 31 come from a third review, of the
 changed top floorplan, clock distribution, scan entry and timing views, made
 before they were built. Row 32 is a gap in our own checking that the top's
-sign-off of record r08 showed.
+sign-off of record r08 showed. Rows 33 to 40 come from a fourth review, of
+the port path trim that closes the MAC ready inputs (record r12), made on its
+first trial and before the release was built from it.
 
 Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
 says what each one drives and checks. The floorplan check, the early sign-off
@@ -309,3 +311,71 @@ at the MAC ready inputs failing.
        stand-in (3,960 markers before, none after, record r09), and the
        top's sign-off judges all eight instances.
      - sign-off ``drc`` of the top
+   * - 33
+     - In a session with both corners loaded, the top's flow read the
+       partition's slow view at the fast corner too, so a path from a
+       partition output (``mac_grant_valid`` of a partition, 342 ps slow
+       clock-to-output for 187 ps fast) read about 155 ps too much hold at
+       FF. A trim step on a gate that such a path passes could cut its hold
+       unseen.
+     - serious
+     - Every top session loads the partition's view of each corner it
+       times (slow, typical or fast), so the routed ECO's hold repair and the
+       trim see the fast clock-to-output.
+     - sign-off ``slack`` (hold at FF) in both workloads, flat timing at FF
+   * - 34
+     - The trim's hold margin rested on one layout's offset between the flow
+       and sign-off, and the trim times neither the typical corner nor shift
+       mode, while sign-off picks its reference register in each mode and
+       corner.
+     - serious
+     - With each corner's partition view (row 33), the flow reads hold on
+       all 16 ready endpoints 0.1 to 0.4 ps below sign-off and setup 0.7 to
+       1.0 ps above it (record r12). The margin of 3 ps covers that offset,
+       and the release is judged by sign-off in both workloads at SS, TT
+       and FF.
+     - sign-off ``slack`` at SS, TT and FF in func and shift, record r12
+   * - 35
+     - The reset synchronizers that force ``enq_ready`` and
+       ``safety_quarantine`` lie on output paths that the trim may take up.
+     - minor
+     - The trim never changes a synchronizer or a clock gate (names
+       ``*_sync*`` and ``*u_icg*``), besides clock cells, partitions and
+       cells held against change.
+     - the trim report lists each endpoint's cells
+   * - 36
+     - The trim took each endpoint's path once, from whichever input reached
+       it last, and read at most 64 paths from each input, so it could work
+       a path that was no longer the worst or miss an endpoint.
+     - minor
+     - The endpoint's worst path is found again before every step, and up
+       to 1,000 endpoints are read from each input.
+     - the trim report, sign-off ``slack``
+   * - 37
+     - A swap that the tool refused, or an endpoint left short, ended
+       silently.
+     - minor
+     - The trim report lists every refused swap and counts the endpoints
+       still short of setup, and sign-off judges the layout.
+     - the trim report, sign-off ``slack``
+   * - 38
+     - The output loads in the constraints count only once the parasitics
+       are read again, so the flow read the outputs 20 to 40 ps better than
+       the timing of sign-off.
+     - minor
+     - The trim reads the extracted parasitics again after the constraints.
+     - the trim report against sign-off ``slack`` on the grant outputs
+   * - 39
+     - Trial figures taken on a build that the trials had since rewritten
+       cannot be traced to a layout.
+     - minor
+     - Each figure in record r12 names its folder and command, and the
+       release figures come from the one ``make signoff`` of the release.
+     - record r12, the release run
+   * - 40
+     - A change made as an ECO leaves the frozen design's scripts as they
+       are, but the trim changes the flow.
+     - minor
+     - The change is not made as an ECO. It is part of the flow of release
+       1.1, which ``make`` rebuilds from a clean checkout.
+     - the release run of ``make signoff``

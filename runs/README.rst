@@ -189,3 +189,13 @@ before and after.
      - 0 (509 windows)
      - 3,633
      - 28,980
+   * - Port path trim at the top (``slack,clocks`` in both workloads)
+     - tropicbird_tsn
+     - sign-off timing (routed, trimmed)
+     - +11.4
+     - 0
+     - +3.9
+     - 4 edges at the adjusted capacity
+     - not run
+     - 3,597
+     - 28,410

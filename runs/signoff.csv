@@ -3,36 +3,36 @@ tropicbird_tsn-func,bench_grant_gap_cycles,84
 tropicbird_tsn-func,bench_ready_to_grant_cycles,6
 tropicbird_tsn-func,bench_steady_from_ns,11311
 tropicbird_tsn-func,bench_steady_to_ns,14604
-tropicbird_tsn-func,cell_area_um2,3632.81
+tropicbird_tsn-func,cell_area_um2,3597.21
 tropicbird_tsn-func,core_area_um2,246454
 tropicbird_tsn-func,die_area_um2,248875
 tropicbird_tsn-func,excepted_endpoints,516
 tropicbird_tsn-func,exceptions,11
-tropicbird_tsn-func,hold_slack_ns,0.003651
+tropicbird_tsn-func,hold_slack_ns,0.003908
 tropicbird_tsn-func,max_delays_ns,2.4
 tropicbird_tsn-func,period_ns,0.8
-tropicbird_tsn-func,power_mw,424.977
-tropicbird_tsn-func,setup_slack_ns,-0.035862
+tropicbird_tsn-func,power_mw,424.997
+tropicbird_tsn-func,setup_slack_ns,0.011447
 tropicbird_tsn-func,synth_cells,14008
 tropicbird_tsn-func,timed_endpoints,20385
-tropicbird_tsn-func,wire_length_um,559174
+tropicbird_tsn-func,wire_length_um,556694
 tropicbird_tsn-shift,bench_grant_gap_cycles,84
 tropicbird_tsn-shift,bench_ready_to_grant_cycles,6
 tropicbird_tsn-shift,bench_steady_from_ns,11311
 tropicbird_tsn-shift,bench_steady_to_ns,14604
-tropicbird_tsn-shift,cell_area_um2,3632.81
+tropicbird_tsn-shift,cell_area_um2,3597.21
 tropicbird_tsn-shift,core_area_um2,246454
 tropicbird_tsn-shift,die_area_um2,248875
 tropicbird_tsn-shift,excepted_endpoints,516
 tropicbird_tsn-shift,exceptions,11
-tropicbird_tsn-shift,hold_slack_ns,0.003651
+tropicbird_tsn-shift,hold_slack_ns,0.003908
 tropicbird_tsn-shift,max_delays_ns,2.4
 tropicbird_tsn-shift,period_ns,0.8
-tropicbird_tsn-shift,power_mw,247.477
-tropicbird_tsn-shift,setup_slack_ns,-0.035862
+tropicbird_tsn-shift,power_mw,247.438
+tropicbird_tsn-shift,setup_slack_ns,0.011447
 tropicbird_tsn-shift,synth_cells,14008
 tropicbird_tsn-shift,timed_endpoints,20385
-tropicbird_tsn-shift,wire_length_um,559174
+tropicbird_tsn-shift,wire_length_um,556694
 tsn_port-func,bench_grant_gap_cycles,84
 tsn_port-func,bench_ready_to_grant_cycles,6
 tsn_port-func,bench_steady_from_ns,11311
