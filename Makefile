@@ -359,6 +359,19 @@ ir-table:
 # views from the signed-off databases, then every own check. The checks that
 # need only the layouts run beside the sign-off runs. Each step runs whatever
 # an earlier one gave.
+# DRC OVER MORE WINDOWS
+# Sign-off's DRC judges a draw of each die's windows, and each seed draws
+# others. The count reads the draws of the release run and of the seeds.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
+
+drc-seeds-%:
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml -D workload=func --only drc --seed $$seed -j 4 --out $(BUILD)/drc_seeds/$*_s$$seed || exit 1; \
+	done
+
+drc-windows-%:
+	python3 scripts/drc_windows.py -j 8 $(BUILD)/signoff/$*-func $(wildcard $(BUILD)/drc_seeds/$*_s*)
+
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
