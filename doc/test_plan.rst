@@ -58,13 +58,19 @@ specified 10 ns.
    * - ``steps``
      - Traffic through a three-entry list across a backward step of 3,000 ns,
        a forward step of 100,000 ns, and a change whose base lies ten cycles
-       in the past.
+       in the past, on port 1 with a 500 ns cycle and on every other port
+       with a 380 ns cycle, so that a cycle start always falls within the
+       position calculation's lead. ``PORT_STATUS`` of every port must then
+       show the new list operational and no change pending.
      - 22
      -
    * - ``shapers``
      - Shaped queues at several slopes and limits. Checks each queue's share
        of the line, the credit frozen while a gate is closed, and the credit
-       in ``Q_STATUS`` after draining.
+       in ``Q_STATUS`` after draining. A positive send slope and a negative
+       idle slope on port 0, so that a queue empties with positive credit
+       that its idle slope would take below 0: both copies must answer alike
+       while the credit runs down, and it must end at ``LO_CREDIT``.
      - 14
      -
    * - ``queues``
@@ -90,7 +96,8 @@ specified 10 ns.
        settings and their shadows in every port, unmapped global and port
        addresses, read-only and partial-strobe port writes, write-clear
        counters, and a disabled port that drops at the top while the others
-       run.
+       run. ``ENQ_DROP[4]`` must count five drops with no access between its
+       clearing write and its read.
      - 11, 21
      -
    * - ``resets``
@@ -248,7 +255,12 @@ Not covered yet
   because its ``shift`` clocks are generated on gates inside the block.
 * The bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
-* Mutants survive in the release run (record r10): 3 of the partition's 30
-  and 2 of its 20 control mutants, 4 of the top's 30 and 6 of its 20. Each is
-  named in the report excerpts, and record r05 gives why the bench does not
-  reach them; each wants a better test.
+* Mutants survive with the release run's draw (record r11): 2 of the
+  partition's 30 and 1 of its 20 control mutants, 3 of the top's 30 and 5 of
+  its 20. Record r11 argues seven of them to change no output at the ports.
+  Four stay open: the partition's ``track`` during a position calculation,
+  the top's ``apb_pslverr`` in wait states, which the interface leaves free,
+  and two timing cases of the gate executor. The partition's ``next_ok``
+  mutant is caught only through a shift of timing in ``steps``. With another
+  draw (``--seed 2``) the top catches only 20 of its 30, below the bar of
+  26, with survivors mostly in the test and reset paths.

@@ -329,7 +329,9 @@
         for (int q = 0; q < 8; q++)
           fill_enable[port][q] = 0;
 
-    // A change whose base has passed starts at the next cycle boundary after now
+    // A change whose base has passed starts at the next cycle boundary after
+    // now. The other ports take a 380 ns cycle, so that a cycle start always
+    // lies within the position calculation's 384 ns lead.
     list = '{'{20'h000FF, 400}, '{20'h00000, 100}};
     load_list(p, 1, list);
     reg_write(p, 'h01C, 500);
@@ -337,8 +339,25 @@
     base = copy_now() - 10 * 500 - 100;
     reg_write(p, 'h014, base[31:0]);
     reg_write(p, 'h018, base[63:32]);
+
+    // The copies block selection before the write's answer is back
+    model[p].unsure(cyc + 100);
     reg_write(p, 'h010, 32'h103);
+    list = '{'{20'h000FF, 300}, '{20'h00000, 80}};
+    for (int port = 0; port < NP; port++)
+      if (port != p) begin
+        load_list(port, 1, list);
+        reg_write(port, 'h01C, 380);
+        reg_write(port, 'h020, 2);
+        base = copy_now() - 10 * 380 - 100;
+        reg_write(port, 'h014, base[31:0]);
+        reg_write(port, 'h018, base[63:32]);
+        model[port].unsure(cyc + 100);
+        reg_write(port, 'h010, 32'h103);
+      end
     core_cycles(2500);
+    for (int port = 0; port < NP; port++)
+      reg_expect(port, 'h004, 32'h5, 32'h7);
 
     // A time step right after a change request, so that the position
     // calculation ends shortly before the change time
@@ -366,22 +385,19 @@
 
     // A base 200000 cycles of 4.2 ms in the past: the change lands at the next
     // cycle start, 4.19 ms ahead, and stays pending meanwhile
-    list = '{'{20'h0000F, 2000}, '{20'h000F0, 2000}};
-    // Port 1 runs list 1 by now, the others list 0
+    // Every port runs list 1 by now and requests list 0
     for (int port = 0; port < NP; port++) begin
-      if (port != p)
-        load_list(port, 1, list);
       reg_write(port, 'h01C, 4_200_000);
       reg_write(port, 'h020, 2);
       base = copy_now() - 4500 - longint'(200_000) * 4_200_000;
       reg_write(port, 'h014, base[31:0]);
       reg_write(port, 'h018, base[63:32]);
-      reg_write(port, 'h010, port == p ? 32'h101 : 32'h103);
+      reg_write(port, 'h010, 32'h101);
     end
     core_cycles(2000);
     for (int port = 0; port < NP; port++) begin
-      reg_expect(port, 'h004, port == p ? 32'h7 : 32'h6, 32'h7);
-      reg_expect(port, 'h02C, port == p ? 4_196_804 : 800);
+      reg_expect(port, 'h004, 32'h7, 32'h7);
+      reg_expect(port, 'h02C, port == p ? 4_196_804 : 380);
     end
   endtask
 
@@ -449,6 +465,34 @@
     for (int round = 0; round < 3; round++)
       for (int q = 0; q < NQ; q++)
         reg_expect(p, 'h11C + 'h20 * q, 0, 32'hFFFF_0000);
+
+    // A positive credit is cleared when its queue empties, even where the
+    // idle slope would take it below zero. A send slope of +1 leaves about
+    // +1670 after a 1522-byte frame, and the idle slope turns to -4096 while
+    // the frame is on the wire. The empty queue's credit then runs down to
+    // LO_CREDIT in about 2048 cycles, and the copies must answer alike on the
+    // way, where the model's timing is too coarse to give the value.
+    enable_ports(8'h05);
+    queue_setup(0, 0, 0, 16, 1, 128);
+    reg_write(0, 'h110, 1);
+    push_enqueue(0, 0, 0, 1522);
+    begin
+      int n = 0;
+      while (grant_count[0][0] == 0 && n < 2000) begin
+        @(posedge clk_core);
+        n++;
+      end
+    end
+    if (grant_count[0][0] == 0)
+      fail("port 0 queue 0 did not send its frame");
+    reg_write(0, 'h10C, 32'hFF_F000);
+    core_cycles(1600);
+    for (int round = 0; round < 3; round++)
+      reg_read(0, 'h11C, status);
+    core_cycles(2500);
+    reg_read(0, 'h11C, status);
+    check_credit(0, 0, status);
+    reg_expect(0, 'h11C, 32'h8000_0000, 32'hFFFF_0000);
   endtask
 
   task automatic check_credit(input int p, input int q, input logic [31:0] status);
@@ -854,6 +898,15 @@
     for (int p = 0; p < 7; p++)
       if (model[p].grant_count == 0)
         fail($sformatf("port %0d made no grants", p));
+
+    // Drops counted with no access in between: the clear of ENQ_DROP[4] is the
+    // last access before the drops and the read the first after them
+    enable_ports(8'h6F);
+    reg_write(-1, 'h0B0, 0);
+    for (int i = 0; i < 5; i++)
+      push_enqueue(4, 0, 0, 64);
+    core_cycles(100);
+    reg_expect(-1, 'h0B0, 5, 32'hFFFF);
   endtask
 
   // RESETS
