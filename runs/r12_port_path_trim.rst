@@ -88,7 +88,7 @@ Trials
      - +15.9 / +3.7 ps
    * - 1: release layout, trim with 6 ps, slow view at FF (``build/so_trim``)
      - +11.5 ps
-     - +6.4 ps (ready paths +5.4)
+     - +5.4 ps (ready paths)
      - not run
    * - 2: fast view at FF, trim with 6 ps (``build/so_trim2``)
      - +3.6 ps
