@@ -199,3 +199,23 @@ before and after.
      - not run
      - 3,597
      - 28,410
+   * - Release 1.1 (``make signoff`` from a clean checkout)
+     - tsn_port
+     - sign-off (routed, ``--release``)
+     - +15.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (52 windows)
+     - 10,211
+     - 65,973
+   * - Release 1.1 (``make signoff`` from a clean checkout)
+     - tropicbird_tsn
+     - sign-off (routed, trimmed, ``--release``)
+     - +11.4
+     - 0
+     - +3.9
+     - 4 edges at the adjusted capacity
+     - 0 (509 windows)
+     - 3,597
+     - 28,410

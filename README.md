@@ -16,73 +16,76 @@ The routed top, 819.3 um by 303.8 um, as laid out by the release run
 (`make pictures` on its final DEF; the partition, the placed layouts and the
 bump map are in `doc/figures/`).
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit 678426a.** `make signoff` ran once, as one command, on a
-clean checkout of that commit (record r10, Release 1.0, in `runs/`; 3 h 8 min 39 s
+**Release 1.1 is commit 995b559.** `make signoff` ran once, as one command, on a
+clean checkout of that commit (record r13, Release 1.1, in `runs/`; 2 h 57 min 41 s
 at 8 threads), and every figure below is of that run unless its row says
 otherwise. It rebuilt both levels from the RTL to GDS, ran `signoff run
 --release` on both levels in workloads `func` and `shift`, built the hand-off
-views and ran every own check. Its layouts are those of record r09 (partition
-flow of commit 7aeb34c, top flow of commit 70f61ce): `make pictures` on its
-final DEFs gives the committed pictures byte for byte, and sign-off's record
-check finds every figure recorded in `runs/signoff.csv` unchanged in all four
-runs.
+views and ran every own check. Sign-off's record check finds every figure
+recorded in `runs/signoff.csv` unchanged in all four runs.
 
 | run | verdict |
 |---|---|
 | `tsn_port`, workload func | `SIGNOFF PASS` (29 passed) |
 | `tsn_port`, workload shift | `SIGNOFF PASS` (29 passed) |
-| `tropicbird_tsn`, workload func | `SIGNOFF FAIL` (29 passed; failed: slack) |
-| `tropicbird_tsn`, workload shift | `SIGNOFF FAIL` (29 passed; failed: slack) |
+| `tropicbird_tsn`, workload func | `SIGNOFF PASS` (30 passed) |
+| `tropicbird_tsn`, workload shift | `SIGNOFF PASS` (30 passed) |
 | hand-off views | 18 sessions, every view of both levels built |
 | own checks on the layouts, beside the sign-off runs | 10 passed, 0 failed |
-| own checks on the sign-off results | 6 passed, 1 failed (flat timing) |
+| own checks on the sign-off results | 7 passed, 0 failed (flat timing in both modes at SS and FF among them) |
 
-The run ended `sign-off: 3 of 7 steps failed`.
+The run ended `sign-off: 0 of 7 steps failed`: both levels are signed off.
 
-The top is **not signed off**: its ready inputs from the MACs miss setup by
-35.9 ps at SS on 16 endpoints, which `signoff/pending` lists with its
-figure; the release goes out with that miss. The partition is signed off.
-What the release contains, and what chip integration needs, is in the
-integration notes, [doc/integration.rst](doc/integration.rst).
+Release 1.1 differs from release 1.0 (commit 678426a) in the top's layout
+alone. A trim stage after the routed ECO takes the registers, hold cells and
+gates of the port paths that are short of setup to faster threshold flavors,
+as long as every path through a changed cell keeps 3 ps of hold, and every
+top session times the fast corner with the partition's fast view (record
+r12). The MAC ready inputs, which missed setup by 35.9 ps at release 1.0,
+now pass with +11.4 ps at SS and +3.9 ps of hold at FF. What the release
+contains, and what chip integration needs, is in the integration notes,
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Each row names the run that measured it. "r10" is the release run of commit
-678426a above; the layouts are those that it built.
+Each row names the run that measured it. "r13" is the release run of commit
+995b559 above; the layouts are those that it built.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +15.6 ps (SS), hold +27.5 ps (SS), +16.5 ps (TT), +10.3 ps (FF), the same in both workloads | r10, partition sign-off, func and shift |
-| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup -35.9 ps at SS on the MAC ready inputs (16 endpoints, -0.35 ns in all), +53.7 ps (TT), +102.8 ps (FF); hold +19.8 ps (SS), +11.7 ps (TT), +6.4 ps (FF); shift: setup +15.9 ps (SS), hold +3.7 ps (FF) | r10, top sign-off, func |
-| core clock, flat across the hierarchy | 800 ps | func: setup -38.0 ps (SS, MAC ready inputs), +101.8 ps (FF); hold +19.8 ps (SS), +6.4 ps (FF); shift: setup +16.0 ps (SS), +264.3 ps (FF); hold +19.8 ps (SS), +3.7 ps (FF) | r10, `make flat-timing` |
-| core skew through the hierarchy | 120 ps, flat | func 66.2 ps (SS), 44.2 ps (FF); shift 58.2 ps (SS), 38.8 ps (FF), over 112,104 registers | r10, `make flat-timing` |
-| mean clock arrival at the top's registers, from the `clk_core` pin | (reference of the port budgets) | 460.5 ps (SS), 351.1 ps (TT), 289.6 ps (FF) | r10, top sign-off, func |
-| clock skew at the top, sign-off | 120 ps | 58.2 ps; port skew 29.1 ps | r10, top sign-off |
-| MAC ready to compared grant | at most 7 cycles | 6 cycles | r10, bench `test=latency` in sign-off's bench check |
-| mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | r10, bench `test=workload` |
-| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,973 placed and routed | r10 |
-| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 28,980 routed; 556,764 placed cells and 48 SRAMs with the partitions | r10; `make targets` |
-| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,678 um2 (194.022 x 122.040 um); 248,875 um2 (819.342 x 303.750 um) | r10, sign-off goals |
-| partition utilization | 63 % | 63.0 % | r10, `make targets` |
-| SLVT share of cells | at most 35 % | partition 7.0 %, top 18.1 %, chip 7.6 % | r10, `make targets` |
-| hold buffers | under 7 % of cell area | partition 2.38 %, top 3.65 % | r10, `make targets` |
-| channels between partitions | at most 12 um | 6.474 um | r10, `make targets` |
-| clock-pin slew at TT | at most 60 ps | partition 26.4 ps, top 20.0 ps | r10, sign-off |
-| static IR drop, partition share at workload power | 0.6 % | func: VDD 0.371 %, VSS 0.345 %; shift: VDD 0.297 %, VSS 0.240 % | r10, partition sign-off |
-| static IR drop, top share at workload power | 1.8 % | func: VDD 1.288 %, VSS 1.701 % (11.90 mV); shift: VDD 0.732 %, VSS 0.966 % | r10, top sign-off |
-| static IR drop, both levels at 1.25 times the workload power | 3 % | func 2.074 % (VDD), 2.557 % (VSS); shift 1.285 %, 1.508 % | r10, `make ir-table` |
-| bump current | (for the chip's package) | func: 607.1 mA a rail, at most 26.03 mA on a VDD bump and 21.96 mA on a VSS bump; shift: 353.5 mA, at most 14.82 and 12.47 mA | r10, `make bump-current` |
-| timing models against the layout | within 10 ps | worst difference 1.0 ps (top, func, SS), 0.7 ps (TT), 0.6 ps (FF); partition at most 0.5 ps in func and shift; a stale top model differs by up to 298.2 ps and fails | r10, `make model-check` |
-| scan chains on the final netlists | every chain shifts with the group stagger | 36 chains (32 of 3,379 registers, three of 1,011, one of 1,012), all pass | r10, `make scan-sim-tropicbird_tsn`, `make scan-map-check` |
-| line and branch coverage | 90 % | partition bench 97.7 % and 95.6 %; top bench 98.3 % and 96.7 % | r10, sign-off coverage |
-| mutants caught | 85 %, 70 % of control mutants | partition 90 % and 90 %; top 86.7 % and 70 % | r10, sign-off mutants |
-| power at TT | | partition 51.5 mW (func), 29.2 mW (shift); top 425.0 mW (func), 247.5 mW (shift), the eight partitions included | r10, sign-off power |
+| core clock, partition (sign-off) | 800 ps, setup and hold >= 0 | setup +15.6 ps (SS), hold +27.5 ps (SS), +16.5 ps (TT), +10.3 ps (FF), the same in both workloads | r13, partition sign-off, func and shift |
+| core clock, top (sign-off, Liberty views of the partition) | 800 ps | func: setup +11.4 ps (SS, MAC ready input `port_ready[3]`), +85.1 ps (TT), +121.9 ps (FF); hold +11.5 ps (SS), +6.3 ps (TT), +3.9 ps (FF); shift: setup +41.6 ps (SS), hold +6.1 ps (FF) | r13, top sign-off |
+| MAC ready inputs (16 endpoints, sign-off) | 520 ps outside, 280 ps inside | worst setup +11.4 ps (SS), worst hold +3.9 ps (FF); was -35.9 ps at release 1.0 | r13, top sign-off; record r12 |
+| core clock, flat across the hierarchy | 800 ps | func: setup +3.0 ps (SS), +117.0 ps (FF); hold +14.0 ps (SS), +2.9 ps (FF); shift: setup +41.7 ps (SS), +253.2 ps (FF); hold +12.7 ps (SS), +3.2 ps (FF) | r13, `make flat-timing` |
+| core skew through the hierarchy | 120 ps, flat | func 66.4 ps (SS), 43.9 ps (FF); shift 61.1 ps (SS), 41.0 ps (FF), over 112,104 registers | r13, `make flat-timing` |
+| mean clock arrival at the top's registers, from the `clk_core` pin | (reference of the port budgets) | 464.9 ps (SS), 355.0 ps (TT), 293.1 ps (FF) | r13, top sign-off, func |
+| clock skew at the top, sign-off | 120 ps | 58.3 ps; port skew 30.9 ps | r13, top sign-off |
+| MAC ready to compared grant | at most 7 cycles | 6 cycles | r13, bench `test=latency` in sign-off's bench check |
+| mean grant gap at full load | 84.0 to 84.4 cycles | 84.00 | r13, bench `test=workload` |
+| cells per partition | ceiling 64,000 (planned 32,000) | 58,424 synthesized, 65,973 placed and routed | r13 |
+| top's own cells | ceiling 48,000 (planned 24,000) | 14,008 synthesized, 28,410 routed; 556,194 placed cells and 48 SRAMs with the partitions | r13; `make targets` |
+| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,678 um2 (194.022 x 122.040 um); 248,875 um2 (819.342 x 303.750 um) | r13, sign-off goals |
+| partition utilization | 63 % | 63.0 % | r13, `make targets` |
+| SLVT share of cells | at most 35 % | partition 7.0 %, top 19.0 %, chip 7.6 % | r13, `make targets` |
+| hold buffers | under 7 % of cell area | partition 2.38 %, top 3.10 % | r13, `make targets` |
+| channels between partitions | at most 12 um | 6.474 um | r13, `make targets` |
+| clock-pin slew at TT | at most 60 ps | partition 26.4 ps, top 20.0 ps | r13, sign-off |
+| static IR drop, partition share at workload power | 0.6 % | func: VDD 0.371 %, VSS 0.345 %; shift: VDD 0.297 %, VSS 0.240 % | r13, partition sign-off |
+| static IR drop, top share at workload power | 1.8 % | func: VDD 1.288 %, VSS 1.701 % (11.90 mV); shift: VDD 0.732 %, VSS 0.966 % | r13, top sign-off |
+| static IR drop, both levels at 1.25 times the workload power | 3 % | func 2.074 % (VDD), 2.557 % (VSS); shift 1.285 %, 1.508 % | r13, `make ir-table` |
+| bump current | (for the chip's package) | func: 607.1 mA a rail, at most 26.03 mA on a VDD bump and 21.96 mA on a VSS bump; shift: 353.5 mA, at most 14.82 and 12.47 mA | r13, `make bump-current` |
+| timing models against the layout | within 10 ps | worst difference 3.8 ps (top, func, SS), 1.2 ps (TT), 0.7 ps (FF); partition at most 0.5 ps in func and shift; a stale top model fails | r13, `make model-check` |
+| scan chains on the final netlists | every chain shifts with the group stagger | 36 chains (32 of 3,379 registers, three of 1,011, one of 1,012), all pass | r13, `make scan-sim-tropicbird_tsn`, `make scan-map-check` |
+| line and branch coverage | 90 % | partition bench 97.9 % and 95.8 %; top bench 98.4 % and 96.8 % | r13, sign-off coverage |
+| mutants caught | 85 %, 70 % of control mutants | partition 93.3 % and 95 %; top 90 % and 75 % (the release draw; a second draw at the top catches 66.7 %, record r11) | r13, sign-off mutants |
+| power at TT | | partition 51.5 mW (func), 29.2 mW (shift); top 425.0 mW (func), 247.4 mW (shift), the eight partitions included | r13, sign-off power |
+| DRC windows judged | (sign-off judges a weighted draw) | partition 210 of 260 windows over 19 draws, no marker; top: the release draw (509 windows) and seeds 1 and 2 (798 windows together), no marker | sign-off drc, release draw and `make drc-seeds-LEVEL`; record r14 |
 
 ## What is closed and what is open
 
-Closed at release 1.0:
+Closed at release 1.1:
 
 - specification, interface, integration notes, design review and test plan
   in `doc/`;
@@ -92,10 +95,9 @@ Closed at release 1.0:
   (gatesim); the four-state check after reset passes at both levels and fails
   when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
-  scripted ECO stage on the routed database;
-- the partition signed off (`SIGNOFF PASS`, `--release`) in both workloads;
-- the top's hold in both modes at every corner, its IR drop, DRC, LVS,
-  clocks, crossings and die area, each passing in sign-off;
+  scripted ECO stage on the routed database and, at the top, the port path
+  trim after it;
+- both levels signed off (`SIGNOFF PASS`, `--release`) in both workloads;
 - the hand-off views of both levels (`make views`): merged GDS, LEF with the
   top's supply pins on M9, a Liberty model for each mode and corner, netlist,
   SPEF for each corner and SDC for each mode, and the check that each model
@@ -108,23 +110,17 @@ Closed at release 1.0:
 - the project's own checks, each seen to fail on a bad input (listed in the
   test plan).
 
-Open (each stands in `signoff/pending` with its figure, or below):
+Open (`signoff/pending` is empty; each item stands below):
 
-- the top's setup at the MAC ready inputs: -35.9 ps at SS on 16 endpoints
-  (-0.35 ns in all), an item of mode func that both workload runs time, so
-  `signoff run --release` at the top ends `SIGNOFF FAIL` in both workloads
-  with slack the one failing check; flat timing reads -38.0 ps there. The
-  port budget counts from the late mean clock arrival and the capture from
-  the early one, so with about 460 ps of clock at SS the 5 % derates and the
-  hold cells that FF asks for take more than the 280 ps inside. Four
-  attempts are recorded in r09 and r10;
-- `make signoff` therefore ends `sign-off: 3 of 7 steps failed`: the top's
-  two sign-off runs, and the own checks on the sign-off results, of which
-  flat timing fails on the same paths (the other 16 own checks pass, each
-  bad-input case among them failing as it must);
-- sign-off's DRC draws a sample of windows (509 of the top's 2,542 and 52
-  of the partition's 260 in the release run), so the rest of the GDS is
-  judged only by the router's own check, which found no marker;
+- sign-off's DRC draws a sample of windows, weighted toward windows with
+  more signal wires (509 of the top's 2,542 and 52 of the partition's 260 in
+  a run). Over the release draw and 18 more seeds (`make drc-seeds-tsn_port`,
+  `make drc-windows-tsn_port`), 210 of the partition's 260 windows were
+  judged, with no marker; 48 of the 50 never drawn lie over and beside the
+  SRAMs along its south edge. At the top, seeds 1 and 2 on a build whose
+  DEF equals the release's judged 798 of 2,542 windows, and the release
+  draw 509, with no marker (record r14). The rest of the GDS is judged only by
+  the router's own check, which found no marker;
 - sign-off's rtl check at the partition rests 24 of 41,108 compare points
   on 20,000 random cycles instead of a proof (a note of its run);
 - the top's timing models are compared with its layout in func only, since
@@ -134,11 +130,15 @@ Open (each stands in `signoff/pending` with its figure, or below):
   chains;
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
-  them 128.7 ps and 482.2 ps longer than the layout at SS;
-- mutants survive: 3 of the partition's 30 and 2 of its 20 control mutants,
-  4 of the top's 30 and 6 of its 20, each named in the report excerpts, with
-  record r05 saying why the bench does not reach them; each wants a better
-  test;
+  them longer than the layout at SS;
+- mutants survive the release draw: 2 of the partition's 30 and 1 of its 20
+  control mutants, 3 of the top's 30 and 5 of its 20 (record r11 gives each
+  a test or the argument why no port shows it, and leaves 4 open). A second
+  draw (`--seed 2`) at the top catches only 20 of 30, under the bar of 26,
+  mostly in test and reset logic; the bench wants more tests there;
+- the ready inputs keep 3.9 ps of hold at FF, near the 3 ps margin that the trim
+  leaves; a layout that the flow builds differently (another seed or thread
+  count) is trimmed anew, and only this one has been signed off;
 - the bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
 
@@ -155,7 +155,7 @@ committed.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
 | `make signoff` | the release: both levels rebuilt to GDS, `signoff run --release` on each level in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
-| `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO, routed timing and GDS |
+| `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO (and at the top the port path trim), routed timing and GDS |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
 | `make bench` | the ten testbench runs in the simulator |
@@ -163,9 +163,10 @@ committed.
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
 | `make scan-map-check`, `make scan-sim-tropicbird_tsn` | the chain map against the final netlists, and the scan shift simulation through every chain (`scan-map-check-bad`, `scan-sim-broken-tsn_port` must fail) |
+| `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit e3afa13 it ended `18 passed, 0 failed` in 36 min 39 s at 8 threads, with an empty HOME; the commits after it change only documents and the tools README. On commit 6357706 it had ended the same, in 42 min 9 s beside the release run.
+CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit 995b559 it ended `18 passed, 0 failed` in 43 min 7 s at 8 threads, with an empty HOME, beside the release run; the commits after it change only documents, records, the routed picture and the report excerpt generator, none of which CI runs. On commit e055d9b, one commit earlier, it had ended `17 passed, 1 failed`: the committed chain map still counted release 1.0's hold cells, and 995b559 traced it again.
 Excerpts of the release run's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
@@ -178,7 +179,7 @@ Excerpts of the release run's sign-off reports are in
 | `constraints/` | SDC by level and mode (flow, func, shift, views) |
 | `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, and the hand-off views |
 | `scripts/` | the project's own checks and generators |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations; `signoff/pending` lists every open item |
+| `designs/`, `signoff/` | the design descriptions and sign-off configurations; `signoff/pending` would list an open sign-off item, and has none at release 1.1 |
 | `tools/` | the tool make includes, synthesis script and hooks |
 | `scan/` | the chain and group map, generated by `make scan-map` |
 | `doc/` | specification, interface, integration notes, design review, test plan, figures |
