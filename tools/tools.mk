@@ -39,7 +39,8 @@ define layout
 	@$(call layout_env,$(1),$(3)) LEVEL=$(1) STAGE=$(notdir $(basename $(2))) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
 	  -log $(BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(if $(3),_$(3)).log $(2) \
-	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(if $(3),_$(3)).log; exit 1; }
+	  > /dev/null 2>&1 || { status=$$?; tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(if $(3),_$(3)).log; \
+	  echo "$(LAYOUT_TOOL) $(notdir $(2)) on $(1) ended with status $$status; free space of $(BUILD):"; df -h $(BUILD)/ | tail -1; exit 1; }
 endef
 
 # EQUIVALENCE
