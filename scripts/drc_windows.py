@@ -2,6 +2,7 @@
 import argparse
 import collections
 import concurrent.futures
+import hashlib
 import json
 import math
 import re
@@ -22,6 +23,7 @@ TOTAL_NOTE = re.compile(r'ran on (\d+) of the die\'s (\d+) windows')
 STOCK_NOTE = re.compile(r'(\d+) markers lie in (\d+) rules')
 
 # GDS RECORDS
+BGNLIB, BGNSTR = 0x01, 0x05
 UNITS, BOUNDARY, PATH, XY, ENDEL, BOX, WIDTH = 0x03, 0x08, 0x09, 0x10, 0x11, 0x2D, 0x0F
 
 
@@ -63,6 +65,47 @@ def gds_boxes(path):
     if scale is None:
         raise Failure(f'{path} has no UNITS record')
     return [tuple(value * scale for value in box) for box in boxes]
+
+
+def gds_digests(path):
+    """SHA-256 of a GDS file as written, and with the dates of its library and
+    structures (the BGNLIB and BGNSTR records, twelve numbers each) cleared."""
+    try:
+        data = bytearray(path.read_bytes())
+    except OSError as error:
+        raise Failure(f'cannot read {path}: {error.strerror}')
+    written = hashlib.sha256(data).hexdigest()
+    at = 0
+    while at + 4 <= len(data):
+        length, kind = struct.unpack_from('>HB', data, at)
+        if length < 4:
+            break
+        if kind in (BGNLIB, BGNSTR):
+            data[at + 4:at + length] = bytes(length - 4)
+        at += length
+    if at != len(data):
+        raise Failure(f'{path} ends inside a record')
+    return written, hashlib.sha256(data).hexdigest()
+
+
+def layout_key(report, run_folder):
+    """The layout a run read: its DEF digests, and its GDS digests without dates.
+    A GDS is read from the build folder above the run folder (build/NAME for the
+    input build/NAME), and must still be the file that the run read."""
+    key = []
+    build = run_folder.resolve().parents[1]
+    for name, digest in sorted(report.get('inputs', {}).items()):
+        if name.endswith('.def'):
+            key.append(f'{name} {digest}')
+        elif name.endswith('.gds'):
+            if not name.startswith('build/'):
+                raise Failure(f'{run_folder}/report.json: GDS input {name} is not under build/')
+            written, dateless = gds_digests(build / name[len('build/'):])
+            if written != digest:
+                raise Failure(f'{build / name[len("build/"):]} is no longer the GDS that {run_folder} read'
+                              f' ({written[:12]}, the report gives {digest[:12]})')
+            key.append(f'{name} {dateless} without dates')
+    return key
 
 
 def die_area(def_path):
@@ -183,7 +226,7 @@ def read_run(folder, def_path, pool):
     seed = FOLDER_SEED.search(run_folder.name)
     layout = sorted(f'{name} {digest[:12]}' for name, digest in report.get('inputs', {}).items() if name.endswith(('.gds', '.def')))
     return {
-        'layout': layout,
+        'layout': layout, 'key': layout_key(report, run_folder),
         'folder': run_folder, 'drc': drc, 'report': report, 'check': check, 'grid': grid, 'notes': notes,
         'seed': seed.group(1) if seed else None, 'markers': markers, 'judged_rules': judged_rules,
         'windows': windows, 'drawn': drawn,
@@ -197,6 +240,7 @@ def show(run):
     print(f"  seed: {seed}")
     print(f"  verdict: {run['report'].get('verdict')}, drc {check.get('status')} in {check.get('seconds')} s")
     print(f"  layout: {', '.join(run['layout'])}")
+    print(f"  layout without GDS dates: {', '.join(entry.split()[0] + ' ' + entry.split()[1][:12] for entry in run['key'])}")
     for note in run['notes']:
         print(f'  note: {note}')
     if run['drawn'] is not None and run['drawn'] != len(run['windows']):
@@ -250,7 +294,7 @@ def main():
         draws.update(squares)
         judged |= markers
         totals.add(run['grid'].columns * run['grid'].lines)
-    if len(totals) != 1 or len({tuple(run['layout']) for run in runs}) != 1:
+    if len(totals) != 1 or len({tuple(run['key']) for run in runs}) != 1:
         print('drc_windows: the runs did not read the same layout, so their windows do not add up', file=sys.stderr)
         return 1
 
