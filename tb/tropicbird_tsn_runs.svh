@@ -280,12 +280,123 @@
     drain(8'h02);
     reg_expect(p, 'h004, 32'h5, 32'h7);
 
-    // A change more than 2^16 ns ahead stays pending
+    // A change more than 2^16 ns ahead stays pending, while ports 0 and 6 run
     base = copy_now() + 65536 + 1500;
     change_list(p, 0, base, 5200, 2);
+    refill_windows();
+    change_during_walk();
     core_cycles(3000);
     reg_expect(p, 'h004, 32'h7, 32'h7);
     reg_expect(p, 'h02C, 1000);
+  endtask
+
+  // Refilled heads at exact windows on ports 0 and 6. Each of two queues
+  // sends a head loaded at its enqueue and a refilled one, each through a
+  // window exactly 4 ns longer than its wire time, and keeps a third frame
+  // through a window 1 ns short. The second queue's third frame is short and
+  // refilled last, just before the first queue's long frame meets its window.
+  // Lengths from 85 to 120 bytes in steps of 5 sit on the rounding of the
+  // wire time. The cycle time of 2402 ns sets bit 1 of OPER_CYCLE, which the
+  // other lists leave clear. The change to an open list then lands 50 ns into
+  // a closed entry that follows an open one, so nothing may leave before it.
+  task automatic refill_windows();
+    int ports[2] = '{0, 6};
+    int first[2] = '{0, 5};
+    int second[2] = '{3, 2};
+    int lengths_first[2][3] = '{'{100, 100, 1005}, '{85, 300, 1005}};
+    int lengths_second[2][3] = '{'{64, 115, 64}, '{64, 150, 64}};
+    longint start[2];
+    longint change[2];
+    entry_t list[$];
+    entry_t open_list[$];
+    enable_ports(8'h43);
+    open_list = '{'{20'hFFFFF, 1000}};
+    foreach (ports[i]) begin
+      queue_setup(ports[i], first[i], 0, 16);
+      queue_setup(ports[i], second[i], 16, 16);
+      reg_write(ports[i], 'h010, 1);
+      for (int k = 0; k < 3; k++) begin
+        push_enqueue(ports[i], first[i], 0, lengths_first[i][k]);
+        push_enqueue(ports[i], second[i], 0, lengths_second[i][k]);
+      end
+      list.delete();
+      for (int k = 0; k < 2; k++) begin
+        list.push_back('{20'(1 << first[i]), DECISION_NS + wire_ns(lengths_first[i][k] + 20)});
+        list.push_back('{20'h00000, 100});
+      end
+      for (int k = 0; k < 2; k++) begin
+        list.push_back('{20'(1 << second[i]), DECISION_NS + wire_ns(lengths_second[i][k] + 20)});
+        list.push_back('{20'h00000, 100});
+      end
+      list.push_back('{20'(1 << first[i]), DECISION_NS + wire_ns(lengths_first[i][2] + 20) - 1});
+      list.push_back('{20'h00000, 100});
+      list.push_back('{20'(1 << second[i]), DECISION_NS + wire_ns(lengths_second[i][2] + 20) - 1});
+      list.push_back('{20'h00000, 100});
+      load_list(ports[i], 0, list);
+      load_list(ports[i], 1, open_list);
+    end
+    start[0] = copy_now() + 600;
+    start[1] = start[0] + 400;
+    foreach (ports[i]) begin
+      change_list(ports[i], 0, start[i], 2402, list.size());
+      change[i] = start[i] + 2402 + DECISION_NS + wire_ns(lengths_first[i][0] + 20) + 50;
+    end
+
+    // The open list is requested once the first has applied, for the second cycle
+    foreach (ports[i]) begin
+      reg_write(ports[i], 'h014, change[i][31:0]);
+      reg_write(ports[i], 'h018, change[i][63:32]);
+      reg_write(ports[i], 'h01C, 1000);
+      reg_write(ports[i], 'h020, 1);
+    end
+    wait_time(start[1] + 100);
+    foreach (ports[i])
+      reg_write(ports[i], 'h010, 32'h103);
+    wait_time(start[1] + 2100);
+    foreach (ports[i]) begin
+      reg_expect(ports[i], 'h02C, 2402);
+      if (model[ports[i]].fifo[first[i]].size() != 1 || model[ports[i]].fifo[second[i]].size() != 1)
+        fail($sformatf("port %0d queues %0d and %0d hold %0d and %0d frames, expected 1 each",
+                       ports[i], first[i], second[i], model[ports[i]].fifo[first[i]].size(),
+                       model[ports[i]].fifo[second[i]].size()));
+    end
+    drain(8'h41);
+  endtask
+
+  // A change requested while the walk of the running list is still under
+  // way. Queue 5 of port 6 is open through a list of one 200 ns entry and ten
+  // of 64 ns, so each walk from an entry's start runs to the horizon over
+  // about 50 entries. The request is sent as a 200 ns entry starts, so it
+  // reaches the copies while that walk runs and about 100 ns before its change
+  // time inside the entry. The new list opens only queue 2, whose frame must
+  // leave at the change.
+  task automatic change_during_walk();
+    int port = 6;
+    longint base;
+    longint entry_start;
+    longint change;
+    entry_t list[$];
+    list = '{'{20'h00020, 200}};
+    for (int i = 0; i < 10; i++)
+      list.push_back('{20'h00020, 64});
+    load_list(port, 0, list);
+    base = copy_now() + 600;
+    change_list(port, 0, base, 840, list.size());
+    wait_time(base + 100);
+    push_enqueue(port, 2, 0, 64);
+    list = '{'{20'h00004, 500}};
+    load_list(port, 1, list);
+    entry_start = base + 840 * ((copy_now() + 400 - base) / 840 + 1);
+    change = entry_start + 110;
+    reg_write(port, 'h014, change[31:0]);
+    reg_write(port, 'h018, change[63:32]);
+    reg_write(port, 'h01C, 500);
+    reg_write(port, 'h020, 1);
+    wait_time(entry_start);
+    reg_write(port, 'h010, 32'h103);
+    wait_time(change + 200);
+    if (model[port].fifo[2].size() != 0)
+      fail("port 6 queue 2 did not send at the list change");
   endtask
 
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
@@ -493,6 +604,35 @@
     reg_read(0, 'h11C, status);
     check_credit(0, 0, status);
     reg_expect(0, 'h11C, 32'h8000_0000, 32'hFFFF_0000);
+
+    // A credit stops exactly at a LO_CREDIT that is no multiple of 32. Queue 5
+    // of port 2, still shaped from above, sends from 0 with a send slope of -7
+    // and an idle slope of 0, 84 steps down to -588, just above its limit of
+    // -592. The idle slope turns to +1 while the frame is on the wire, and the
+    // next frame leaves when the credit is back at 0, in the same cycle in
+    // both copies. The model does not judge that cycle, because the copies
+    // take the send slope one cycle later than the interface specification's
+    // transmitting cycles, which moves it by one.
+    queue_setup(p, 5, 80, 16);
+    reg_write(p, 'h1AC, 0);
+    reg_write(p, 'h1B0, 32'hFF_FFF9);
+    reg_write(p, 'h1B8, 32'hFF_FDB0);
+    push_enqueue(p, 5, 0, 64);
+    wait_grants(p, 5, 1, 400);
+    model[p].judge_from = cyc + 1200;
+    reg_write(p, 'h1AC, 1);
+    push_enqueue(p, 5, 0, 64);
+    wait_grants(p, 5, 2, 1000);
+  endtask
+
+  task automatic wait_grants(input int p, input int q, input int count, input int limit);
+    int n = 0;
+    while (grant_count[p][q] < count && n < limit) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (grant_count[p][q] < count)
+      fail($sformatf("port %0d queue %0d sent %0d of %0d frames", p, q, grant_count[p][q], count));
   endtask
 
   task automatic check_credit(input int p, input int q, input logic [31:0] status);
@@ -525,6 +665,13 @@
     core_cycles(100);
     reg_expect(p, 'h400, 2, 32'hFFFF);
     reg_expect(p, 'h1DC, 4, 32'h3FF);
+
+    // A frame too long for a full queue counts as too long only
+    push_enqueue(p, 6, 0, 1523);
+    core_cycles(40);
+    reg_expect(p, 'h400, 2, 32'hFFFF);
+    reg_expect(p, 'h408, 1, 32'hFFFF);
+    reg_write(p, 'h408, 0);
     reg_write(p, 'h010, 0);
     drain(8'h08);
     reg_write(p, 'h400, 0);
@@ -696,8 +843,8 @@
     wait_quarantine(5, 0, 2000);
     reg_expect(-1, 'h008, 0, 32'h20);
     reg_read(-1, 'h040 + 20, value);
-    if (value[15:0] == 0)
-      fail("port 5 mismatch not counted");
+    if (value[15:0] != 1)
+      fail($sformatf("port 5 counted %0d differences for one bad descriptor", value[15:0]));
     reg_read(5, 'h40C, value);
     if (value[15:0] != flushed)
       fail($sformatf("port 5 flushed %0d, model held %0d", value[15:0], flushed));
@@ -758,6 +905,30 @@
     if (safety_quarantine[4])
       fail("port 4 quarantined");
     wait_quarantine(7, 1, 100);
+
+    // Double-bit error in copy B's descriptor store of port 3: the reload
+    // flushes what the queue holds, and both copies count it alike
+    enable_ports(8'h78);
+    queue_setup(3, 0, 0, 16);
+    reg_write(3, 'h010, 1);
+    for (int i = 0; i < 2; i++)
+      push_enqueue(3, 0, 0, 64);
+    core_cycles(60);
+    inject(3, 1, 0, 1);
+    for (int i = 0; i < 4; i++)
+      push_enqueue(3, 0, 0, 200 + i);
+    core_cycles(60);
+    reg_write(3, 'h010, 0);
+    wait_quarantine(3, 1);
+    flushed = model[3].flush();
+    model[3].judge_from = NEVER;
+    wait_reload(3);
+    reg_read(3, 'h40C, value);
+    if (value[15:0] != flushed)
+      fail($sformatf("port 3 flushed %0d, model held %0d", value[15:0], flushed));
+    reg_read(-1, 'h040 + 12, value);
+    if (value[15:0] != 1)
+      fail($sformatf("port 3 counted %0d differences for one bad descriptor", value[15:0]));
   endtask
 
   // REGISTER MAP
