@@ -105,6 +105,7 @@ include tools/xcheck.mk
 -include tools/model_check.mk
 -include scripts/scan_map.mk
 -include scripts/bumps.mk
+BENCH_THREADS ?= $(THREADS)
 -include tb/bench.mk
 
 # STAMPS
@@ -320,8 +321,8 @@ lock:
 
 # The testbench's own make include defines bench.
 ifeq ($(wildcard tb/bench.mk),)
-bench:
-	@echo "bench: tb/bench.mk is missing"; exit 1
+bench bench-misses:
+	@echo "$@: tb/bench.mk is missing"; exit 1
 endif
 
 # OWN CHECKS
@@ -413,7 +414,7 @@ signoff:
 
 # CI
 # From the RTL freeze, coverage runs with the bench and the mutants.
-CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) place early check-floorplan equiv \
+CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
             scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 

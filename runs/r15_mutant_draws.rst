@@ -62,7 +62,7 @@ found no input that shows them (below).
 Tests added
 -----------
 
-All in ``tb/tropicbird_tsn_runs.svh``. No run was added.
+All in ``tb/tropicbird_tsn_runs.svh``. No run was added to ``tb/runs.txt``.
 
 * ``gates``, ``refill_windows``: ports 0 and 6 each send, from two queues, a
   head loaded at its enqueue and a refilled one through windows exactly
@@ -284,6 +284,82 @@ Found on the way
   runs pass with it, and we did not look for a case in which it moves a
   grant by more than one cycle.
 
+Listed misses
+-------------
+
+Both findings now stand in the bench as runs that fail on the design, exactly
+as the interface specification states the rule. They are not runs of
+``tb/runs.txt`` or of sign-off's bench check, so the signed-off bench is
+unchanged. ``tb/misses.txt`` lists each of them with text that its failure
+lines must hold.
+
+* ``+test=test_mode_apb`` enters test mode while both resets are asserted,
+  once in shift mode and once with ``scan_en`` at 0, since the Ports section
+  holds the two pins at 0 in test mode as a whole. In each mode it drives five
+  accesses on group 0's clock, aligned by ``scan_phase`` (reads of ``ID``, of
+  port 0's ``PORT_STATUS`` and of the unmapped 0x9000, writes of ``SCRATCH``
+  and ``ID``). Each access starts 64 group 0 cycles after a reset, is held
+  for 100 group 0 cycles in its access phase and is then cut by a reset of
+  both domains. ``apb_pready`` and ``apb_pslverr`` must be 0 in every core
+  cycle from each reset on, and the first violation ends the accesses of its
+  mode. The run ends in functional mode with a read of ``ID``.
+* ``+test=shaper_cycle`` runs the limit case of ``shapers`` from reset. Queue 5
+  of port 2 sends a 64-byte frame from credit 0 with a send slope of -7, an
+  idle slope of 0 and a ``LO_CREDIT`` of -592, and then waits with an idle
+  slope of +1. The model takes the transmitting cycles e + 1 to e +
+  wire_bytes, and the second frame must be decided in the first free cycle in
+  which the model's credit is back at 0. The bench's liveness check is off
+  for that frame, so that the run fails only with both decision cycles.
+
+``make -f tb/bench.mk bench-misses BENCH_DIR=build/miss16/bench`` runs each
+listed miss on the bench binary of ``bench-build``. It passes only while each
+one still ends with ``BENCH FAIL`` and every failure line holds its listed
+text. A miss that passes, a time-out, a crash, a run without a verdict line
+and a failure line without the listed text all fail the target. Its output,
+logs in ``build/miss16/bench/misses``:
+
+.. code-block:: text
+
+   MISS test_mode_apb: still fails as listed: apb_pready is 1 in test mode with scan_en 1, group 0 cycle 8 of the access phase of the read of ID (apb_prdata 54534e01)
+   MISS shaper_cycle: still fails as listed: port 2 queue 5 decided 1 cycle late, in decision cycle 1236 against the model's 1235
+   MISSES PASS: all 2 listed misses fail as listed
+
+``test_mode_apb`` fails the same way with ``scan_en`` at 0 (``group 0 cycle 8
+of the access phase of the read of ID``, 343 cycles later). The simulator of
+``tools/sim.mk`` gives the same lines, run with that target's own command and
+file list on each of the two runs (``build/miss16/sim_misses``), because the
+target itself takes only the runs of ``tb/runs.txt``.
+
+On a scratch copy of the RTL with both pins gated by ``test_mode`` and
+``transmitting`` set in cycles e + 1 to e + wire_bytes, both runs pass in the
+simulator, and so do the ten runs of ``tb/runs.txt``
+(``build/miss16/rtl_spec``). The copy is not part of the repository. It shows
+that the two runs fail only on the findings.
+
+The target fails on bad lists (``build/miss16/bad/bad.out``). With
+``BENCH_MISSES=build/miss16/bad/misses_bad.txt``, which lists ``+test=apb``,
+``shaper_cycle`` with the text ``decided 2 cycles late`` and the real
+``test_mode_apb`` line:
+
+.. code-block:: text
+
+   MISS apb: FAIL, the run passes, so the miss is fixed and must come off the list
+   MISS shaper_cycle: FAIL, the run fails for another reason: port 2 queue 5 decided 1 cycle late, in decision cycle 1236 against the model's 1235 (listed: port 2 queue 5 decided 2 cycles late)
+   MISS test_mode_apb: still fails as listed: apb_pready is 1 in test mode with scan_en 1, group 0 cycle 8 of the access phase of the read of ID (apb_prdata 54534e01)
+   MISSES FAIL: 1 of 3 listed misses fail as listed
+   make: *** [tb/bench.mk:54: bench-misses] Error 1
+
+A run name that the bench does not know ends with ``the run fails for another
+reason: unknown test no_such_run``, and a line without expected text with
+``the line has no expected text``. With ``BENCH_BIN`` pointed at a script that
+crashes, or at one that prints a failure line but no verdict, every miss
+fails with ``the run ended with exit status 139: Segmentation fault`` or
+``the run ended without a verdict line``.
+
+The ten runs still pass in Verilator (``make -f tb/bench.mk bench
+BENCH_DIR=build/miss16/bench``) and in the simulator (``make -f tools/sim.mk
+sim SIM_DIR=build/miss16/sim SIM_THREADS=2``).
+
 Figures
 -------
 
@@ -386,8 +462,9 @@ Not run, and open
   survivors (the design is too large), and its proofs of partition 11 and 23
   ended without an answer (``mutants/proofs`` of ``port_seed2``).
 * The two findings above are left to a change of the design or of the
-  specification. Until then the bench does not test ``apb_pready`` in test
-  mode, and the ``shapers`` test does not judge its one cycle.
+  specification. Until then they are the listed misses ``test_mode_apb`` and
+  ``shaper_cycle``, which fail on the design, and the ``shapers`` test checks
+  only that both copies agree on its one cycle.
 * Sign-off's gate-level check (``gatesim``), which repeats every run on the
   synthesized and final netlists from random starts, was not run with the new
   bench.

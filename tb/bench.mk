@@ -1,6 +1,7 @@
 # TESTBENCH IN VERILATOR
 # make -f tb/bench.mk bench       builds and runs every run of tb/runs.txt
 # make -f tb/bench.mk bench-build
+# make -f tb/bench.mk bench-misses builds and runs every listed miss of tb/misses.txt
 # BENCH_RTL can point at another list of design files (one path a line).
 
 BENCH_DIR     ?= build/bench
@@ -11,7 +12,7 @@ BENCH_TB      := tb/port_model.sv tb/tropicbird_tsn_tb.sv
 BENCH_MODELS  := $(wildcard tb/models/*.sv)
 BENCH_BIN     := $(BENCH_DIR)/obj/Vtropicbird_tsn_tb
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-misses
 
 bench-build: $(BENCH_BIN)
 
@@ -37,3 +38,53 @@ bench: $(BENCH_BIN)
 	done < tb/runs.txt
 	@cat $(BENCH_DIR)/summary.txt
 	@! grep -v 'BENCH PASS' $(BENCH_DIR)/summary.txt | grep -qv '^  '
+
+# LISTED MISSES
+# Each line of BENCH_MISSES is a run's plusargs, " | ", and text that its failure
+# lines must hold. A miss holds while the run ends with BENCH FAIL and every
+# failure line holds that text. A pass, a time-out, a crash, a run without a
+# verdict or a failure of another kind fails the target, as the list is then wrong.
+BENCH_MISSES ?= tb/misses.txt
+
+bench-misses: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/misses
+	@: > $(BENCH_DIR)/misses/summary.txt
+	@while IFS= read -r line; do \
+	  case "$$line" in ''|'#'*) continue ;; esac; \
+	  args=$${line%% | *}; expect=$${line#* | }; \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/^test=//'); \
+	  if [ "$$line" = "$$args" ]; then \
+	    echo "MISS $$name: FAIL, the line has no expected text" >> $(BENCH_DIR)/misses/summary.txt; \
+	    continue; \
+	  fi; \
+	  log=$(BENCH_DIR)/misses/$$name.log; \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  failures=$$(grep -E '^BENCH FAIL [0-9.]+ ns cycle [0-9]+: ' $$log | sed 's/^BENCH FAIL [0-9.]* ns cycle [0-9]*: //'); \
+	  first=$$(echo "$$failures" | head -1); \
+	  other=$$(echo "$$failures" | grep -vF -- "$$expect" | head -1); \
+	  if [ $$status -ne 0 ]; then \
+	    echo "MISS $$name: FAIL, the run ended with exit status $$status: $$(tail -1 $$log)"; \
+	  elif grep -q '^BENCH FAIL watchdog' $$log; then \
+	    echo "MISS $$name: FAIL, timed out: $$(grep -m1 '^BENCH FAIL watchdog' $$log)"; \
+	  elif [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "MISS $$name: FAIL, the run passes, so the miss is fixed and must come off the list"; \
+	  elif [ "$$verdict" != "BENCH FAIL" ]; then \
+	    echo "MISS $$name: FAIL, the run ended without a verdict line"; \
+	  elif [ -z "$$first" ]; then \
+	    echo "MISS $$name: FAIL, the run failed with no failure line"; \
+	  elif [ -n "$$other" ]; then \
+	    echo "MISS $$name: FAIL, the run fails for another reason: $$other (listed: $$expect)"; \
+	  else \
+	    echo "MISS $$name: still fails as listed: $$first"; \
+	  fi >> $(BENCH_DIR)/misses/summary.txt; \
+	done < $(BENCH_MISSES)
+	@cat $(BENCH_DIR)/misses/summary.txt
+	@listed=$$(grep -c '^MISS' $(BENCH_DIR)/misses/summary.txt); \
+	held=$$(grep -c 'still fails as listed' $(BENCH_DIR)/misses/summary.txt); \
+	if [ $$listed -eq $$held ]; then \
+	  echo "MISSES PASS: all $$listed listed misses fail as listed"; \
+	else \
+	  echo "MISSES FAIL: $$held of $$listed listed misses fail as listed"; false; \
+	fi

@@ -610,9 +610,10 @@
     // and an idle slope of 0, 84 steps down to -588, just above its limit of
     // -592. The idle slope turns to +1 while the frame is on the wire, and the
     // next frame leaves when the credit is back at 0, in the same cycle in
-    // both copies. The model does not judge that cycle, because the copies
-    // take the send slope one cycle later than the interface specification's
-    // transmitting cycles, which moves it by one.
+    // both copies. The model does not judge that cycle here, because the
+    // copies take the send slope one cycle later than the interface
+    // specification's transmitting cycles, which moves it by one. The run
+    // shaper_cycle judges it and is a listed miss.
     queue_setup(p, 5, 80, 16);
     reg_write(p, 'h1AC, 0);
     reg_write(p, 'h1B0, 32'hFF_FFF9);
@@ -641,6 +642,73 @@
     int seen = int'(signed'(status[31:16]));
     if (seen < low || seen > high)
       fail($sformatf("port %0d queue %0d credit reads %0d (x256), model %0d..%0d", p, q, seen, low, high));
+  endtask
+
+  // SHAPED GRANT TO THE CYCLE
+  // The limit case of run_shapers from reset. Queue 5 of port 2 sends a
+  // 64-byte frame from credit 0 with a send slope of -7 and an idle slope of
+  // 0, so its 84 transmitting cycles take the credit to -588. The idle slope
+  // turns to +1 while the frame is on the wire, and the next frame must be
+  // decided in the first cycle whose credit is back at 0.
+  task automatic run_shaper_cycle();
+    int p = 2;
+    int q = 5;
+    int n = 0;
+    longint first_end;
+    longint model_cycle = -1;
+    longint design_cycle;
+    start_up();
+    apb_fast(1);
+    queue_setup(p, q, 0, 16, 1, 0);
+    reg_write(p, 'h1B0, 32'hFF_FFF9);    // -7
+    reg_write(p, 'h1B8, 32'hFF_FDB0);    // -592
+    enable_ports(8'h04);
+    push_enqueue(p, q, 0, 64);
+    wait_grants(p, q, 1, 400);
+    first_end = model[p].last_eval + model[p].last_wire;
+    reg_write(p, 'h1AC, 1);
+    push_enqueue(p, q, 0, 64);
+
+    // Model decision cycle
+    // The gates are open, the MAC is always ready and the next head is queued
+    // about 600 cycles ahead, so the model decides in the first free cycle
+    // whose credit is not negative. The bench's own liveness check is off
+    // here, so that a late decision fails only with the cycles below. A
+    // cycle's credit stays in the model after its grant removes the head.
+    liveness = 0;
+    while (grant_count[p][q] < 2 && n < 2000) begin
+      longint e;
+      @(posedge clk_core);
+      n++;
+      e = cyc - DECISION_TO_PIN;
+      if (model_cycle >= 0 || e < first_end)
+        continue;
+      if (model[p].cmin[q] >= 0)
+        model_cycle = e;
+      else if (model[p].cmax[q] >= 0) begin
+        fail($sformatf("port %0d queue %0d model credit not exact in cycle %0d (%0d..%0d)",
+                       p, q, e, model[p].cmin[q], model[p].cmax[q]));
+        break;
+      end
+    end
+    liveness = 1;
+
+    if (grant_count[p][q] < 2) begin
+      fail($sformatf("port %0d queue %0d sent %0d of 2 frames", p, q, grant_count[p][q]));
+      return;
+    end
+    design_cycle = model[p].last_eval;
+    if (model_cycle < 0) begin
+      fail($sformatf("port %0d queue %0d decided in cycle %0d, before the model's credit reached 0",
+                     p, q, design_cycle));
+    end
+    else if (design_cycle != model_cycle) begin
+      longint offset = design_cycle > model_cycle ? design_cycle - model_cycle : model_cycle - design_cycle;
+      string cycles = offset == 1 ? "cycle" : "cycles";
+      string side = design_cycle > model_cycle ? "late" : "early";
+      fail($sformatf("port %0d queue %0d decided %0d %s %s, in decision cycle %0d against the model's %0d",
+                     p, q, offset, cycles, side, design_cycle, model_cycle));
+    end
   endtask
 
   // QUEUES
@@ -1281,4 +1349,116 @@
     core_cycles(20);
     if (scan_phase !== 1'b0)
       fail("scan_phase high outside test mode");
+  endtask
+
+  // APB IN TEST MODE
+  // apb_pready and apb_pslverr must stay 0 in test mode, in shift and with
+  // scan_en at 0. The APB domain then runs on group 0's clock, so each access
+  // is driven in the cycle after a group 0 edge, which scan_phase marks. An
+  // access that never ends is cut by a reset of both domains. The first
+  // violation ends the accesses of its mode.
+  localparam int TEST_APB_HOLD = 100;      // group 0 cycles in the access phase
+  localparam int TEST_APB_RELINK = 64;     // group 0 cycles from the reset to an access
+
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    string       name;
+  } test_access_t;
+
+  task automatic test_mode_reset(input bit test, input bit shift);
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    reset_active = 1;
+    #20;
+    apb_psel = 0;
+    apb_penable = 0;
+    test_mode = test;
+    scan_en = shift;
+    #20;
+    @(negedge clk_core);
+    rst_apb_n = 1;
+    rst_core_n = 1;
+  endtask
+
+  // Waits one core cycle and reports the first pin that is not 0
+  task automatic test_apb_cycle(input string where, output bit seen);
+    @(negedge clk_core);
+    seen = 1;
+    if (apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b in test mode with scan_en %0b, %s (apb_prdata %h)", apb_pready,
+                     scan_en, where, apb_prdata));
+    else if (apb_pslverr !== 1'b0)
+      fail($sformatf("apb_pslverr is %b in test mode with scan_en %0b, %s", apb_pslverr, scan_en, where));
+    else
+      seen = 0;
+  endtask
+
+  // Waits until the cycle that follows a group 0 edge
+  task automatic test_apb_group0(input string where, output bit seen);
+    int n = 0;
+    do begin
+      test_apb_cycle(where, seen);
+      n++;
+    end while (!seen && scan_phase !== 1'b1 && n < 8);
+    if (!seen && scan_phase !== 1'b1) begin
+      fail("scan_phase stayed low for 8 cycles in test mode");
+      seen = 1;
+    end
+  endtask
+
+  task automatic run_test_mode_apb();
+    test_access_t accesses[$];
+    accesses = '{'{0, 16'h0000, "read of ID"},
+                 '{1, 16'h00E0, "write of SCRATCH"},
+                 '{0, 16'h1004, "read of port 0 PORT_STATUS"},
+                 '{0, 16'h9000, "read of unmapped 9000"},
+                 '{1, 16'h0000, "write of ID"}};
+
+    for (int shift = 1; shift >= 0; shift--) begin
+      bit seen = 0;
+      test_mode_reset(1, shift);
+      foreach (accesses[i]) begin
+        for (int k = 0; k < 4 * TEST_APB_RELINK && !seen; k++)
+          test_apb_cycle($sformatf("core cycle %0d after the reset before the %s", k + 1, accesses[i].name),
+                         seen);
+        if (!seen)
+          test_apb_group0($sformatf("before the %s", accesses[i].name), seen);
+        if (seen)
+          break;
+
+        // Setup phase for one group 0 cycle
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = accesses[i].write;
+        apb_paddr = accesses[i].addr;
+        apb_pwdata = 32'h5A5A_0F0F;
+        apb_pstrb = accesses[i].write ? 4'hF : 4'h0;
+        apb_pprot = 3'($urandom);
+        test_apb_group0($sformatf("in the setup phase of the %s", accesses[i].name), seen);
+        if (seen)
+          break;
+
+        // Access phase, held as the access never ends
+        apb_penable = 1;
+        for (int k = 0; k < 4 * TEST_APB_HOLD && !seen; k++)
+          test_apb_cycle($sformatf("group 0 cycle %0d of the access phase of the %s", k / 4 + 1,
+                                   accesses[i].name), seen);
+        if (seen)
+          break;
+        test_mode_reset(1, shift);
+      end
+    end
+
+    // Functional mode again, where the same master completes an access
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    #20;
+    apb_psel = 0;
+    apb_penable = 0;
+    test_mode = 0;
+    scan_en = 0;
+    start_up();
+    apb_fast(1);
+    reg_expect(-1, 'h000, 32'h54534E01);
   endtask

@@ -736,6 +736,8 @@ module tropicbird_tsn_tb;
       "apb":      run_apb();
       "resets":   run_resets();
       "shift":    run_shift();
+      "shaper_cycle":  run_shaper_cycle();
+      "test_mode_apb": run_test_mode_apb();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
