@@ -116,6 +116,31 @@ specified 10 ns.
      - 13, 23
      -
 
+Two more runs check rules of the interface specification that the design
+does not meet at release 1.1 (record r15). They are listed misses in
+``tb/misses.txt``, outside the ten runs and sign-off's bench check, and
+``make bench-misses`` fails as soon as one of them passes or fails for
+another reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - Drives and checks
+     - Fails on the design with
+   * - ``test_mode_apb``
+     - Test mode entered under both resets, with ``scan_en`` at 1 and then at
+       0. Five APB accesses on group 0's clock in each, each cut by a reset
+       of both domains. ``apb_pready`` and ``apb_pslverr`` must stay 0.
+     - ``apb_pready`` high in the eighth group 0 cycle of a read of ``ID``
+   * - ``shaper_cycle``
+     - A shaped queue sends from credit 0 down to a ``LO_CREDIT`` that is no
+       multiple of 32, then waits. Its next frame must be decided in the
+       first free cycle in which the model's credit, with the transmitting
+       cycles e + 1 to e + wire_bytes, is back at 0.
+     - the decision one cycle after the model's
+
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
 phase, ``scan_phase`` and the held outputs, and not the chains.
@@ -224,6 +249,12 @@ Own checks
        wrapper, and fails on a difference of over 10 ps. It must also fail on
        a top model written from the database before routing.
      - ``make signoff``
+   * - listed misses
+     - Runs each listed miss of ``tb/misses.txt`` and holds it to its
+       listed failure. A run that passes, fails otherwise, times out,
+       crashes or ends without a verdict fails the check. It failed on a list
+       that named a passing run and on a wrong failure text.
+     - CI
    * - bump currents
      - Takes the current of every supply bump from the top's static IR
        solution of each workload, and fails unless each rail's total equals
@@ -261,6 +292,14 @@ Not covered yet
   Four stay open: the partition's ``track`` during a position calculation,
   the top's ``apb_pslverr`` in wait states, which the interface leaves free,
   and two timing cases of the gate executor. The partition's ``next_ok``
-  mutant is caught only through a shift of timing in ``steps``. With another
-  draw (``--seed 2``) the top catches only 20 of its 30, below the bar of
-  26, with survivors mostly in the test and reset paths.
+  mutant is caught only through a shift of timing in ``steps``.
+* With a second draw (``--seed 2``, record r15) the partition catches 28 of
+  30 and 20 of 20, and the top 22 of 30, below the bar of 26, and 19 of 20.
+  Of the top's eight survivors six are argued to change no output, one (an
+  APB answer in test mode) shows only where the design departs from the
+  specification, and one stays open.
+* The design departs from the interface specification in two places, each
+  a listed miss above: an APB access in test mode is answered, and a shaped
+  queue's transmitting cycles run one cycle later than specified. The
+  ``shapers`` run therefore checks only that both copies agree on that
+  cycle.
