@@ -466,7 +466,11 @@ Not run, and open
   ``shaper_cycle``, which fail on the design, and the ``shapers`` test checks
   only that both copies agree on its one cycle.
 * Sign-off's gate-level check (``gatesim``), which repeats every run on the
-  synthesized and final netlists from random starts, was not run with the new
-  bench.
+  synthesized and final netlists from random starts, ran afterwards with the
+  final bench (whose ten runs it repeats, the listed misses not among
+  them) on release 1.1's netlists:
+  ``signoff run signoff/LEVEL.toml -D workload=func --only gatesim -j 4
+  --out build/gatesim16/LEVEL`` passed 20 of 20 items at both levels (253 s
+  at the top, 1,220 s at the partition).
 * Only the ``func`` variants were run. The ``shift`` variants differ only in
   their power workload, not in the bench or the mutants.

@@ -48,6 +48,38 @@ now pass with +11.4 ps at SS and +3.9 ps of hold at FF. What the release
 contains, and what chip integration needs, is in the integration notes,
 [doc/integration.rst](doc/integration.rst).
 
+## Since release 1.1
+
+The design, the layouts and the sign-off runs are those of release 1.1. The
+commits after it change the testbench, the DRC window count, CI and the
+documents:
+
+- the bench has tests for the survivors of a second mutant draw
+  (`--seed 2`, record r15). The partition's second draw now passes both bars,
+  and the top's catches 22 of 30, still under its bar of 26. With the new
+  bench, CI's sign-off checks on commit 8a24104 pass at both levels on the
+  default draw: partition 28 of 30 and 19 of 20 mutants, coverage 98.0 % of
+  lines and 96.0 % of branches; top 27 of 30 and 15 of 20, 98.5 % and
+  97.0 %. Sign-off's gate-level check (`--only gatesim`, func) passes 20 of
+  20 items at both levels on the release's netlists with the new bench;
+- testing the bench against mutants found two places where the design departs
+  from the interface specification. An APB access in test mode is answered,
+  where the specification holds `apb_pready` and `apb_pslverr` at 0, and a
+  shaped queue's transmitting cycles run one cycle later than specified. Each
+  stands in the bench as a run that fails on the design (`test_mode_apb`,
+  `shaper_cycle`), listed in `tb/misses.txt`, and `make bench-misses` in CI
+  fails if either passes or fails for another reason. A design change is left
+  to the next release; the integration notes tell chip integration what to
+  avoid;
+- four more draws of sign-off's DRC at the top (seeds 3 to 6) on a build whose
+  DEF equals the release's, and the window count now adds GDS files that
+  differ only in their dates, so the release draw counts with the seeds:
+  1,664 of the top's 2,542 windows judged, with no marker (record r14);
+- CI shows the build folder's free space, and a failed layout stage its exit
+  status. CI on the last commit of release 1.1's documents (2829b7a) ended
+  with exit 1 after 1,527 s, its top ECO log cut off in mid-line with no
+  message; the same commit passed on a clean clone here (18 passed, 2,575 s).
+
 ## Targets and results
 
 Each row names the run that measured it. "r13" is the release run of commit
@@ -79,9 +111,10 @@ Each row names the run that measured it. "r13" is the release run of commit
 | timing models against the layout | within 10 ps | worst difference 3.8 ps (top, func, SS), 1.2 ps (TT), 0.7 ps (FF); partition at most 0.5 ps in func and shift; a stale top model fails | r13, `make model-check` |
 | scan chains on the final netlists | every chain shifts with the group stagger | 36 chains (32 of 3,379 registers, three of 1,011, one of 1,012), all pass | r13, `make scan-sim-tropicbird_tsn`, `make scan-map-check` |
 | line and branch coverage | 90 % | partition bench 97.9 % and 95.8 %; top bench 98.4 % and 96.8 % | r13, sign-off coverage |
-| mutants caught | 85 %, 70 % of control mutants | partition 93.3 % and 95 %; top 90 % and 75 % (the release draw; a second draw at the top catches 66.7 %, record r11) | r13, sign-off mutants |
+| mutants caught | 85 %, 70 % of control mutants | partition 93.3 % and 95 %; top 90 % and 75 % (the release draw) | r13, sign-off mutants |
+| mutants caught, second draw (`--seed 2`), bench after the release | 85 %, 70 % | partition 93.3 % and 100 %; top 73.3 % and 95 %, under the first bar (the release draw unchanged with this bench) | r15, sign-off mutants |
 | power at TT | | partition 51.5 mW (func), 29.2 mW (shift); top 425.0 mW (func), 247.4 mW (shift), the eight partitions included | r13, sign-off power |
-| DRC windows judged | (sign-off judges a weighted draw) | partition 210 of 260 windows over 19 draws, no marker; top: the release draw (509 windows) and seeds 1 and 2 (798 windows together), no marker | sign-off drc, release draw and `make drc-seeds-LEVEL`; record r14 |
+| DRC windows judged | (sign-off judges a weighted draw) | partition 210 of 260 windows over 19 draws, no marker; top 1,664 of 2,542 over 7 draws (the release draw and seeds 1 to 6), no marker | sign-off drc, release draw and `make drc-seeds-LEVEL`; record r14 |
 
 ## What is closed and what is open
 
@@ -117,10 +150,11 @@ Open (`signoff/pending` is empty; each item stands below):
   a run). Over the release draw and 18 more seeds (`make drc-seeds-tsn_port`,
   `make drc-windows-tsn_port`), 210 of the partition's 260 windows were
   judged, with no marker; 48 of the 50 never drawn lie over and beside the
-  SRAMs along its south edge. At the top, seeds 1 and 2 on a build whose
-  DEF equals the release's judged 798 of 2,542 windows, and the release
-  draw 509, with no marker (record r14). The rest of the GDS is judged only by
-  the router's own check, which found no marker;
+  SRAMs along its south edge. At the top, the release draw and seeds 1 to 6
+  on a build whose DEF equals the release's judged 1,664 of 2,542 windows,
+  with no marker (record r14); the 878 never drawn lie scattered over the
+  partitions. The rest of the GDS is judged only by the router's own check,
+  which found no marker;
 - sign-off's rtl check at the partition rests 24 of 41,108 compare points
   on 20,000 random cycles instead of a proof (a note of its run);
 - the top's timing models are compared with its layout in func only, since
@@ -134,8 +168,16 @@ Open (`signoff/pending` is empty; each item stands below):
 - mutants survive the release draw: 2 of the partition's 30 and 1 of its 20
   control mutants, 3 of the top's 30 and 5 of its 20 (record r11 gives each
   a test or the argument why no port shows it, and leaves 4 open). A second
-  draw (`--seed 2`) at the top catches only 20 of 30, under the bar of 26,
-  mostly in test and reset logic; the bench wants more tests there;
+  draw (`--seed 2`) at the top catches 22 of 30 with the bench after the
+  release, under the bar of 26; record r15 argues six survivors to change no
+  output and leaves one open, and one shows only through the first departure
+  below;
+- the design departs from the interface specification in two places, each a
+  listed miss of the bench (record r15): an APB access in test mode is
+  answered (`apb_pready` high, read data), and a shaped queue's transmitting
+  cycles, and with them its next decision, come one cycle later than
+  specified. Both need a change of the RTL, and so new layouts and a new
+  sign-off;
 - the ready inputs keep 3.9 ps of hold at FF, near the 3 ps margin that the trim
   leaves; a layout that the flow builds differently (another seed or thread
   count) is trimmed anew, and only this one has been signed off;
@@ -153,12 +195,13 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the listed misses of the bench, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
 | `make signoff` | the release: both levels rebuilt to GDS, `signoff run --release` on each level in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
 | `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO (and at the top the port path trim), routed timing and GDS |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
 | `make bench` | the ten testbench runs in the simulator |
+| `make bench-misses` | the listed misses of `tb/misses.txt`, each of which must still fail as listed |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
@@ -166,7 +209,7 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses and calls `make ci`. On a clean clone of commit 995b559 it ended `18 passed, 0 failed` in 43 min 7 s at 8 threads, with an empty HOME, beside the release run; the commits after it change only documents, records, the routed picture and the report excerpt generator, none of which CI runs. On commit e055d9b, one commit earlier, it had ended `17 passed, 1 failed`: the committed chain map still counted release 1.0's hold cells, and 995b559 traced it again.
+CI is `.ci/run`, which installs what it uses, shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit 8a24104 it ended `19 passed, 0 failed` in 49 min 4 s at 8 threads, with an empty HOME, beside a DRC run; the commits after it change only documents and records, none of which CI runs. Release 1.1's commit 995b559 had passed with `18 passed, 0 failed` (43 min 7 s) before `bench-misses` joined the steps.
 Excerpts of the release run's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
 
