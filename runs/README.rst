@@ -219,3 +219,23 @@ before and after.
      - 0 (509 windows)
      - 3,597
      - 28,410
+   * - DRC over more windows (release draw and seeds 1 to 18)
+     - tsn_port
+     - sign-off DRC (release 1.1 layout)
+     -
+     -
+     -
+     -
+     - 0 (210 of 260 windows)
+     - 10,211
+     - 65,973
+   * - DRC over more windows (release draw and seeds 1 to 6)
+     - tropicbird_tsn
+     - sign-off DRC (release 1.1 layout)
+     -
+     -
+     -
+     -
+     - 0 (1,664 of 2,542 windows)
+     - 3,597
+     - 28,410
