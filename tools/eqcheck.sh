@@ -36,7 +36,11 @@ text = text[:head.start(1)] + ', '.join(ports) + text[head.end(1):]
 text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;', r'wire\1 scan_out;', text)
 open(target, 'w').write(text)
 EOF
-cp -r "$root/$EQ_STAGES" "$run/in/stages"
+case $EQ_STAGES in
+  /*) stages=$EQ_STAGES ;;
+  *) stages=$root/$EQ_STAGES ;;
+esac
+cp -r "$stages" "$run/in/stages"
 
 # JOB
 libs=$(printf "'%s', " $EQ_LIBS)

@@ -12,12 +12,13 @@ SIGNOFF_HOME     ?= /opt/signoff
 tool_versions = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1); $(shell $(LAYOUT_TOOL) --version 2>/dev/null | tail -1)
 
 # SYNTHESIS
-# $(call synthesize,LEVEL): netlist, stages and hints under build/LEVEL/synth
+# $(call synthesize,LEVEL[,FOLDER,FILES]): netlist, stages and hints under
+# FOLDER/LEVEL/synth (build/LEVEL/synth from the RTL by default)
 define synthesize
 	@SYNTH_TOP=$(1) \
-	SYNTH_OUT=$(BUILD)/$(1)/synth \
-	SYNTH_REPORTS=$(BUILD)/$(1)/reports \
-	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_OUT=$(or $(2),$(BUILD))/$(1)/synth \
+	SYNTH_REPORTS=$(or $(2),$(BUILD))/$(1)/reports \
+	SYNTH_FILES="$(or $(3),$(RTL_FILES))" \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
 	SYNTH_BLACKBOX="$(BLACKBOX_$(1))" \
 	SYNTH_KEEP="$(KEEP_$(1))" \
@@ -26,8 +27,8 @@ define synthesize
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	THREADS=$(THREADS) \
-	$(SYNTH_TOOL) --run-record $(BUILD)/$(1)/logs/synth.run.json tools/synth.tcl \
-	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	$(SYNTH_TOOL) --run-record $(or $(2),$(BUILD))/$(1)/logs/synth.run.json tools/synth.tcl \
+	  > $(or $(2),$(BUILD))/$(1)/logs/synth.log 2>&1 || { tail -20 $(or $(2),$(BUILD))/$(1)/logs/synth.log; exit 1; }
 endef
 
 # LAYOUT
@@ -44,12 +45,14 @@ define layout
 endef
 
 # EQUIVALENCE
-# $(call prove,LEVEL,NETLIST): the netlist against the RTL, in build/LEVEL/equiv
+# $(call prove,LEVEL,NETLIST[,FOLDER,FILES]): the netlist against the RTL, in
+# build/LEVEL/equiv, with the stages of the synthesis in FOLDER (build by
+# default) as hints
 define prove
-	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(BUILD)/$(1)/equiv \
-	EQ_FILES="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
+	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(or $(3),$(BUILD))/$(1)/equiv \
+	EQ_FILES="$(or $(4),$(RTL_FILES))" EQ_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
 	EQ_BLACKBOX="$(BLACKBOX_$(1))" EQ_CLOCKS="$(CLOCKS_$(1))" \
-	EQ_STAGES=$(BUILD)/$(1)/synth/stages EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
+	EQ_STAGES=$(or $(3),$(BUILD))/$(1)/synth/stages EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
 	tools/eqcheck.sh
 endef
 
