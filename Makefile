@@ -8,7 +8,7 @@ selected = $(if $(LEVEL),$(LEVEL),$(LEVELS))
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place timing abstract cts groute route gds early check-floorplan equiv pictures bench lock ci FORCE
+.PHONY: all synth floorplan pdn scan place timing abstract cts groute route fix gds early check-floorplan equiv pictures bench lock ci FORCE
 FORCE:
 
 # KIT
@@ -64,12 +64,14 @@ LAYOUT_LIBS_tropicbird_tsn_fast    := $(VIEWS)/tsn_port_fast.lib
 LAYOUT_NEEDS_tropicbird_tsn := $(BUILD)/tsn_port/stamps/abstract.done
 GDS_NEEDS_tropicbird_tsn    := $(BUILD)/tsn_port/stamps/gds.done
 
-# The last layout stage of each level: the top trims its port paths after
-# the routed ECO.
-FINAL_tsn_port          := eco
-FINAL_tropicbird_tsn    := trim
-FINAL_DB_tsn_port       := 8_eco
-FINAL_DB_tropicbird_tsn := 9_trim
+# The last layout stage of each level. Release 1.2 is release 1.1's layout of
+# each level (base/) with the functional ECO of flow/patch_LEVEL.tcl. From
+# the RTL, the flow's last stages are the partition's routed ECO and the
+# top's port path trim after it.
+FINAL_tsn_port          := fix
+FINAL_tropicbird_tsn    := fix
+FINAL_DB_tsn_port       := 9_fix
+FINAL_DB_tropicbird_tsn := 10_fix
 
 # $(call layout_libs,LEVEL,CORNER): a partition's view of that corner, where
 # the level has one. A session with both corners loaded would otherwise time
@@ -81,7 +83,7 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THRE
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(LAYOUT_LEFS_$(1))" \
 	CORNER=$(or $(2),slow) LIB_FILES="$(LIBS_$(or $(2),slow)) $(call layout_libs,$(1),$(or $(2),slow))" \
 	LIB_FILES_slow="$(LIBS_slow) $(call layout_libs,$(1),slow)" LIB_FILES_fast="$(LIBS_fast) $(call layout_libs,$(1),fast)" \
-	SDC=$(FLOW_SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v
+	SDC=$(FLOW_SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v FINAL_DB=$(FINAL_DB_$(1))
 
 # PICTURES
 # The placed DEF drawn by OpenROAD's viewer without a display.
@@ -198,6 +200,64 @@ $(foreach lvl,$(LEVELS),$(eval $(call routing,$(lvl))))
 # of its own, which writes the top's final DEF and netlist again.
 $(eval $(call stage,tropicbird_tsn,trim,$(BUILD)/tropicbird_tsn/8_eco.odb $(FLOW_SDC_tropicbird_tsn),$(BUILD)/tropicbird_tsn/stamps/eco.done))
 
+# FUNCTIONAL ECO
+# Each level's released layout is kept compressed in base/, with the digest
+# of the DEF that release 1.1's run built (scripts/base_layouts.sh wrote
+# them). The patch starts from that DEF, once its digest matches.
+$(BUILD)/%/base.def: base/%.def.xz base/SHA256SUMS
+	@mkdir -p $(@D)
+	@xz -dc $< > $@.new
+	@want=$$(awk '$$2 == "$*.def" {print $$1}' base/SHA256SUMS); got=$$(sha256sum $@.new | cut -d' ' -f1); \
+	  if [ -z "$$want" ] || [ "$$want" != "$$got" ]; then \
+	    echo "$@: digest $$got, base/SHA256SUMS has '$$want'"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+	@echo "$*: base layout $$(sha256sum $@ | cut -c1-8), as release 1.1 built it"
+
+# ECO SOURCES
+# The RTL, testbench and design files with the patches of eco/ applied, in a
+# copy whose design files name the copy. The checkout keeps release 1.1's.
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_DIR)/stamps/src.hash: FORCE
+	$(call hash,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.* tb/models/*.sv designs/*.json),)
+
+$(ECO_DIR)/stamps/src.done: $(ECO_DIR)/stamps/src.hash
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb designs $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"tb"#"$(ECO_SRC)/tb"#' $(ECO_SRC)/designs/*.json
+	@echo "== eco sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	@touch $@
+
+.PHONY: eco-src eco-synth equiv-fix
+eco-src: $(ECO_DIR)/stamps/src.done
+
+# Synthesis of the changed RTL, which sign-off's equivalence check compares
+# with each ECO'd netlist
+define eco_level
+$(ECO_DIR)/$(1)/stamps/synth.hash: FORCE $(ECO_DIR)/stamps/src.done
+	$$(call hash,$(ECO_RTL_FILES) $(FLOW_SDC_$(1)) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(MACRO_LIBS_$(1)) $(KEEP_$(1)) $(BLACKBOX_$(1)))
+
+$(ECO_DIR)/$(1)/stamps/synth.done: $(ECO_DIR)/$(1)/stamps/synth.hash
+	@echo "== $(1) synthesis of the changed RTL"
+	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports
+	$$(call synthesize,$(1),$(ECO_DIR),$(ECO_RTL_FILES))
+	@touch $$@
+
+equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(ECO_DIR)/$(1)/stamps/synth.done
+	@echo "== $(1): the ECO'd netlist against the changed RTL"
+	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES))
+endef
+$(foreach lvl,$(LEVELS),$(eval $(call eco_level,$(lvl))))
+eco-synth: $(foreach lvl,$(selected),$(ECO_DIR)/$(lvl)/stamps/synth.done)
+equiv-fix: $(foreach lvl,$(selected),equiv-fix-$(lvl))
+
+$(eval $(call stage,tsn_port,fix,$(BUILD)/tsn_port/base.def flow/patch_tsn_port.tcl $(FLOW_SDC_tsn_port),$(BUILD)/tsn_port/base.def))
+$(eval $(call stage,tropicbird_tsn,fix,$(BUILD)/tropicbird_tsn/base.def flow/patch_tropicbird_tsn.tcl $(FLOW_SDC_tropicbird_tsn) $(VIEWS)/tsn_port.lef $(VIEWS)/tsn_port_slow.lib $(VIEWS)/tsn_port_fast.lib,$(BUILD)/tropicbird_tsn/base.def $(BUILD)/tsn_port/stamps/abstract.done))
+
 # GDS
 # The routed DEF and the kit's cell layouts merged by KLayout, with the
 # platform's layer map. Cells stay instances.
@@ -217,8 +277,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # each written in a session that has that corner's libraries alone.
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/eco.done
-	$(call hash,$(BUILD)/tsn_port/8_eco.odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
+$(BUILD)/tsn_port/stamps/abstract.hash: FORCE $(BUILD)/tsn_port/stamps/$(FINAL_tsn_port).done
+	$(call hash,$(BUILD)/tsn_port/$(FINAL_DB_tsn_port).odb $(FLOW_SDC_tsn_port) $(VIEW_SDC_tsn_port) flow/setup.tcl flow/tsn_port.tcl flow/abstract.tcl $(LAYOUT_SETTINGS),$(VIEW_CORNERS) $(PLATFORM_DIR))
 
 $(BUILD)/tsn_port/stamps/abstract.done: $(BUILD)/tsn_port/stamps/abstract.hash
 	@echo "== tsn_port abstract"
@@ -239,7 +299,8 @@ timing:    $(call stamps,report_timing)
 abstract:  $(BUILD)/tsn_port/stamps/abstract.done
 cts:       $(call stamps,cts)
 groute:    $(call stamps,groute)
-route:     $(call stamps,route) $(call stamps,eco) $(foreach lvl,$(selected),$(BUILD)/$(lvl)/stamps/$(FINAL_$(lvl)).done) $(call stamps,report_route)
+route:     $(call stamps,route) $(call stamps,eco) $(if $(filter tropicbird_tsn,$(selected)),$(BUILD)/tropicbird_tsn/stamps/trim.done)
+fix:       $(call stamps,fix) $(call stamps,report_route)
 gds:       $(call stamps,gds)
 pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png $(BUILD)/$(lvl)/reports/$(lvl)_routed.png)
 
@@ -346,7 +407,7 @@ targets-bad:
 	@tests/targets_bad.sh
 
 # The top's supply bumps for sign-off, on its routed M9 and M8 straps
-bumps: $(BUILD)/tropicbird_tsn/stamps/trim.done scripts/bump_sources.py
+bumps: $(BUILD)/tropicbird_tsn/stamps/$(FINAL_tropicbird_tsn).done scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(BUILD)/tropicbird_tsn/final.def signoff/tropicbird_tsn_bumps.toml
 
 # Static IR of each level and workload from the four sign-off runs, and their
@@ -381,8 +442,12 @@ LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map
 SIGNED_CHECKS := ir-table bump-current bump-current-bad flat-timing flat-timing-bad model-check model-check-stale
 OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 
+# Release 1.2 is signed off with each level's ECO configuration.
+SIGNOFF_CONFIG_tsn_port       := signoff/tsn_port_eco.toml
+SIGNOFF_CONFIG_tropicbird_tsn := signoff/tropicbird_tsn_eco.toml
+
 signoff-run-%:
-	signoff run signoff/$(word 1,$(subst ., ,$*)).toml -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_$(word 1,$(subst ., ,$*))) -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -395,7 +460,7 @@ own-checks:
 	test $$failed -eq 0
 
 signoff:
-	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps LEVEL=
+	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps eco-src eco-synth LEVEL=
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(BUILD)/signoff/layout_checks.log 2>&1 & \
 	checks=$$!; failed=0; \
@@ -419,11 +484,11 @@ CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses place e
             scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 
 # A level through detailed routing, its routed timing and its GDS
-layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
-	@cat $(BUILD)/$*/reports/route_summary.txt $(BUILD)/$*/reports/eco_summary.txt $(wildcard $(BUILD)/$*/reports/trim_summary.txt)
+layout-%: $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
+	@cat $(BUILD)/$*/reports/fix_summary.txt
 
-ci-signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_ci/$*
+ci-signoff-%: $(ECO_DIR)/stamps/src.done
+	signoff run $(SIGNOFF_CONFIG_$*) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_ci/$*
 
 ci:
 	@passed=0; failed=0; \

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The routed partition, extracted as sign-off extracts it, so that the
 # models carry the clock tree delays that the top's tree balances against.
-load_stage 8_eco
+load_stage $::env(FINAL_DB)
 set corner $::env(CORNER)
 set open_extraction 1
 extract_wires abstract_$corner

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # as the sign-off timing reads it.
 # The constraints are read after extraction, so that the port budgets count
 # from the mean clock arrival over the extracted tree.
-load_stage [expr {[info exists final_stage] ? $final_stage : "8_eco"}]
+load_stage $::env(FINAL_DB)
 set corner $::env(CORNER)
 extract_wires route_$corner
 set_up_tree_timing
