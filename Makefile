@@ -247,12 +247,20 @@ $(ECO_DIR)/$(1)/stamps/synth.done: $(ECO_DIR)/$(1)/stamps/synth.hash
 	$$(call synthesize,$(1),$(ECO_DIR),$(ECO_RTL_FILES))
 	@touch $$@
 
-equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(ECO_DIR)/$(1)/stamps/synth.done
+# The ECO'd netlist is release 1.1's with the patch, so the stages of
+# release 1.1's synthesis name its registers.
+equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(BUILD)/$(1)/stamps/synth.done $(ECO_DIR)/stamps/src.done
 	@echo "== $(1): the ECO'd netlist against the changed RTL"
-	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES))
+	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES),$(BUILD))
 endef
 $(foreach lvl,$(LEVELS),$(eval $(call eco_level,$(lvl))))
 eco-synth: $(foreach lvl,$(selected),$(ECO_DIR)/$(lvl)/stamps/synth.done)
+
+# The changed design's listed misses, with its own testbench
+.PHONY: eco-bench-misses
+eco-bench-misses: $(ECO_DIR)/stamps/src.done
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench-misses \
+	  BENCH_DIR=$(abspath $(ECO_DIR))/bench BENCH_THREADS=$(BENCH_THREADS)
 equiv-fix: $(foreach lvl,$(selected),equiv-fix-$(lvl))
 
 $(eval $(call stage,tsn_port,fix,$(BUILD)/tsn_port/base.def flow/patch_tsn_port.tcl $(FLOW_SDC_tsn_port),$(BUILD)/tsn_port/base.def))
@@ -438,7 +446,7 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
 LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad views-bad \
-                 scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
+                 scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port equiv-fix-tsn_port equiv-fix-tropicbird_tsn
 SIGNED_CHECKS := ir-table bump-current bump-current-bad flat-timing flat-timing-bad model-check model-check-stale
 OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 
@@ -479,7 +487,7 @@ signoff:
 
 # CI
 # From the RTL freeze, coverage runs with the bench and the mutants.
-CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses place early check-floorplan equiv \
+CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses eco-bench-misses place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
             scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 

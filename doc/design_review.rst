@@ -12,7 +12,12 @@ changed top floorplan, clock distribution, scan entry and timing views, made
 before they were built. Row 32 is a gap in our own checking that the top's
 sign-off of record r08 showed. Rows 33 to 40 come from a fourth review, of
 the port path trim that closes the MAC ready inputs (record r12), made on its
-first trial and before the release was built from it.
+first trial and before the release was built from it. Rows 41 to 49 come from
+a fifth review, of the functional change of release 1.2 (the APB answer held
+in test mode, and transmitting from the cycle after the decision) and of its
+ECO on the released layouts, made from the requirements, the interface
+specification's sections on the credit shaper, the APB and test mode, the
+RTL change and the planned patch, before the ECO was built (record r17).
 
 Runs named ``test=NAME`` are runs of the top-level testbench. The test plan
 says what each one drives and checks. The floorplan check, the early sign-off
@@ -379,3 +384,83 @@ at the MAC ready inputs failing.
      - The change is not made as an ECO. It is part of the flow of release
        1.1, which ``make`` rebuilds from a clean checkout.
      - the release run of ``make signoff``
+   * - 41
+     - The planned top patch replaced the inverter between each APB answer
+       register's QN and the pin's output buffer with NOR2(QN, test_mode).
+       That inverter also feeds the register's own next state (an OA211 and
+       an AO332 of the hold term), so in capture with test_mode at 1 a
+       register loaded with pready_q = 1 in IDLE would load 0, where the
+       RTL holds it.
+     - major
+     - The inverters stay for their own loads. A new NOR2 of QN and
+       test_mode drives only the output buffer of each pin.
+     - eqcheck of the ECO'd top against the changed RTL, with test_mode
+       free (``make equiv-fix``); sign-off ``equiv`` and ``rtl``
+   * - 42
+     - The new next state of the transmitting registers starts from the
+       D nets of grant_valid and grant_data[58:56], the latest nets of the
+       decision (94.6 to 139.2 ps of SS slack at release 1.1). An inverter,
+       an OR4 and an OAI21 after them, on weak drivers and 35 to 45 um from
+       the registers, would miss setup at SS.
+     - major
+     - The decision selects in the last gate (an AO22 beside each register,
+       placed by its load), the decode of the queue and the end-of-frame
+       term come before it, the drivers of the tapped nets and of the
+       decision's inputs take the fastest flavor and the next larger size,
+       and a repair runs where the patch's own paths miss the flow's
+       margins.
+     - the ECO stage's report (patch paths at SS and FF), sign-off
+       ``slack``
+   * - 43
+     - The QN of each transmitting register starts the partition's worst
+       setup paths (22.3 ps at SS, into the credit registers). The patch
+       adds a load to each, and the stage routes every net whose pins
+       changed again, so these wires change.
+     - minor
+     - Unchanged: the router gives a net no new branch without routing it
+       again. Sign-off times the credit paths on the new wires.
+     - sign-off ``slack`` at SS in both workloads
+   * - 44
+     - The RTL change was first made in rtl/, so ``make`` could no longer
+       rebuild release 1.1's database from the checkout.
+     - major
+     - rtl/ and the testbench stay release 1.1's. The change is a patch in
+       eco/ that ``make eco-src`` applies to a copy. The ECO has its own
+       sign-off configuration per level (the same limits and a [frozen]
+       table against release 1.1's DEF), and release 1.1's DEFs are kept in
+       base/ with their digests.
+     - ``make eco-src``, sign-off ``frozen``
+   * - 45
+     - Both former listed misses pass on the changed RTL but stayed listed,
+       so ``bench-misses`` fails, and neither run is a regular bench run, so
+       the bench and the mutants do not run them.
+     - major
+     - Both runs join the regular runs of the changed testbench, and the
+       listed misses of the changed design follow the rule of the test plan.
+     - the bench, ``bench-misses`` on the changed design, sign-off
+       ``bench`` and ``mutants``
+   * - 46
+     - The changed RTL names the answer registers pready_q and pslverr_q,
+       while the ECO'd netlist keeps release 1.1's names. A check that pairs
+       registers by name would leave both unpaired.
+     - minor
+     - Unchanged: eqcheck and sign-off pair registers by function.
+     - eqcheck of the ECO'd top, sign-off ``equiv`` and ``rtl``
+   * - 47
+     - test_mode to apb_pready and apb_pslverr is a new combinational path.
+     - minor
+     - It is declared false in the flow's constraints, since test_mode is
+       static. The integration notes name it, and the top's timing models
+       carry it.
+     - the integration notes
+   * - 48
+     - apb_prdata still follows the bridge's register in test mode.
+     - minor
+     - The integration notes tell the chip to ignore it while test_mode is 1.
+     - the integration notes
+   * - 49
+     - An APB access held across the reset that leaves test mode ends with
+       apb_pslverr, but no bench run drives it.
+     - minor
+     - Listed as not covered in the test plan.
+     - not run

@@ -1,8 +1,7 @@
-diff --git a/rtl/apb_bridge.sv b/rtl/apb_bridge.sv
-index 7821e8b..533945f 100644
+diff -ru a/rtl/apb_bridge.sv b/rtl/apb_bridge.sv
 --- a/rtl/apb_bridge.sv
 +++ b/rtl/apb_bridge.sv
-@@ -13,6 +13,9 @@ module apb_bridge (
+@@ -13,6 +13,9 @@
    output logic        pready,
    output logic        pslverr,
  
@@ -12,7 +11,7 @@ index 7821e8b..533945f 100644
    // CORE SIDE
    input  logic        clk,
    input  logic        rst_n,
-@@ -47,6 +50,10 @@ module apb_bridge (
+@@ -47,6 +50,10 @@
    logic [31:0] hold_wdata;
    logic [3:0]  hold_strb;
  
@@ -23,7 +22,7 @@ index 7821e8b..533945f 100644
    // HELD RESPONSE, CORE DOMAIN
    logic [31:0] answer_rdata;
    logic        answer_error;
-@@ -110,21 +117,22 @@ module apb_bridge (
+@@ -110,21 +117,22 @@
  
    // PREADY is a register, high for one cycle after SETUP or after the answer
    // returned, which is always an ACCESS cycle. While the link is down an
@@ -51,7 +50,7 @@ index 7821e8b..533945f 100644
                prdata <= '0;
                state <= DONE;
              end else begin
-@@ -135,20 +143,20 @@ module apb_bridge (
+@@ -135,20 +143,20 @@
          end
          WAIT: begin
            if (apb_down) begin
@@ -78,7 +77,7 @@ index 7821e8b..533945f 100644
            state <= IDLE;
          end
        endcase
-@@ -158,6 +166,9 @@ module apb_bridge (
+@@ -158,6 +166,9 @@
      end
    end
  
@@ -88,11 +87,10 @@ index 7821e8b..533945f 100644
    always_ff @(posedge clk_apb) begin
      if (!apb_rst_n) begin
        hold_write <= 1'b0;
-diff --git a/rtl/tropicbird_tsn.sv b/rtl/tropicbird_tsn.sv
-index 24f64ed..f05d677 100644
+diff -ru a/rtl/tropicbird_tsn.sv b/rtl/tropicbird_tsn.sv
 --- a/rtl/tropicbird_tsn.sv
 +++ b/rtl/tropicbird_tsn.sv
-@@ -117,6 +117,7 @@ module tropicbird_tsn (
+@@ -117,6 +117,7 @@
      .prdata    (apb_prdata),
      .pready    (apb_pready),
      .pslverr   (apb_pslverr),
@@ -100,38 +98,42 @@ index 24f64ed..f05d677 100644
      .clk       (clk_top),
      .rst_n     (rst_bridge_n),
      .req_valid (req_valid),
-diff --git a/rtl/tx_select.sv b/rtl/tx_select.sv
-index 9b19fc7..8e26ece 100644
+diff -ru a/rtl/tx_select.sv b/rtl/tx_select.sv
 --- a/rtl/tx_select.sv
 +++ b/rtl/tx_select.sv
-@@ -96,14 +96,20 @@ module tx_select
+@@ -96,30 +96,40 @@
    // WIRE TIMER
    // The frame is on the wire from the cycle after the decision for wire_cycles
    // cycles. The next decision may be taken in the last two of those cycles, so
 -  // that it becomes valid exactly wire_cycles after the previous one.
--  logic [12:0]   send_left;
--  logic [NQ-1:0] grant_onehot;
 +  // that it becomes valid exactly wire_cycles after the previous one. The
 +  // decided queue is transmitting in those same cycles, e + 1 to
 +  // e + wire_cycles after its decision cycle e: it is set by the decision and
 +  // cleared once the timer's next count is 1 or less.
-+  logic [12:0] send_left;
-+  logic [12:0] send_left_next;
+   logic [12:0]   send_left;
+-  logic [NQ-1:0] grant_onehot;
++  logic [12:0]   send_left_next;
++  logic [NQ-1:0] pick_onehot;
  
    always_comb begin
--    for (int q = 0; q < NQ; q++) begin
+     for (int q = 0; q < NQ; q++) begin
 -      grant_onehot[q] = (grant_data[60:56] == 5'(q));
--    end
++      pick_onehot[q] = (pick_word[60:56] == 5'(q));
+     end
+   end
+ 
++  always_comb begin
 +    if (grant_valid)
 +      send_left_next = grant_wire;
 +    else if (send_left != 13'd0)
 +      send_left_next = send_left - 13'd1;
 +    else
 +      send_left_next = send_left;
-   end
- 
++  end
++
    always_ff @(posedge clk) begin
-@@ -112,14 +118,11 @@ module tx_select
+     if (!rst_n) begin
+       send_left <= '0;
        transmitting <= '0;
        timer_ok <= 1'b1;
      end else begin
@@ -139,14 +141,13 @@ index 9b19fc7..8e26ece 100644
 -        send_left <= grant_wire;
 -      else if (send_left != 13'd0)
 -        send_left <= send_left - 13'd1;
--
++      send_left <= send_left_next;
+ 
 -      if (grant_valid)
 -        transmitting <= grant_onehot;
 -      else if (send_left <= 13'd1)
-+      send_left <= send_left_next;
-+
 +      if (decide)
-+        transmitting <= pick;
++        transmitting <= pick_onehot;
 +      else if (send_left_next <= 13'd1)
          transmitting <= '0;
  

@@ -19,5 +19,17 @@ gds = "$build/tropicbird_tsn/final.gds"
 [frozen]
 start = "$build/tropicbird_tsn/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill is placed again around the new cells"
+
+# ECO TARGETS
+# The patch stays within the two APB answer pins.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
