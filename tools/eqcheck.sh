@@ -36,11 +36,19 @@ text = text[:head.start(1)] + ', '.join(ports) + text[head.end(1):]
 text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;', r'wire\1 scan_out;', text)
 open(target, 'w').write(text)
 EOF
-case $EQ_STAGES in
-  /*) stages=$EQ_STAGES ;;
-  *) stages=$root/$EQ_STAGES ;;
-esac
-cp -r "$stages" "$run/in/stages"
+# EQ_STAGES may name several synthesis stage folders: an ECO'd netlist keeps
+# the names of the release's synthesis around those of the changed RTL's.
+hints=""
+index=0
+for stages in $EQ_STAGES; do
+  case $stages in
+    /*) ;;
+    *) stages=$root/$stages ;;
+  esac
+  cp -r "$stages" "$run/in/stages$index"
+  hints="$hints'in/stages$index', "
+  index=$((index + 1))
+done
 
 # JOB
 libs=$(printf "'%s', " $EQ_LIBS)
@@ -62,7 +70,7 @@ coarse_cells: true
 clock: [${clocks%, }]
 constants: {scan_en: 0}
 control_rule: $control
-hints: ['in/stages']
+hints: [${hints%, }]
 threads: $THREADS
 budget_wall_s: $EQ_WALL_S
 report_json: report.json

@@ -47,12 +47,12 @@ endef
 # EQUIVALENCE
 # $(call prove,LEVEL,NETLIST[,FOLDER,FILES,HINTS]): the netlist against the
 # RTL, in FOLDER/LEVEL/equiv (build by default), with the stages of the
-# synthesis in HINTS (FOLDER by default) as hints
+# syntheses in the folders HINTS (FOLDER by default) as hints
 define prove
 	@EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_DIR=$(or $(3),$(BUILD))/$(1)/equiv \
 	EQ_FILES="$(or $(4),$(RTL_FILES))" EQ_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" \
 	EQ_BLACKBOX="$(BLACKBOX_$(1))" EQ_CLOCKS="$(CLOCKS_$(1))" \
-	EQ_STAGES=$(or $(5),$(3),$(BUILD))/$(1)/synth/stages EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
+	EQ_STAGES="$(foreach folder,$(or $(5),$(3),$(BUILD)),$(folder)/$(1)/synth/stages)" EQ_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
 	tools/eqcheck.sh
 endef
 
