@@ -248,10 +248,12 @@ $(ECO_DIR)/$(1)/stamps/synth.done: $(ECO_DIR)/$(1)/stamps/synth.hash
 	@touch $$@
 
 # The ECO'd netlist is release 1.1's with the patch, so the stages of
-# release 1.1's synthesis name its registers.
-equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(BUILD)/$(1)/stamps/synth.done $(ECO_DIR)/stamps/src.done
+# release 1.1's synthesis name most of it, and those of the changed RTL's
+# synthesis the rest. With either alone, eqcheck decided no relation for the
+# 16 transmitting registers (exit 2).
+equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(BUILD)/$(1)/stamps/synth.done $(ECO_DIR)/$(1)/stamps/synth.done
 	@echo "== $(1): the ECO'd netlist against the changed RTL"
-	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES),$(BUILD))
+	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES),$(BUILD) $(ECO_DIR))
 endef
 $(foreach lvl,$(LEVELS),$(eval $(call eco_level,$(lvl))))
 eco-synth: $(foreach lvl,$(selected),$(ECO_DIR)/$(lvl)/stamps/synth.done)

@@ -449,10 +449,10 @@ at the MAC ready inputs failing.
    * - 47
      - test_mode to apb_pready and apb_pslverr is a new combinational path.
      - minor
-     - It is declared false in the flow's constraints, since test_mode is
-       static. The integration notes name it, and the top's timing models
-       carry it.
-     - the integration notes
+     - Unchanged: both modes hold test_mode by case analysis and the flow's
+       constraints declare paths from it false, so the path is not timed.
+       The integration notes name it.
+     - the integration notes, sign-off ``exceptions``
    * - 48
      - apb_prdata still follows the bridge's register in test mode.
      - minor
