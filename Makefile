@@ -438,11 +438,14 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 
 drc-seeds-%:
 	@for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$*.toml -D workload=func --only drc --seed $$seed -j 4 --out $(BUILD)/drc_seeds/$*_s$$seed || exit 1; \
+	  signoff run $(SIGNOFF_CONFIG_$*) -D build=$(BUILD) -D workload=func --only drc --seed $$seed -j 4 --out $(BUILD)/drc_seeds/$*_s$$seed || exit 1; \
 	done
 
-drc-windows-%:
-	python3 scripts/drc_windows.py -j 8 $(BUILD)/signoff/$*-func $(wildcard $(BUILD)/drc_seeds/$*_s*)
+# The windows of the ECO's cells and wires (scripts/eco_changes.py), and which
+# of them the draws judged
+drc-windows-%: $(BUILD)/%/stamps/fix.done
+	python3 scripts/eco_changes.py $(BUILD)/$*/base.def $(BUILD)/$*/final.def --boxes $(BUILD)/$*/eco_boxes.json --lef $(CELL_LEFS)
+	python3 scripts/drc_windows.py -j 8 --boxes $(BUILD)/$*/eco_boxes.json $(BUILD)/signoff/$*-func $(wildcard $(BUILD)/drc_seeds/$*_s*)
 
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release

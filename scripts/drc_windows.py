@@ -279,6 +279,7 @@ def main():
     parser.add_argument('folders', nargs='+', help='drc folders, or the run folders above them')
     parser.add_argument('--def', dest='def_path', help='the DEF whose DIEAREA sets the windows (default: the report\'s input)')
     parser.add_argument('-j', dest='jobs', type=int, default=1, help='processes that read window files')
+    parser.add_argument('--boxes', help='JSON boxes (microns) of a change, such as an ECO: which of their windows were judged')
     args = parser.parse_args()
 
     try:
@@ -309,6 +310,25 @@ def main():
     print(f'windows judged over {len(runs)} runs: {len(draws)} of {total} ({100 * len(draws) / total:.1f} %)')
     by_rule = collections.Counter(rule for rule, _ in judged)
     print(f'distinct judged markers: {len(judged)}' + ''.join(f'\n  {rule}: {count}' for rule, count in sorted(by_rule.items())))
+    if args.boxes:
+        try:
+            boxes = json.loads(Path(args.boxes).read_text())
+        except (OSError, ValueError) as error:
+            print(f'drc_windows: cannot read {args.boxes}: {error}', file=sys.stderr)
+            return 1
+        if not boxes:
+            print(f'drc_windows: {args.boxes} holds no box', file=sys.stderr)
+            return 1
+        touched = collections.Counter()
+        for item in boxes:
+            for column in range(grid.columns):
+                for line in range(grid.lines):
+                    if touches(item['box'], grid.box((column, line))):
+                        touched[column, line] += 1
+        missing = sorted(square for square in touched if draws[square] == 0)
+        print(f'windows of the change: {len(touched)}, judged {len(touched) - len(missing)}, not judged {len(missing)}')
+        if missing:
+            print('  not judged: ' + ' '.join(f'{column},{line}' for column, line in missing))
     return 0
 
 
