@@ -204,14 +204,24 @@ $(eval $(call stage,tropicbird_tsn,trim,$(BUILD)/tropicbird_tsn/8_eco.odb $(FLOW
 # Each level's released layout is kept compressed in base/, with the digest
 # of the DEF that release 1.1's run built (scripts/base_layouts.sh wrote
 # them). The patch starts from that DEF, once its digest matches.
-$(BUILD)/%/base.def: base/%.def.xz base/SHA256SUMS
-	@mkdir -p $(@D)
-	@xz -dc $< > $@.new
-	@want=$$(awk '$$2 == "$*.def" {print $$1}' base/SHA256SUMS); got=$$(sha256sum $@.new | cut -d' ' -f1); \
+# $(call unpack_base,FILE IN base/ WITHOUT .xz,TARGET)
+define unpack_base
+	@mkdir -p $(dir $(2))
+	@xz -dc base/$(1).xz > $(2).new
+	@want=$$(awk '$$2 == "$(1)" {print $$1}' base/SHA256SUMS); got=$$(sha256sum $(2).new | cut -d' ' -f1); \
 	  if [ -z "$$want" ] || [ "$$want" != "$$got" ]; then \
-	    echo "$@: digest $$got, base/SHA256SUMS has '$$want'"; rm -f $@.new; exit 1; fi
-	@mv $@.new $@
+	    echo "$(2): digest $$got, base/SHA256SUMS has '$$want'"; rm -f $(2).new; exit 1; fi
+	@mv $(2).new $(2)
+endef
+
+$(BUILD)/%/base.def: base/%.def.xz base/SHA256SUMS
+	$(call unpack_base,$*.def,$@)
 	@echo "$*: base layout $$(sha256sum $@ | cut -c1-8), as release 1.1 built it"
+
+# The chain report of release 1.1's scan stitch, where the flow from the RTL
+# has not written one; the ECO adds no register, so the chains stand.
+$(BUILD)/%/reports/scan_chains.txt: | base/%_scan_chains.txt.xz
+	$(call unpack_base,$*_scan_chains.txt,$@)
 
 # ECO SOURCES
 # The RTL, testbench and design files with the patches of eco/ applied, in a
@@ -363,7 +373,7 @@ endef
 scan-sim:        $(foreach lvl,$(selected),scan-sim-$(lvl))
 scan-sim-broken: $(foreach lvl,$(selected),scan-sim-broken-$(lvl))
 
-scan-sim-%:
+scan-sim-%: $(BUILD)/%/reports/scan_chains.txt
 	@echo "== $* scan shift on $(call scan_netlist,$*)"
 	$(call scan_sim,$*,$(call scan_netlist,$*),$(BUILD)/$*/scan_sim)
 
@@ -376,11 +386,15 @@ scan-sim-broken-%:
 	  || { tail -20 $(BUILD)/$*/scan_broken/case.log; exit 1; }
 	@grep broken_chain: $(BUILD)/$*/scan_broken/case.log
 	@echo "== $* scan shift on the broken netlist, which must fail"
+	@rm -f $(BUILD)/$*/scan_broken/run.log
 	@if $(MAKE) --no-print-directory scan-run-$* SCAN_NETLIST=$(BUILD)/$*/scan_broken/broken.v \
-	    SCAN_RUN_DIR=$(BUILD)/$*/scan_broken; then echo "the broken chain passed"; exit 1; \
-	  else echo "the broken chain failed, as it must"; fi
+	    SCAN_RUN_DIR=$(BUILD)/$*/scan_broken; then echo "the broken chain passed"; exit 1; fi
+	@# The run must fail in the chain that was broken, not before it runs.
+	@if grep -Eq '^chain 0 .*, [1-9][0-9]* wrong$$' $(BUILD)/$*/scan_broken/run.log 2>/dev/null; then \
+	  echo "the broken chain failed, as it must"; \
+	else echo "the run failed without a wrong bit in chain 0"; exit 1; fi
 
-scan-run-%:
+scan-run-%: $(BUILD)/%/reports/scan_chains.txt
 	$(call scan_sim,$*,$(SCAN_NETLIST),$(SCAN_RUN_DIR))
 
 # The chip's chain and group map, traced through both levels' final netlists.
