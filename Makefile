@@ -222,6 +222,7 @@ $(BUILD)/%/base.def: base/%.def.xz base/SHA256SUMS
 # has not written one; the ECO adds no register, so the chains stand.
 $(BUILD)/%/reports/scan_chains.txt: | base/%_scan_chains.txt.xz
 	$(call unpack_base,$*_scan_chains.txt,$@)
+.PRECIOUS: $(BUILD)/%/reports/scan_chains.txt
 
 # ECO SOURCES
 # The RTL, testbench and design files with the patches of eco/ applied, in a

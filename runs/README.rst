@@ -239,3 +239,13 @@ before and after.
      - 0 (1,664 of 2,542 windows)
      - 3,597
      - 28,410
+   * - Release 1.2 candidate: functional ECO, partition sign-off (commit cc434be)
+     - tsn_port
+     - sign-off, func and shift (ECO'd layout)
+     - +4.0
+     - 0
+     - +10.3
+     -
+     - 0 (24 of the ECO's 96 windows)
+     - 10,216
+     - 66,018

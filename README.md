@@ -16,69 +16,60 @@ The routed top, 819.3 um by 303.8 um, as laid out by the release run
 (`make pictures` on its final DEF; the partition, the placed layouts and the
 bump map are in `doc/figures/`).
 
-## Release 1.1
+## Release 1.1, and the functional ECO towards release 1.2
 
-**Release 1.1 is commit 995b559.** `make signoff` ran once, as one command, on a
-clean checkout of that commit (record r13, Release 1.1, in `runs/`; 2 h 57 min 41 s
-at 8 threads), and every figure below is of that run unless its row says
-otherwise. It rebuilt both levels from the RTL to GDS, ran `signoff run
---release` on both levels in workloads `func` and `shift`, built the hand-off
-views and ran every own check. Sign-off's record check finds every figure
-recorded in `runs/signoff.csv` unchanged in all four runs.
+**Release 1.1 is commit 995b559, and it is the signed-off release.** `make
+signoff` ran once, as one command, on a clean checkout of that commit (record
+r13 in `runs/`; 2 h 57 min 41 s at 8 threads); every figure in the table of
+targets below is of that run unless its row says otherwise. Both levels
+passed `signoff run --release` in workloads `func` and `shift`, the hand-off
+views were built and every own check passed.
 
-| run | verdict |
-|---|---|
-| `tsn_port`, workload func | `SIGNOFF PASS` (29 passed) |
-| `tsn_port`, workload shift | `SIGNOFF PASS` (29 passed) |
-| `tropicbird_tsn`, workload func | `SIGNOFF PASS` (30 passed) |
-| `tropicbird_tsn`, workload shift | `SIGNOFF PASS` (30 passed) |
-| hand-off views | 18 sessions, every view of both levels built |
-| own checks on the layouts, beside the sign-off runs | 10 passed, 0 failed |
-| own checks on the sign-off results | 7 passed, 0 failed (flat timing in both modes at SS and FF among them) |
+Release 1.2 corrects the two places where release 1.1 departs from the
+interface specification: the APB answer is held at 0 in test mode, and a
+shaped queue transmits in cycles e + 1 to e + wire_bytes after its decision.
+It is built as a functional ECO of release 1.1's layouts (record r17):
 
-The run ended `sign-off: 0 of 7 steps failed`: both levels are signed off.
+- the RTL and testbench of the checkout stay release 1.1's; the change is the
+  patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which `make eco-src`
+  applies to a copy in `build/eco/src`;
+- `make fix` reads release 1.1's DEFs from `base/` (checked against their
+  digests, a15cd219 and 624e8a33, those of record r13) and patches them by
+  script (`flow/fix.tcl` with `flow/patch_LEVEL.tcl`): new cells in free
+  sites beside their connections with every other cell locked, only the
+  nets whose pins changed routed again, and a repair only where the patch's
+  own paths miss the flow's margins;
+- eqcheck proves both ECO'd netlists equal to the changed RTL (`make
+  equiv-fix`), and sign-off's equiv and rtl checks pass at both levels;
+- `signoff/LEVEL_eco.toml` signs off each level against the changed design,
+  with a `frozen` table against release 1.1's DEF and the ECO's own bounds.
 
-Release 1.1 differs from release 1.0 (commit 678426a) in the top's layout
-alone. A trim stage after the routed ECO takes the registers, hold cells and
-gates of the port paths that are short of setup to faster threshold flavors,
-as long as every path through a changed cell keeps 3 ps of hold, and every
-top session times the fast corner with the partition's fast view (record
-r12). The MAC ready inputs, which missed setup by 35.9 ps at release 1.0,
-now pass with +11.4 ps at SS and +3.9 ps of hold at FF. What the release
-contains, and what chip integration needs, is in the integration notes,
-[doc/integration.rst](doc/integration.rst).
+| level | cells added | removed | resized | moved | nets routed again |
+|---|---|---|---|---|---|
+| `tsn_port` | 64 | 19 | 32 | 9 | 252 |
+| `tropicbird_tsn` | 2 | 0 | 0 | 0 | 7 |
 
-## Since release 1.1
+Release 1.2 is not yet signed off. `make signoff` on a clean checkout of
+commit cc434be passed both partition runs (`tsn_port-func` and
+`tsn_port-shift`, `SIGNOFF PASS`, 30 passed each), and its own checks beside
+sign-off failed the scan shift simulation of both levels, which read a chain
+report that a build from `base/` never wrote; that run was stopped at the
+top's sign-off. Commit fa04afa keeps release 1.1's chain reports in `base/`,
+and on the same build the shift simulation then passes through all 36
+chains of the ECO'd top and the four of the ECO'd partition. The
+one-command run of `make signoff` that makes release 1.2 is open.
 
-The design, the layouts and the sign-off runs are those of release 1.1. The
-commits after it change the testbench, the DRC window count, CI and the
-documents:
-
-- the bench has tests for the survivors of a second mutant draw
-  (`--seed 2`, record r15). The partition's second draw now passes both bars,
-  and the top's catches 22 of 30, still under its bar of 26. With the new
-  bench, CI's sign-off checks on commit 8a24104 pass at both levels on the
-  default draw: partition 28 of 30 and 19 of 20 mutants, coverage 98.0 % of
-  lines and 96.0 % of branches; top 27 of 30 and 15 of 20, 98.5 % and
-  97.0 %. Sign-off's gate-level check (`--only gatesim`, func) passes 20 of
-  20 items at both levels on the release's netlists with the new bench;
-- testing the bench against mutants found two places where the design departs
-  from the interface specification. An APB access in test mode is answered,
-  where the specification holds `apb_pready` and `apb_pslverr` at 0, and a
-  shaped queue's transmitting cycles run one cycle later than specified. Each
-  stands in the bench as a run that fails on the design (`test_mode_apb`,
-  `shaper_cycle`), listed in `tb/misses.txt`, and `make bench-misses` in CI
-  fails if either passes or fails for another reason. A design change is left
-  to the next release; the integration notes tell chip integration what to
-  avoid;
-- four more draws of sign-off's DRC at the top (seeds 3 to 6) on a build whose
-  DEF equals the release's, and the window count now adds GDS files that
-  differ only in their dates, so the release draw counts with the seeds:
-  1,664 of the top's 2,542 windows judged, with no marker (record r14);
-- CI shows the build folder's free space, and a failed layout stage its exit
-  status. CI on the last commit of release 1.1's documents (2829b7a) ended
-  with exit 1 after 1,527 s, its top ECO log cut off in mid-line with no
-  message; the same commit passed on a clean clone here (18 passed, 2,575 s).
+| figure (release 1.2 candidate) | release 1.1 (r13) | ECO'd layout | run |
+|---|---|---|---|
+| partition setup at SS / TT / FF | +15.6 / +113.6 / +145.9 ps | +4.0 / +113.0 / +145.9 ps | r17, `tsn_port-func` of commit cc434be |
+| partition hold at SS / TT / FF | +27.5 / +16.5 / +10.3 ps | +27.5 / +16.5 / +10.3 ps | r17, same run |
+| partition worst setup path at SS | `seek_m1[0]` to `length_e[31]` (gate walker) | `now_ns[0]` to `transmitting[6]`, the ECO's path | r17, same run |
+| credit path at SS (transmitting to credit, flow's constraints) | +21.7 ps | +15.9 ps | r17, own timing on sign-off's SS parasitics |
+| partition cells, area, power at TT (func / shift) | 65,973, 10,211 um2, 51.5 / 29.2 mW | 66,018, 10,216 um2, 51.5 / 29.2 mW | r17, partition runs |
+| partition IR drop (func / shift, VDD) | 0.371 / 0.297 % | 0.371 / 0.297 % | r17, partition runs |
+| MAC ready to compared grant, grant gap at full load | 6 cycles, 84.00 | 6 cycles, 84.00 | r17, bench of the changed design |
+| coverage, partition bench (lines / branches) | 97.9 / 95.8 % | 98.0 / 96.0 % | r17, partition runs |
+| mutants, partition, release draw (all / control) | 93.3 / 95 % | 96.7 / 95 % | r17, partition runs |
 
 ## Targets and results
 
@@ -118,26 +109,34 @@ Each row names the run that measured it. "r13" is the release run of commit
 
 ## What is closed and what is open
 
-Closed at release 1.1:
+Closed at release 1.1, and standing for release 1.2 unless the list of open
+items says otherwise:
 
 - specification, interface, integration notes, design review and test plan
   in `doc/`;
-- the whole RTL at full size, frozen at commit ded8b12 and unchanged since;
-- the self-checking testbench with the reference model of a port, ten runs,
-  passing at both levels in sign-off's bench check and on the final netlists
-  (gatesim); the four-state check after reset passes at both levels and fails
-  when a reset is never asserted;
+- the whole RTL at full size, frozen at commit ded8b12; the functional
+  change of release 1.2 is a patch in `eco/`;
+- the self-checking testbench with the reference model of a port, ten runs
+  (twelve with the patch, the two former listed misses among them), passing
+  at both levels in sign-off's bench check and on the final netlists
+  (gatesim); the four-state check after reset passes at both levels and
+  fails when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
   scripted ECO stage on the routed database and, at the top, the port path
-  trim after it;
-- both levels signed off (`SIGNOFF PASS`, `--release`) in both workloads;
+  trim after it; release 1.1's layouts kept in `base/` with their digests,
+  and the functional ECO on them as a scripted stage (`make fix`), proved
+  equal to the changed RTL at both levels;
+- both levels of release 1.1 signed off (`SIGNOFF PASS`, `--release`) in
+  both workloads, and the ECO'd partition in both workloads with the ECO
+  configuration (record r17);
 - the hand-off views of both levels (`make views`): merged GDS, LEF with the
   top's supply pins on M9, a Liberty model for each mode and corner, netlist,
   SPEF for each corner and SDC for each mode, and the check that each model
   stands for its layout within 10 ps, which fails on a stale model;
-- the scan chain map traced from the final netlists (`scan/chain_map.txt`),
-  and the shift simulation of all 36 chains on the final top netlist with the
-  group stagger and the tester's timing applied;
+- the scan chain map traced from the final netlists (`scan/chain_map.txt`,
+  which the ECO leaves as it is, since it adds no register), and the shift
+  simulation of all 36 chains on the final top netlist with the group
+  stagger and the tester's timing applied;
 - the IR table of both levels and workloads, and the current of every bump
   of the top;
 - the project's own checks, each seen to fail on a bad input (listed in the
@@ -145,18 +144,22 @@ Closed at release 1.1:
 
 Open (`signoff/pending` is empty; each item stands below):
 
+- release 1.2 itself: the one-command `make signoff` from a clean checkout,
+  with the top's sign-off in both workloads on the ECO'd layout, the
+  hand-off views, the IR table, the bump currents and the model check from
+  the ECO'd layouts, in one run. A sign-off of
+  the ECO'd top in `func` on the development build passed every check that
+  it reached (27, drc not reached);
 - sign-off's DRC draws a sample of windows, weighted toward windows with
-  more signal wires (509 of the top's 2,542 and 52 of the partition's 260 in
-  a run). Over the release draw and 18 more seeds (`make drc-seeds-tsn_port`,
-  `make drc-windows-tsn_port`), 210 of the partition's 260 windows were
-  judged, with no marker; 48 of the 50 never drawn lie over and beside the
-  SRAMs along its south edge. At the top, the release draw and seeds 1 to 6
-  on a build whose DEF equals the release's judged 1,664 of 2,542 windows,
-  with no marker (record r14); the 878 never drawn lie scattered over the
-  partitions. The rest of the GDS is judged only by the router's own check,
-  which found no marker;
-- sign-off's rtl check at the partition rests 24 of 41,108 compare points
-  on 20,000 random cycles instead of a proof (a note of its run);
+  more signal wires. On the ECO'd partition the draw of the release run
+  judged 24 of the 96 windows that hold a cell or wire of the ECO, with no
+  marker (`make drc-windows-tsn_port`); the ECO's windows at the top are not
+  yet drawn. For release 1.1, 210 of the partition's 260 windows and 1,664
+  of the top's 2,542 were judged over several draws, with no marker (record
+  r14);
+- sign-off's rtl check at the partition rests 27 of 41,108 compare points
+  on 20,000 random cycles instead of a proof, all in the gate walker (24 at
+  release 1.1);
 - the top's timing models are compared with its layout in func only, since
   its shift clocks are generated on gates inside it;
 - capture (`test_mode` 1, `scan_en` 0) is neither timed nor signed off, no
@@ -165,22 +168,16 @@ Open (`signoff/pending` is empty; each item stands below):
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
   them longer than the layout at SS;
-- mutants survive the release draw: 2 of the partition's 30 and 1 of its 20
-  control mutants, 3 of the top's 30 and 5 of its 20 (record r11 gives each
-  a test or the argument why no port shows it, and leaves 4 open). A second
-  draw (`--seed 2`) at the top catches 22 of 30 with the bench after the
-  release, under the bar of 26; record r15 argues six survivors to change no
-  output and leaves one open, and one shows only through the first departure
-  below;
-- the design departs from the interface specification in two places, each a
-  listed miss of the bench (record r15): an APB access in test mode is
-  answered (`apb_pready` high, read data), and a shaped queue's transmitting
-  cycles, and with them its next decision, come one cycle later than
-  specified. Both need a change of the RTL, and so new layouts and a new
-  sign-off;
-- the ready inputs keep 3.9 ps of hold at FF, near the 3 ps margin that the trim
-  leaves; a layout that the flow builds differently (another seed or thread
-  count) is trimmed anew, and only this one has been signed off;
+MUTANT_OPEN
+- the ECO'd partition's setup margin at SS is 4.0 ps, on the ECO's path
+  from the fit check into the transmitting registers; the credit path from
+  them keeps 15.9 ps with the flow's constraints (21.7 ps at release 1.1);
+- the ready inputs keep 3.9 ps of hold at FF at release 1.1, near the 3 ps
+  margin that the trim leaves; a layout that the flow builds differently
+  (another seed or thread count) is trimmed anew;
+- the top's flow from the RTL (`make route`) now reads the views of the
+  ECO'd partition, so it no longer rebuilds release 1.1's top by itself;
+  release 1.1's top is kept in `base/`;
 - the bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
 
@@ -195,18 +192,20 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the listed misses of the bench, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
-| `make signoff` | the release: both levels rebuilt to GDS, `signoff run --release` on each level in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
-| `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level through detailed routing, the ECO (and at the top the port path trim), routed timing and GDS |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels with the ECO configurations, the listed misses of release 1.1's bench and of the changed design's, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
+| `make signoff` | the release: the ECO on both levels' released layouts to GDS, `signoff run --release` with each level's ECO configuration in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
+| `make fix`, `make layout-tsn_port`, `make layout-tropicbird_tsn` | the functional ECO on the layouts of `base/` (checked against their digests); a level's ECO with its routed timing and GDS |
+| `make eco-src`, `make eco-synth`, `make equiv-fix` | the patches of `eco/` applied to a copy of the RTL, testbench and design files; the synthesis of the changed RTL; eqcheck of each ECO'd netlist against the changed RTL |
+| `make route` | one level from the RTL through detailed routing, the routed ECO and, at the top, the port path trim (the flow that built release 1.1) |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
-| `make bench` | the ten testbench runs in the simulator |
-| `make bench-misses` | the listed misses of `tb/misses.txt`, each of which must still fail as listed |
+| `make bench` | the ten testbench runs of release 1.1 in the simulator |
+| `make bench-misses`, `make eco-bench-misses` | the listed misses of release 1.1's `tb/misses.txt`, each of which must still fail as listed, and those of the changed design, whose list says `none` |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
 | `make scan-map-check`, `make scan-sim-tropicbird_tsn` | the chain map against the final netlists, and the scan shift simulation through every chain (`scan-map-check-bad`, `scan-sim-broken-tsn_port` must fail) |
-| `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
+| `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw, with those that hold a cell or wire of the ECO |
 | `make pictures` | the layout pictures, placed and routed |
 
 CI is `.ci/run`, which installs what it uses, shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit 8a24104 it ended `19 passed, 0 failed` in 49 min 4 s at 8 threads, with an empty HOME, beside a DRC run; the commits after it change only documents and records, none of which CI runs. Release 1.1's commit 995b559 had passed with `18 passed, 0 failed` (43 min 7 s) before `bench-misses` joined the steps.
@@ -217,12 +216,14 @@ Excerpts of the release run's sign-off reports are in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.1; `rtl/files.f` gives the order |
+| `eco/` | the functional change of release 1.2 as patches to the RTL, testbench and design files |
+| `base/` | release 1.1's final DEF of each level, compressed, with their digests (`scripts/base_layouts.sh` wrote them) |
 | `tb/` | the self-checking testbench, the four-state reset benches, the reference model of a port and simulation models |
 | `constraints/` | SDC by level and mode (flow, func, shift, views) |
-| `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, and the hand-off views |
+| `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, the hand-off views, and the functional ECO (`fix.tcl`, `patch_LEVEL.tcl`) |
 | `scripts/` | the project's own checks and generators |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations; `signoff/pending` would list an open sign-off item, and has none at release 1.1 |
+| `designs/`, `signoff/` | the design descriptions and sign-off configurations (`LEVEL.toml` for release 1.1's design, `LEVEL_eco.toml` for release 1.2, both with `LEVEL_block.toml`); `signoff/pending` would list an open sign-off item, and has none at release 1.2 |
 | `tools/` | the tool make includes, synthesis script and hooks |
 | `scan/` | the chain and group map, generated by `make scan-map` |
 | `doc/` | specification, interface, integration notes, design review, test plan, figures |
