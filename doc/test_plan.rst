@@ -17,8 +17,8 @@ check, equivalence and the placed timing run in CI at both levels.
 Bench runs
 ==========
 
-Each run is selected with ``+test=NAME``, and the ten runs together took
-31 seconds in the simulator in the bench check of record r09. Every run checks
+Each run is selected with ``+test=NAME``, and the twelve runs together took
+34 seconds in Verilator, one after the other (record r16). Every run checks
 each grant at the MAC pins and the MAC rule, and ends by comparing the
 counters with the model. Most runs
 load their registers with a 4 ns APB clock to save simulated time. The
@@ -52,7 +52,9 @@ specified 10 ns.
      - A 1,522-byte frame through four open 500 ns entries, an always-open
        list with a 1,000 ns cycle and long frames, a list change that closes
        a queue, a list of 64 ns entries, open and closed entries of 200 ns,
-       and the operational registers after each change.
+       and the operational registers after each change. A request that
+       replaces a pending change, sent in fifteen cycles in a row around the
+       point where the copies prepare that change, 92 ns before it.
      - 1, 7, 15, 19, 20
      -
    * - ``steps``
@@ -61,7 +63,9 @@ specified 10 ns.
        in the past, on port 1 with a 500 ns cycle and on every other port
        with a 380 ns cycle, so that a cycle start always falls within the
        position calculation's lead. ``PORT_STATUS`` of every port must then
-       show the new list operational and no change pending.
+       show the new list operational and no change pending. A request that
+       replaces a pending change, sent in fifteen cycles in a row around the
+       end of a time step's position calculation.
      - 22
      -
    * - ``shapers``
@@ -70,7 +74,16 @@ specified 10 ns.
        in ``Q_STATUS`` after draining. A positive send slope and a negative
        idle slope on port 0, so that a queue empties with positive credit
        that its idle slope would take below 0: both copies must answer alike
-       while the credit runs down, and it must end at ``LO_CREDIT``.
+       while the credit runs down, and it must end at ``LO_CREDIT``. A
+       credit that stops at a ``LO_CREDIT`` that is no multiple of 32, and
+       the grant that follows once it is back at 0.
+     - 14
+     -
+   * - ``shaper_cycle``
+     - A shaped queue sends from credit 0 down to a ``LO_CREDIT`` that is no
+       multiple of 32, then waits. Its next frame must be decided in the
+       first free cycle in which the model's credit, with the transmitting
+       cycles e + 1 to e + wire_bytes, is back at 0, to the cycle.
      - 14
      -
    * - ``queues``
@@ -100,6 +113,13 @@ specified 10 ns.
        clearing write and its read.
      - 11, 21
      -
+   * - ``test_mode_apb``
+     - Test mode entered under both resets, with ``scan_en`` at 1 and then at
+       0. Five APB accesses on group 0's clock in each, each cut by a reset
+       of both domains. ``apb_pready`` and ``apb_pslverr`` must stay 0 in
+       every core cycle. Then functional mode, where an access completes.
+     - 13, 23
+     -
    * - ``resets``
      - A core reset alone in mid-traffic with an enqueue and an access in the
        first cycle after release, an APB reset alone in mid-traffic, both
@@ -116,11 +136,10 @@ specified 10 ns.
      - 13, 23
      -
 
-Two more runs check rules of the interface specification that the design
-does not meet at release 1.1 (record r15). They are listed misses in
-``tb/misses.txt``, outside the ten runs and sign-off's bench check, and
-``make bench-misses`` fails as soon as one of them passes or fails for
-another reason.
+One more run checks a rule of the interface specification that the design
+does not meet (record r16). It is a listed miss in ``tb/misses.txt``,
+outside the twelve runs and sign-off's bench check, and ``make
+bench-misses`` fails as soon as it passes or fails for another reason.
 
 .. list-table::
    :header-rows: 1
@@ -129,17 +148,13 @@ another reason.
    * - Run
      - Drives and checks
      - Fails on the design with
-   * - ``test_mode_apb``
-     - Test mode entered under both resets, with ``scan_en`` at 1 and then at
-       0. Five APB accesses on group 0's clock in each, each cut by a reset
-       of both domains. ``apb_pready`` and ``apb_pslverr`` must stay 0.
-     - ``apb_pready`` high in the eighth group 0 cycle of a read of ``ID``
-   * - ``shaper_cycle``
-     - A shaped queue sends from credit 0 down to a ``LO_CREDIT`` that is no
-       multiple of 32, then waits. Its next frame must be decided in the
-       first free cycle in which the model's credit, with the transmitting
-       cycles e + 1 to e + wire_bytes, is back at 0.
-     - the decision one cycle after the model's
+   * - ``replace_at_prepare``
+     - The replacing request of ``gates`` on a list whose third entry alone
+       opens queue 2, with the restart three cycles later. After each
+       request the running list must go on, so queue 2 may be decided only
+       in its third entry.
+     - queue 2 decided in the first entry, after the request that reached
+       the copies in the cycle in which they prepared the change
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
@@ -250,10 +265,15 @@ Own checks
        a top model written from the database before routing.
      - ``make signoff``
    * - listed misses
-     - Runs each listed miss of ``tb/misses.txt`` and holds it to its
-       listed failure. A run that passes, fails otherwise, times out,
-       crashes or ends without a verdict fails the check. It failed on a list
-       that named a passing run and on a wrong failure text.
+     - Runs each listed miss of ``tb/misses.txt`` (a run of the bench that
+       fails on the design) and holds it to its listed failure. A run that
+       passes, fails otherwise, times out, crashes or ends without a verdict
+       fails the check. With nothing listed, the file must hold the single
+       line ``none``, and the check then runs nothing and passes. A missing
+       or empty file, ``none`` beside other lines, and a line that is neither
+       ``none`` nor plusargs, a bar and the expected text fail it. It
+       failed on each of these and on a list that named the two former
+       misses, which now pass (record r16).
      - CI
    * - bump currents
      - Takes the current of every supply bump from the top's static IR
@@ -286,20 +306,22 @@ Not covered yet
   because its ``shift`` clocks are generated on gates inside the block.
 * The bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
-* Mutants survive with the release run's draw (record r11): 2 of the
-  partition's 30 and 1 of its 20 control mutants, 3 of the top's 30 and 5 of
-  its 20. Record r11 argues seven of them to change no output at the ports.
-  Four stay open: the partition's ``track`` during a position calculation,
-  the top's ``apb_pslverr`` in wait states, which the interface leaves free,
-  and two timing cases of the gate executor. The partition's ``next_ok``
-  mutant is caught only through a shift of timing in ``steps``.
-* With a second draw (``--seed 2``, record r15) the partition catches 28 of
-  30 and 20 of 20, and the top 22 of 30, below the bar of 26, and 19 of 20.
-  Of the top's eight survivors six are argued to change no output, one (an
-  APB answer in test mode) shows only where the design departs from the
-  specification, and one stays open.
-* The design departs from the interface specification in two places, each
-  a listed miss above: an APB access in test mode is answered, and a shaped
-  queue's transmitting cycles run one cycle later than specified. The
-  ``shapers`` run therefore checks only that both copies agree on that
-  cycle.
+* With the changed RTL of release 1.2 and the bench of record r16, sign-off's
+  default draw catches 28 of the partition's 30 and 20 of its 20 control
+  mutants, and 28 of the top's 30 and 16 of its 20. The second draw
+  (``--seed 2``) catches 28 of 30 and 20 of 20 at the partition, and 23 of
+  30, below the bar of 26, and 19 of 20 at the top. Records r11, r15 and r16
+  argue every survivor left to change no output that the specification
+  defines. Sign-off tried no proof at the top, and the arguments are not
+  proofs.
+* The mutants of the partition's ``track`` and of the walker's look-ahead at
+  the entry after the next are caught only by a request that reaches the
+  copies in a few particular cycles. The ``gates`` and ``steps`` runs send it
+  in fifteen cycles in a row, which covered them in every build that we ran.
+  The partition's ``next_ok`` mutant is caught only through a shift of
+  timing in ``steps`` (record r11).
+* The design departs from the interface specification when a request that
+  replaces a pending change reaches the copies in the cycle in which they
+  prepare it (listed miss ``replace_at_prepare``). The ``gates`` run keeps
+  every entry open for its queue there, so it judges no gate state that
+  this departure changes.

@@ -168,7 +168,20 @@ Open (`signoff/pending` is empty; each item stands below):
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
   them longer than the layout at SS;
-MUTANT_OPEN
+- mutants, with the bench of the patch (record r16): the partition's
+  release draw catches 28 of 30 and 20 of 20 control mutants, its second
+  draw (`--seed 2`) 28 and 20; the top's release draw 28 and 16, its second
+  draw 23 of 30, under the first bar of 26 (control 19 of 20). Each
+  survivor left has a written argument that no specified output shows it
+  (records r11, r15, r16), and none is proved;
+- the bench found a third departure from the interface specification, in
+  every release since 1.0: a request that replaces a pending list change and
+  reaches the copies in the cycle in which they prepare that change leaves
+  the preparation set without a position calculation, so the running entry
+  goes on to the new change time instead of the list continuing. It stands
+  as the listed miss `replace_at_prepare` of the changed design's bench
+  (record r16), and needs a change of the RTL or of the specification's
+  List change table;
 - the ECO'd partition's setup margin at SS is 4.0 ps, on the ECO's path
   from the fit check into the transmitting registers; the credit path from
   them keeps 15.9 ps with the flow's constraints (21.7 ps at release 1.1);
@@ -200,7 +213,7 @@ committed.
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
 | `make bench` | the ten testbench runs of release 1.1 in the simulator |
-| `make bench-misses`, `make eco-bench-misses` | the listed misses of release 1.1's `tb/misses.txt`, each of which must still fail as listed, and those of the changed design, whose list says `none` |
+| `make bench-misses`, `make eco-bench-misses` | the listed misses of release 1.1's `tb/misses.txt` and of the changed design's (`replace_at_prepare`), each of which must still fail as listed; a list with no miss must say `none` |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
