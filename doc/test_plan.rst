@@ -298,6 +298,8 @@ Not covered yet
   same cycle, and counters reaching saturation are not forced by any run.
 * The frame end is checked against the time at the pins in whole
   nanoseconds, not against a finer time.
+* No run holds an APB access across the reset that leaves test mode; the
+  bridge then ends it with ``apb_pslverr`` (design review, row 49).
 * The four-state reset check leaves the APB reset alone unproven: with
   ``rst_apb_n`` never asserted the RTL still passes, because the bridge's
   state machine takes its known branch from an unknown state.
