@@ -374,7 +374,10 @@ endef
 scan-sim:        $(foreach lvl,$(selected),scan-sim-$(lvl))
 scan-sim-broken: $(foreach lvl,$(selected),scan-sim-broken-$(lvl))
 
-scan-sim-%: $(BUILD)/%/reports/scan_chains.txt
+# The top's chains run through the partitions', so both levels' reports are read.
+SCAN_REPORTS := $(foreach lvl,$(LEVELS),$(BUILD)/$(lvl)/reports/scan_chains.txt)
+
+scan-sim-%: $(SCAN_REPORTS)
 	@echo "== $* scan shift on $(call scan_netlist,$*)"
 	$(call scan_sim,$*,$(call scan_netlist,$*),$(BUILD)/$*/scan_sim)
 
@@ -395,7 +398,7 @@ scan-sim-broken-%:
 	  echo "the broken chain failed, as it must"; \
 	else echo "the run failed without a wrong bit in chain 0"; exit 1; fi
 
-scan-run-%: $(BUILD)/%/reports/scan_chains.txt
+scan-run-%: $(SCAN_REPORTS)
 	$(call scan_sim,$*,$(SCAN_NETLIST),$(SCAN_RUN_DIR))
 
 # The chip's chain and group map, traced through both levels' final netlists.

@@ -12,7 +12,7 @@ copies disagree.
 
 <img src="doc/figures/tropicbird_tsn_routed.png" width="640" alt="Routed top: two rows of four partitions, the top row mirrored, the middle band with the clock hub, the west band and the bands north and south">
 
-The routed top, 819.3 um by 303.8 um, as laid out by the release run
+The routed top of release 1.1, 819.3 um by 303.8 um, as laid out by its release run
 (`make pictures` on its final DEF; the partition, the placed layouts and the
 bump map are in `doc/figures/`).
 
@@ -168,12 +168,15 @@ Open (`signoff/pending` is empty; each item stands below):
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
   them longer than the layout at SS;
-- mutants, with the bench of the patch (record r16): the partition's
-  release draw catches 28 of 30 and 20 of 20 control mutants, its second
-  draw (`--seed 2`) 28 and 20; the top's release draw 28 and 16, its second
-  draw 23 of 30, under the first bar of 26 (control 19 of 20). Each
-  survivor left has a written argument that no specified output shows it
-  (records r11, r15, r16), and none is proved;
+- mutants, with the bench of the patch: the release draw catches 29 of the
+  partition's 30 and 20 of its 20 control mutants, and 28 of the top's 30
+  and 16 of its 20 (CI's sign-off checks on a clean clone of commit
+  8b2e9cc; coverage 98.7 / 97.2 % and 99.0 / 97.9 % of lines and
+  branches). The second draw (`--seed 2`, record r16, with the patch's
+  first form of `tx_select`) catches 28 and 20 at the partition and 23 of
+  30 and 19 of 20 at the top, under the first bar of 26. Each survivor left
+  has a written argument that no specified output shows it (records r11,
+  r15, r16), and none is proved;
 - the bench found a third departure from the interface specification, in
   every release since 1.0: a request that replaces a pending list change and
   reaches the copies in the cycle in which they prepare that change leaves
