@@ -166,7 +166,17 @@ scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port`` passes:
 0 wrong bits, and the broken chain fails in chain 0, as it must.
 
 A second ``make signoff`` on a clean checkout of commit fa04afa started at
-19:43:58 UTC; it had not reached its end when this record was written.
+19:43:58 UTC. Its final DEFs equal the first run's and the development
+build's (partition ``5516b709``, top ``5cc8dd18``), and both partition runs
+passed again (``SIGNOFF PASS``, 30 passed each). Its own checks beside
+sign-off passed 11 of 12, the ECO's equivalence at both levels among them,
+and failed ``scan-sim-tropicbird_tsn``: the top's chains run through the
+partitions', so it reads the partition's chain report too, which make had
+removed as an intermediate file after ``scan-sim-tsn_port`` (each own check
+runs in a make of its own). The run was stopped in the top's ``func``
+sign-off, at 21:21 UTC. Commits 3ae494f and e107846 keep the unpacked
+reports and make both levels' reports prerequisites of either shift
+simulation.
 Before the release runs, a sign-off of the ECO'd top in ``func`` on the
 development build (the same final DEF, ``5cc8dd18``) passed every check that
 it reached: 27 checks, ``frozen`` among them, before it was stopped in

@@ -56,8 +56,13 @@ sign-off failed the scan shift simulation of both levels, which read a chain
 report that a build from `base/` never wrote; that run was stopped at the
 top's sign-off. Commit fa04afa keeps release 1.1's chain reports in `base/`,
 and on the same build the shift simulation then passes through all 36
-chains of the ECO'd top and the four of the ECO'd partition. The
-one-command run of `make signoff` that makes release 1.2 is open.
+chains of the ECO'd top and the four of the ECO'd partition. A second run,
+on a clean checkout of fa04afa, passed both partition runs again and failed
+only the top's shift simulation among its own checks beside sign-off, since
+make had removed the partition's unpacked chain report between two checks
+(fixed in e107846); it was stopped in the top's sign-off so that this work
+could land. The one-command run of `make signoff` that makes release 1.2 is
+open.
 
 | figure (release 1.2 candidate) | release 1.1 (r13) | ECO'd layout | run |
 |---|---|---|---|
