@@ -229,9 +229,11 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw, with those that hold a cell or wire of the ECO |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses, shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit 8a24104 it ended `19 passed, 0 failed` in 49 min 4 s at 8 threads, with an empty HOME, beside a DRC run; the commits after it change only documents and records, none of which CI runs. Release 1.1's commit 995b559 had passed with `18 passed, 0 failed` (43 min 7 s) before `bench-misses` joined the steps.
-Excerpts of the release run's sign-off reports are in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst).
+CI is `.ci/run`, which installs what it uses (make, Python, xz and patch among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit fa04afa it ended `20 passed, 0 failed` in 78 min 49 s at 8 threads, with an empty HOME, beside a sign-off run. On commit 8b2e9cc, which brought the last change of the bench, CI's sign-off checks of both levels and the changed design's listed misses passed (`4 passed, 0 failed`, a clean clone with an empty HOME); the commits after it change the shift simulation's prerequisites and documents.
+Excerpts of release 1.1's sign-off reports are in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
+first sign-off run of the ECO'd layouts in
+[runs/signoff_excerpts_r17.rst](runs/signoff_excerpts_r17.rst).
 
 ## Layout of the repository
 
