@@ -260,7 +260,7 @@ $(ECO_DIR)/$(1)/stamps/synth.done: $(ECO_DIR)/$(1)/stamps/synth.hash
 
 # The ECO'd netlist is release 1.1's with the patch, so the stages of
 # release 1.1's synthesis name most of it, and those of the changed RTL's
-# synthesis the rest. With either alone, eqcheck decided no relation for the
+# synthesis the rest. With either alone, the equivalence check decided no relation for the
 # 16 transmitting registers (exit 2).
 equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(BUILD)/$(1)/stamps/synth.done $(ECO_DIR)/$(1)/stamps/synth.done
 	@echo "== $(1): the ECO'd netlist against the changed RTL"

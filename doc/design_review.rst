@@ -394,7 +394,7 @@ at the MAC ready inputs failing.
      - major
      - The inverters stay for their own loads. A new NOR2 of QN and
        test_mode drives only the output buffer of each pin.
-     - eqcheck of the ECO'd top against the changed RTL, with test_mode
+     - the equivalence check of the ECO'd top against the changed RTL, with test_mode
        free (``make equiv-fix``); sign-off ``equiv`` and ``rtl``
    * - 42
      - The new next state of the transmitting registers starts from the
@@ -444,8 +444,10 @@ at the MAC ready inputs failing.
        while the ECO'd netlist keeps release 1.1's names. A check that pairs
        registers by name would leave both unpaired.
      - minor
-     - Unchanged: eqcheck and sign-off pair registers by function.
-     - eqcheck of the ECO'd top, sign-off ``equiv`` and ``rtl``
+     - Unchanged: the equivalence checker and sign-off pair registers by
+       function.
+     - the equivalence check of the ECO'd top (``make equiv-fix``), sign-off
+       ``equiv`` and ``rtl``
    * - 47
      - test_mode to apb_pready and apb_pslverr is a new combinational path.
      - minor

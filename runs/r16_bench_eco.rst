@@ -12,7 +12,8 @@ the ready to grant latency before and after the change.
 The runs used a working copy with the patches applied to ``rtl/``, ``tb/``
 and ``designs/`` in place. Its RTL took ``transmitting`` from ``pick`` at the
 decision; the landed patch decodes the decided word's queue number, which
-is the same function whenever a decision is taken (eqcheck proves the
+is the same function whenever a decision is taken (the equivalence checker
+proves the
 ECO'd netlists equal to the landed patch, record r17). The bench is named
 by its stage: the first with the two runs made regular runs (``eco/tb.patch``
 before the new checks), the second with the new checks and the listed miss

@@ -103,10 +103,11 @@ Equivalence
 
 ``make equiv-fix`` proves each ECO'd netlist equal to the changed RTL with
 the settings of the flow's equivalence step. With release 1.1's synthesis
-stages alone as hints eqcheck gave no answer (exit 2) for the 16
+stages alone as hints the equivalence checker gave no answer (exit 2) for
+the 16
 transmitting registers, also with the reset named and with a budget of
 7,200 s; with the changed RTL's synthesis stages added, it proves both
-levels in about a minute each (``EQUIVALENT (exit 0)``). Release 1.1's routed
+levels in about a minute each (exit status 0). Release 1.1's routed
 partition netlist against release 1.1's RTL passes with the same settings.
 Sign-off's ``equiv`` (against the changed RTL's synthesis) and ``rtl``
 (against the changed RTL) pass at both levels; at the partition 27 of

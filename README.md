@@ -39,7 +39,7 @@ It is built as a functional ECO of release 1.1's layouts (record r17):
   sites beside their connections with every other cell locked, only the
   nets whose pins changed routed again, and a repair only where the patch's
   own paths miss the flow's margins;
-- eqcheck proves both ECO'd netlists equal to the changed RTL (`make
+- the equivalence checker proves both ECO'd netlists equal to the changed RTL (`make
   equiv-fix`), and sign-off's equiv and rtl checks pass at both levels;
 - `signoff/LEVEL_eco.toml` signs off each level against the changed design,
   with a `frozen` table against release 1.1's DEF and the ECO's own bounds.
@@ -216,7 +216,7 @@ committed.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels with the ECO configurations, the listed misses of release 1.1's bench and of the changed design's, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
 | `make signoff` | the release: the ECO on both levels' released layouts to GDS, `signoff run --release` with each level's ECO configuration in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
 | `make fix`, `make layout-tsn_port`, `make layout-tropicbird_tsn` | the functional ECO on the layouts of `base/` (checked against their digests); a level's ECO with its routed timing and GDS |
-| `make eco-src`, `make eco-synth`, `make equiv-fix` | the patches of `eco/` applied to a copy of the RTL, testbench and design files; the synthesis of the changed RTL; eqcheck of each ECO'd netlist against the changed RTL |
+| `make eco-src`, `make eco-synth`, `make equiv-fix` | the patches of `eco/` applied to a copy of the RTL, testbench and design files; the synthesis of the changed RTL; the equivalence check of each ECO'd netlist against the changed RTL |
 | `make route` | one level from the RTL through detailed routing, the routed ECO and, at the top, the port path trim (the flow that built release 1.1) |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
