@@ -246,6 +246,6 @@ before and after.
      - 0
      - +10.3
      -
-     - 0 (24 of the ECO's 96 windows)
+     - 0 (56 of the ECO's 96 windows, three draws)
      - 10,216
      - 66,018

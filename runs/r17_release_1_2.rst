@@ -188,12 +188,14 @@ DRC over the ECO's windows
 
 ``make drc-windows-tsn_port`` places the ECO's changed cells and wires on
 sign-off's window grid (``scripts/eco_changes.py --boxes``). They touch 96
-of the partition's 260 windows; the draw of the partition run of commit
-cc434be judged 24 of them, with no marker. Three more draws (``--seed`` 1 to
-3) ran on the development build, whose final DEF equals the release run's,
-but with the build given by an absolute path their reports name no input,
-so the window count cannot add them to the release draw. The ECO's windows
-at the top have not been drawn.
+of the partition's 260 windows. The draw of the second run's
+``tsn_port-func`` and two more (``make drc-seeds-tsn_port``, seeds 1 and 2,
+on that run's build) judged 56 of them, with no marker; 114 of the 260
+windows in all. The draws of the development build's seeds could not be
+added, since with the build given by an absolute path their reports name
+no input. The window count now leaves the [frozen] start out of a run's
+layout, which only that check reads. 40 of the ECO's windows at the
+partition are not yet judged, and those at the top are not yet drawn.
 
 Not run or open
 ---------------
@@ -202,7 +204,7 @@ Not run or open
   workloads on the ECO'd layout, the hand-off views, the IR table, the bump
   currents, the model check, flat timing and the shift simulation of all 36
   chains from the ECO'd layouts.
-* DRC of the ECO's windows: 72 of the partition's 96 not yet judged, and none
-  at the top.
+* DRC of the ECO's windows: 40 of the partition's 96 not yet judged, and
+  none at the top.
 * The mutant draws of the changed design with ``--seed 2``, and tests for the
   survivors that records r11 and r15 leave open.

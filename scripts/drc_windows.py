@@ -95,6 +95,9 @@ def layout_key(report, run_folder):
     key = []
     build = run_folder.resolve().parents[1]
     for name, digest in sorted(report.get('inputs', {}).items()):
+        # The start of a [frozen] comparison is read only by that check.
+        if name.endswith('/base.def'):
+            continue
         if name.endswith('.def'):
             key.append(f'{name} {digest}')
         elif name.endswith('.gds'):

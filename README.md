@@ -156,10 +156,10 @@ Open (`signoff/pending` is empty; each item stands below):
   the ECO'd top in `func` on the development build passed every check that
   it reached (27, drc not reached);
 - sign-off's DRC draws a sample of windows, weighted toward windows with
-  more signal wires. On the ECO'd partition the draw of the release run
-  judged 24 of the 96 windows that hold a cell or wire of the ECO, with no
-  marker (`make drc-windows-tsn_port`); the ECO's windows at the top are not
-  yet drawn. For release 1.1, 210 of the partition's 260 windows and 1,664
+  more signal wires. On the ECO'd partition three draws (the second sign-off
+  run's and seeds 1 and 2) judged 56 of the 96 windows that hold a cell or
+  wire of the ECO, with no marker (`make drc-windows-tsn_port`, record r17);
+  the ECO's windows at the top are not yet drawn. For release 1.1, 210 of the partition's 260 windows and 1,664
   of the top's 2,542 were judged over several draws, with no marker (record
   r14);
 - sign-off's rtl check at the partition rests 27 of 41,108 compare points
