@@ -8,7 +8,7 @@ selected = $(if $(LEVEL),$(LEVEL),$(LEVELS))
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place timing abstract cts groute route fix gds early check-floorplan equiv pictures bench lock ci FORCE
+.PHONY: all synth floorplan pdn scan place timing abstract cts groute route gds early check-floorplan equiv pictures bench lock ci FORCE
 FORCE:
 
 # KIT
@@ -64,14 +64,12 @@ LAYOUT_LIBS_tropicbird_tsn_fast    := $(VIEWS)/tsn_port_fast.lib
 LAYOUT_NEEDS_tropicbird_tsn := $(BUILD)/tsn_port/stamps/abstract.done
 GDS_NEEDS_tropicbird_tsn    := $(BUILD)/tsn_port/stamps/gds.done
 
-# The last layout stage of each level. Release 1.2 is release 1.1's layout of
-# each level (base/) with the functional ECO of flow/patch_LEVEL.tcl. From
-# the RTL, the flow's last stages are the partition's routed ECO and the
-# top's port path trim after it.
-FINAL_tsn_port          := fix
-FINAL_tropicbird_tsn    := fix
-FINAL_DB_tsn_port       := 9_fix
-FINAL_DB_tropicbird_tsn := 10_fix
+# The last layout stage of each level: the partition's routed ECO, and the
+# top's port path trim after its routed ECO.
+FINAL_tsn_port          := eco
+FINAL_tropicbird_tsn    := trim
+FINAL_DB_tsn_port       := 8_eco
+FINAL_DB_tropicbird_tsn := 9_trim
 
 # $(call layout_libs,LEVEL,CORNER): a partition's view of that corner, where
 # the level has one. A session with both corners loaded would otherwise time
@@ -200,85 +198,6 @@ $(foreach lvl,$(LEVELS),$(eval $(call routing,$(lvl))))
 # of its own, which writes the top's final DEF and netlist again.
 $(eval $(call stage,tropicbird_tsn,trim,$(BUILD)/tropicbird_tsn/8_eco.odb $(FLOW_SDC_tropicbird_tsn),$(BUILD)/tropicbird_tsn/stamps/eco.done))
 
-# FUNCTIONAL ECO
-# Each level's released layout is kept compressed in base/, with the digest
-# of the DEF that release 1.1's run built (scripts/base_layouts.sh wrote
-# them). The patch starts from that DEF, once its digest matches.
-# $(call unpack_base,FILE IN base/ WITHOUT .xz,TARGET)
-define unpack_base
-	@mkdir -p $(dir $(2))
-	@xz -dc base/$(1).xz > $(2).new
-	@want=$$(awk '$$2 == "$(1)" {print $$1}' base/SHA256SUMS); got=$$(sha256sum $(2).new | cut -d' ' -f1); \
-	  if [ -z "$$want" ] || [ "$$want" != "$$got" ]; then \
-	    echo "$(2): digest $$got, base/SHA256SUMS has '$$want'"; rm -f $(2).new; exit 1; fi
-	@mv $(2).new $(2)
-endef
-
-$(BUILD)/%/base.def: base/%.def.xz base/SHA256SUMS
-	$(call unpack_base,$*.def,$@)
-	@echo "$*: base layout $$(sha256sum $@ | cut -c1-8), as release 1.1 built it"
-
-# The chain report of release 1.1's scan stitch, where the flow from the RTL
-# has not written one; the ECO adds no register, so the chains stand.
-$(BUILD)/%/reports/scan_chains.txt: | base/%_scan_chains.txt.xz
-	$(call unpack_base,$*_scan_chains.txt,$@)
-.PRECIOUS: $(BUILD)/%/reports/scan_chains.txt
-
-# ECO SOURCES
-# The RTL, testbench and design files with the patches of eco/ applied, in a
-# copy whose design files name the copy. The checkout keeps release 1.1's.
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_DIR       := $(BUILD)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_DIR)/stamps/src.hash: FORCE
-	$(call hash,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.* tb/models/*.sv designs/*.json),)
-
-$(ECO_DIR)/stamps/src.done: $(ECO_DIR)/stamps/src.hash
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb designs $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' -e 's#"tb"#"$(ECO_SRC)/tb"#' $(ECO_SRC)/designs/*.json
-	@echo "== eco sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-	@touch $@
-
-.PHONY: eco-src eco-synth equiv-fix
-eco-src: $(ECO_DIR)/stamps/src.done
-
-# Synthesis of the changed RTL, which sign-off's equivalence check compares
-# with each ECO'd netlist
-define eco_level
-$(ECO_DIR)/$(1)/stamps/synth.hash: FORCE $(ECO_DIR)/stamps/src.done
-	$$(call hash,$(ECO_RTL_FILES) $(FLOW_SDC_$(1)) tools/synth.tcl,$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(MACRO_LIBS_$(1)) $(KEEP_$(1)) $(BLACKBOX_$(1)))
-
-$(ECO_DIR)/$(1)/stamps/synth.done: $(ECO_DIR)/$(1)/stamps/synth.hash
-	@echo "== $(1) synthesis of the changed RTL"
-	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports
-	$$(call synthesize,$(1),$(ECO_DIR),$(ECO_RTL_FILES))
-	@touch $$@
-
-# The ECO'd netlist is release 1.1's with the patch, so the stages of
-# release 1.1's synthesis name most of it, and those of the changed RTL's
-# synthesis the rest. With either alone, the equivalence check decided no relation for the
-# 16 transmitting registers (exit 2).
-equiv-fix-$(1): $(BUILD)/$(1)/stamps/fix.done $(BUILD)/$(1)/stamps/synth.done $(ECO_DIR)/$(1)/stamps/synth.done
-	@echo "== $(1): the ECO'd netlist against the changed RTL"
-	$$(call prove,$(1),$(BUILD)/$(1)/final.v,$(ECO_DIR),$(ECO_RTL_FILES),$(BUILD) $(ECO_DIR))
-endef
-$(foreach lvl,$(LEVELS),$(eval $(call eco_level,$(lvl))))
-eco-synth: $(foreach lvl,$(selected),$(ECO_DIR)/$(lvl)/stamps/synth.done)
-
-# The changed design's listed misses, with its own testbench
-.PHONY: eco-bench-misses
-eco-bench-misses: $(ECO_DIR)/stamps/src.done
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench-misses \
-	  BENCH_DIR=$(abspath $(ECO_DIR))/bench BENCH_THREADS=$(BENCH_THREADS)
-equiv-fix: $(foreach lvl,$(selected),equiv-fix-$(lvl))
-
-$(eval $(call stage,tsn_port,fix,$(BUILD)/tsn_port/base.def flow/patch_tsn_port.tcl $(FLOW_SDC_tsn_port),$(BUILD)/tsn_port/base.def))
-$(eval $(call stage,tropicbird_tsn,fix,$(BUILD)/tropicbird_tsn/base.def flow/patch_tropicbird_tsn.tcl $(FLOW_SDC_tropicbird_tsn) $(VIEWS)/tsn_port.lef $(VIEWS)/tsn_port_slow.lib $(VIEWS)/tsn_port_fast.lib,$(BUILD)/tropicbird_tsn/base.def $(BUILD)/tsn_port/stamps/abstract.done))
-
 # GDS
 # The routed DEF and the kit's cell layouts merged by KLayout, with the
 # platform's layer map. Cells stay instances.
@@ -320,8 +239,7 @@ timing:    $(call stamps,report_timing)
 abstract:  $(BUILD)/tsn_port/stamps/abstract.done
 cts:       $(call stamps,cts)
 groute:    $(call stamps,groute)
-route:     $(call stamps,route) $(call stamps,eco) $(if $(filter tropicbird_tsn,$(selected)),$(BUILD)/tropicbird_tsn/stamps/trim.done)
-fix:       $(call stamps,fix) $(call stamps,report_route)
+route:     $(call stamps,route) $(call stamps,eco) $(foreach lvl,$(selected),$(BUILD)/$(lvl)/stamps/$(FINAL_$(lvl)).done) $(call stamps,report_route)
 gds:       $(call stamps,gds)
 pictures:  $(foreach lvl,$(selected),$(BUILD)/$(lvl)/reports/$(lvl)_place.png $(BUILD)/$(lvl)/reports/$(lvl)_routed.png)
 
@@ -374,10 +292,7 @@ endef
 scan-sim:        $(foreach lvl,$(selected),scan-sim-$(lvl))
 scan-sim-broken: $(foreach lvl,$(selected),scan-sim-broken-$(lvl))
 
-# The top's chains run through the partitions', so both levels' reports are read.
-SCAN_REPORTS := $(foreach lvl,$(LEVELS),$(BUILD)/$(lvl)/reports/scan_chains.txt)
-
-scan-sim-%: $(SCAN_REPORTS)
+scan-sim-%:
 	@echo "== $* scan shift on $(call scan_netlist,$*)"
 	$(call scan_sim,$*,$(call scan_netlist,$*),$(BUILD)/$*/scan_sim)
 
@@ -398,7 +313,7 @@ scan-sim-broken-%:
 	  echo "the broken chain failed, as it must"; \
 	else echo "the run failed without a wrong bit in chain 0"; exit 1; fi
 
-scan-run-%: $(SCAN_REPORTS)
+scan-run-%:
 	$(call scan_sim,$*,$(SCAN_NETLIST),$(SCAN_RUN_DIR))
 
 # The chip's chain and group map, traced through both levels' final netlists.
@@ -459,23 +374,20 @@ drc-seeds-%:
 	  signoff run $(SIGNOFF_CONFIG_$*) -D build=$(BUILD) -D workload=func --only drc --seed $$seed -j 4 --out $(BUILD)/drc_seeds/$*_s$$seed || exit 1; \
 	done
 
-# The windows of the ECO's cells and wires (scripts/eco_changes.py), and which
-# of them the draws judged
-drc-windows-%: $(BUILD)/%/stamps/fix.done
-	python3 scripts/eco_changes.py $(BUILD)/$*/base.def $(BUILD)/$*/final.def --boxes $(BUILD)/$*/eco_boxes.json --lef $(CELL_LEFS)
-	python3 scripts/drc_windows.py -j 8 --boxes $(BUILD)/$*/eco_boxes.json $(BUILD)/signoff/$*-func $(wildcard $(BUILD)/drc_seeds/$*_s*)
+drc-windows-%:
+	python3 scripts/drc_windows.py -j 8 $(BUILD)/signoff/$*-func $(wildcard $(BUILD)/drc_seeds/$*_s*)
 
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUNS  := tsn_port.func tsn_port.shift tropicbird_tsn.func tropicbird_tsn.shift
 LAYOUT_CHECKS := targets targets-bad reset-x reset-x-bad scan-map-check scan-map-check-bad views-bad \
-                 scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port equiv-fix-tsn_port equiv-fix-tropicbird_tsn
+                 scan-sim-tsn_port scan-sim-tropicbird_tsn scan-sim-broken-tsn_port
 SIGNED_CHECKS := ir-table bump-current bump-current-bad flat-timing flat-timing-bad model-check model-check-stale
 OWN_CHECKS    := $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 
-# Release 1.2 is signed off with each level's ECO configuration.
-SIGNOFF_CONFIG_tsn_port       := signoff/tsn_port_eco.toml
-SIGNOFF_CONFIG_tropicbird_tsn := signoff/tropicbird_tsn_eco.toml
+# Each level's sign-off configuration
+SIGNOFF_CONFIG_tsn_port       := signoff/tsn_port.toml
+SIGNOFF_CONFIG_tropicbird_tsn := signoff/tropicbird_tsn.toml
 
 signoff-run-%:
 	signoff run $(SIGNOFF_CONFIG_$(word 1,$(subst ., ,$*))) -D workload=$(word 2,$(subst ., ,$*)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -491,7 +403,7 @@ own-checks:
 	test $$failed -eq 0
 
 signoff:
-	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps eco-src eco-synth LEVEL=
+	@$(MAKE) --no-print-directory layout-tsn_port layout-tropicbird_tsn abstract bumps LEVEL=
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LAYOUT_CHECKS)" > $(BUILD)/signoff/layout_checks.log 2>&1 & \
 	checks=$$!; failed=0; \
@@ -510,15 +422,15 @@ signoff:
 
 # CI
 # From the RTL freeze, coverage runs with the bench and the mutants.
-CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses eco-bench-misses place early check-floorplan equiv \
+CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
             scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 
 # A level through detailed routing, its routed timing and its GDS
-layout-%: $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
-	@cat $(BUILD)/$*/reports/fix_summary.txt
+layout-%: $(BUILD)/%/stamps/route.done $(BUILD)/%/stamps/report_route.done $(BUILD)/%/stamps/gds.done
+	@cat $(BUILD)/$*/reports/route_summary.txt $(BUILD)/$*/reports/eco_summary.txt $(wildcard $(BUILD)/$*/reports/trim_summary.txt)
 
-ci-signoff-%: $(ECO_DIR)/stamps/src.done
+ci-signoff-%:
 	signoff run $(SIGNOFF_CONFIG_$*) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_ci/$*
 
 ci:

@@ -77,7 +77,9 @@
       "+test=safety",
       "+test=apb",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=shaper_cycle",
+      "+test=test_mode_apb"
     ],
     "timescale": "1ns/1ps",
     "seconds": 30

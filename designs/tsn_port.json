@@ -65,7 +65,9 @@
       "+test=safety",
       "+test=apb",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=shaper_cycle",
+      "+test=test_mode_apb"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps",

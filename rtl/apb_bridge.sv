@@ -13,6 +13,9 @@ module apb_bridge (
   output logic        pready,
   output logic        pslverr,
 
+  // TEST
+  input  logic        test_mode,
+
   // CORE SIDE
   input  logic        clk,
   input  logic        rst_n,
@@ -46,6 +49,10 @@ module apb_bridge (
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
   logic [3:0]  hold_strb;
+
+  // ANSWER, APB DOMAIN
+  logic        pready_q;
+  logic        pslverr_q;
 
   // HELD RESPONSE, CORE DOMAIN
   logic [31:0] answer_rdata;
@@ -110,21 +117,22 @@ module apb_bridge (
 
   // PREADY is a register, high for one cycle after SETUP or after the answer
   // returned, which is always an ACCESS cycle. While the link is down an
-  // access ends in its first ACCESS cycle with an error.
+  // access ends in its first ACCESS cycle with an error. In test mode the
+  // bridge answers nothing: PREADY and PSLVERR are held at 0 at the pins.
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       state <= IDLE;
       req_toggle <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
       prdata <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             if (apb_down) begin
-              pready <= 1'b1;
-              pslverr <= 1'b1;
+              pready_q <= 1'b1;
+              pslverr_q <= 1'b1;
               prdata <= '0;
               state <= DONE;
             end else begin
@@ -135,20 +143,20 @@ module apb_bridge (
         end
         WAIT: begin
           if (apb_down) begin
-            pready <= 1'b1;
-            pslverr <= 1'b1;
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
             prdata <= '0;
             state <= DONE;
           end else if (ack_toggle_apb == req_toggle) begin
-            pready <= 1'b1;
-            pslverr <= answer_error;
+            pready_q <= 1'b1;
+            pslverr_q <= answer_error;
             prdata <= answer_rdata;
             state <= DONE;
           end
         end
         default: begin
-          pready <= 1'b0;
-          pslverr <= 1'b0;
+          pready_q <= 1'b0;
+          pslverr_q <= 1'b0;
           state <= IDLE;
         end
       endcase
@@ -157,6 +165,9 @@ module apb_bridge (
       end
     end
   end
+
+  assign pready = pready_q & !test_mode;
+  assign pslverr = pslverr_q & !test_mode;
 
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin

@@ -117,6 +117,7 @@ module tropicbird_tsn (
     .prdata    (apb_prdata),
     .pready    (apb_pready),
     .pslverr   (apb_pslverr),
+    .test_mode (test_mode),
     .clk       (clk_top),
     .rst_n     (rst_bridge_n),
     .req_valid (req_valid),

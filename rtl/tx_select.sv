@@ -96,14 +96,27 @@ module tx_select
   // WIRE TIMER
   // The frame is on the wire from the cycle after the decision for wire_cycles
   // cycles. The next decision may be taken in the last two of those cycles, so
-  // that it becomes valid exactly wire_cycles after the previous one.
+  // that it becomes valid exactly wire_cycles after the previous one. The
+  // decided queue is transmitting in those same cycles, e + 1 to
+  // e + wire_cycles after its decision cycle e: it is set by the decision and
+  // cleared once the timer's next count is 1 or less.
   logic [12:0]   send_left;
-  logic [NQ-1:0] grant_onehot;
+  logic [12:0]   send_left_next;
+  logic [NQ-1:0] pick_onehot;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      grant_onehot[q] = (grant_data[60:56] == 5'(q));
+      pick_onehot[q] = (pick_word[60:56] == 5'(q));
     end
+  end
+
+  always_comb begin
+    if (grant_valid)
+      send_left_next = grant_wire;
+    else if (send_left != 13'd0)
+      send_left_next = send_left - 13'd1;
+    else
+      send_left_next = send_left;
   end
 
   always_ff @(posedge clk) begin
@@ -112,14 +125,11 @@ module tx_select
       transmitting <= '0;
       timer_ok <= 1'b1;
     end else begin
-      if (grant_valid)
-        send_left <= grant_wire;
-      else if (send_left != 13'd0)
-        send_left <= send_left - 13'd1;
+      send_left <= send_left_next;
 
-      if (grant_valid)
-        transmitting <= grant_onehot;
-      else if (send_left <= 13'd1)
+      if (decide)
+        transmitting <= pick_onehot;
+      else if (send_left_next <= 13'd1)
         transmitting <= '0;
 
       timer_ok <= !grant_valid & (send_left <= 13'd3);

@@ -32,7 +32,7 @@ bench: $(BENCH_BIN)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  printf '%-16s %6.2f s  %s\n' "$$name" "$$(echo "$$end - $$start" | bc)" \
+	  printf '%-18s %6.2f s  %s\n' "$$name" "$$(echo "$$end - $$start" | bc)" \
 	    "$$(grep -h 'BENCH' $(BENCH_DIR)/$$name.log | tail -1)" >> $(BENCH_DIR)/summary.txt; \
 	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log | sed "s/^/  $$name: /" >> $(BENCH_DIR)/summary.txt; \
 	done < tb/runs.txt
@@ -44,17 +44,46 @@ bench: $(BENCH_BIN)
 # lines must hold. A miss holds while the run ends with BENCH FAIL and every
 # failure line holds that text. A pass, a time-out, a crash, a run without a
 # verdict or a failure of another kind fails the target, as the list is then wrong.
+# With no miss the list holds the single line "none". A missing list, one with
+# no line, "none" beside other lines, and a line that is not "none" and not
+# plusargs with expected text all fail the target, so that a lost or emptied
+# list never passes. Blank lines and lines that begin with # are skipped.
 BENCH_MISSES ?= tb/misses.txt
 
 bench-misses: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/misses
 	@: > $(BENCH_DIR)/misses/summary.txt
-	@while IFS= read -r line; do \
+	@if [ ! -f $(BENCH_MISSES) ]; then \
+	  echo "MISSES FAIL: $(BENCH_MISSES) does not exist" | tee -a $(BENCH_DIR)/misses/summary.txt; \
+	  exit 1; \
+	fi; \
+	entries=$$(grep -cv -e '^[[:space:]]*$$' -e '^#' $(BENCH_MISSES)); \
+	nones=$$(grep -cx 'none' $(BENCH_MISSES)); \
+	if [ $$entries -eq 0 ]; then \
+	  echo "MISSES FAIL: $(BENCH_MISSES) lists no miss and does not say none" | tee -a $(BENCH_DIR)/misses/summary.txt; \
+	  exit 1; \
+	elif [ $$nones -gt 0 ] && [ $$entries -ne 1 ]; then \
+	  echo "MISSES FAIL: $(BENCH_MISSES) says none but holds other lines as well" | tee -a $(BENCH_DIR)/misses/summary.txt; \
+	  exit 1; \
+	elif [ $$nones -eq 1 ]; then \
+	  echo "MISSES PASS: no listed miss, $(BENCH_MISSES) says none" | tee -a $(BENCH_DIR)/misses/summary.txt; \
+	  exit 0; \
+	fi; \
+	while IFS= read -r line || [ -n "$$line" ]; do \
 	  case "$$line" in ''|'#'*) continue ;; esac; \
+	  case "$$line" in *[![:space:]]*) ;; *) continue ;; esac; \
 	  args=$${line%% | *}; expect=$${line#* | }; \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/^test=//'); \
 	  if [ "$$line" = "$$args" ]; then \
-	    echo "MISS $$name: FAIL, the line has no expected text" >> $(BENCH_DIR)/misses/summary.txt; \
+	    echo "MISS $$line: FAIL, the line has no ' | ' and no expected text" >> $(BENCH_DIR)/misses/summary.txt; \
+	    continue; \
+	  fi; \
+	  if ! echo "$$args" | grep -qE '^\+[A-Za-z_][A-Za-z0-9_]*(=[^ ]*)?( \+[A-Za-z_][A-Za-z0-9_]*(=[^ ]*)?)*$$'; then \
+	    echo "MISS $$args: FAIL, the line does not begin with plusargs" >> $(BENCH_DIR)/misses/summary.txt; \
+	    continue; \
+	  fi; \
+	  if [ -z "$$(echo "$$expect" | tr -d '[:space:]')" ]; then \
+	    echo "MISS $$name: FAIL, the expected text is empty" >> $(BENCH_DIR)/misses/summary.txt; \
 	    continue; \
 	  fi; \
 	  log=$(BENCH_DIR)/misses/$$name.log; \
@@ -79,11 +108,11 @@ bench-misses: $(BENCH_BIN)
 	  else \
 	    echo "MISS $$name: still fails as listed: $$first"; \
 	  fi >> $(BENCH_DIR)/misses/summary.txt; \
-	done < $(BENCH_MISSES)
-	@cat $(BENCH_DIR)/misses/summary.txt
-	@listed=$$(grep -c '^MISS' $(BENCH_DIR)/misses/summary.txt); \
+	done < $(BENCH_MISSES); \
+	cat $(BENCH_DIR)/misses/summary.txt; \
+	listed=$$(grep -c '^MISS ' $(BENCH_DIR)/misses/summary.txt); \
 	held=$$(grep -c 'still fails as listed' $(BENCH_DIR)/misses/summary.txt); \
-	if [ $$listed -eq $$held ]; then \
+	if [ $$listed -gt 0 ] && [ $$listed -eq $$held ]; then \
 	  echo "MISSES PASS: all $$listed listed misses fail as listed"; \
 	else \
 	  echo "MISSES FAIL: $$held of $$listed listed misses fail as listed"; false; \

@@ -285,6 +285,7 @@
     change_list(p, 0, base, 5200, 2);
     refill_windows();
     change_during_walk();
+    replace_near_prepare();
     core_cycles(3000);
     reg_expect(p, 'h004, 32'h7, 32'h7);
     reg_expect(p, 'h02C, 1000);
@@ -399,6 +400,119 @@
       fail("port 6 queue 2 did not send at the list change");
   endtask
 
+  bit watching = 0;
+
+  // A request that replaces a pending change around the time the change is
+  // prepared. Port 6 runs a list of 200, 72 and 300 ns and a change to list
+  // 1 lands 20 ns into the third entry, so it is 92 ns away when the second
+  // entry starts and the copies prepare it there. A second request, for a
+  // restart of the running list, then replaces it. It is sent in one of
+  // three APB cycles around the start of the second entry, and the APB
+  // clock's edges move one core cycle later before each attempt, so that over
+  // fifteen attempts it reaches the copies in fifteen cycles in a row around
+  // the preparation. Selection may then be blocked or not, and the copies
+  // must agree either way. In the bench's runs every entry is open
+  // for queue 1 and the restart is at the next cycle start. The listed miss
+  // replace_at_prepare opens queue 2 alone in the third entry and restarts
+  // the list three cycles later, so that the running list must go on through
+  // two whole cycles after a request that meets the preparation.
+  task automatic replace_near_prepare(input bit whole_cycle = 0);
+    int port = 6;
+    int cycle_ns = 572;
+    int slots[3] = '{-16, -12, -8};
+    logic [19:0] third = whole_cycle ? 20'h00004 : 20'h00002;
+    longint base;
+    longint boundary;
+    longint change;
+    longint later;
+    entry_t list[$];
+    queue_setup(port, 1, 32, 16);
+    if (whole_cycle)
+      queue_setup(port, 2, 48, 16);
+    list = '{'{20'h00002, 200}, '{20'h00002, 72}, '{third, 300}};
+    load_list(port, 0, list);
+    base = copy_now() + 600;
+    change_list(port, 0, base, cycle_ns, list.size());
+    wait_time(base + 100);
+    list = '{'{20'h00002, 1000}};
+    load_list(port, 1, list);
+    fill_enable[port][1] = 1;
+    fill_enable[port][2] = whole_cycle;
+    fill_depth = 2;
+    if (whole_cycle) begin
+      model[port].judge_from = NEVER;
+      fork
+        watch_third_entry(port, base, cycle_ns);
+      join_none
+    end
+    foreach (slots[i])
+      for (int k = 0; k < 5; k++) begin
+        if (whole_cycle && errors > 0)
+          break;
+        boundary = base + cycle_ns * ((copy_now() + 500 - base) / cycle_ns + 1) + 200;
+        change = boundary + 72 + 20;
+        later = boundary - 200 + (whole_cycle ? 3 : 1) * cycle_ns;
+        reg_write(port, 'h014, change[31:0]);
+        reg_write(port, 'h018, change[63:32]);
+        reg_write(port, 'h01C, 1000);
+        reg_write(port, 'h020, 1);
+        reg_write(port, 'h010, 32'h103);
+        reg_write(port, 'h014, later[31:0]);
+        reg_write(port, 'h018, later[63:32]);
+        reg_write(port, 'h01C, cycle_ns);
+        reg_write(port, 'h020, 3);
+        apb_delay_edges();
+        wait_time(boundary + slots[i]);
+        model[port].unsure(cyc + 100);
+        if (debug)
+          $display("replace attempt %0d %0d cycle %0d", slots[i], k, cyc);
+        reg_write(port, 'h010, 32'h101);
+        wait_time(later + 100);
+      end
+    fill_depth = 0;
+    fill_enable[port][1] = 0;
+    fill_enable[port][2] = 0;
+    drain(8'h40);
+    watching = 0;
+  endtask
+
+  // Queue 2 may be decided only in the third entry, from 272 ns into each
+  // cycle. The model does not judge the port here, so this is the one check.
+  task automatic watch_third_entry(input int port, input longint base, input int cycle_ns);
+    longint seen = grant_count[port][2];
+    watching = 1;
+    while (watching) begin
+      @(posedge clk_core);
+      if (grant_count[port][2] != seen) begin
+        longint t = now_hist[(cyc - DECISION_TO_PIN) % 1024];
+        seen = grant_count[port][2];
+        if ((t - base) % cycle_ns < 272 && errors == 0)
+          fail($sformatf("port %0d queue 2 decided %0d ns into the cycle, before the third entry opens it",
+                         port, (t - base) % cycle_ns));
+      end
+    end
+  endtask
+
+  // Moves the APB clock's edges one core cycle later, between two transfers
+  task automatic apb_delay_edges();
+    real half = apb_half_ns;
+    @(negedge clk_apb);
+    #(half / 4.0);
+    apb_half_ns = half + period_ns;
+    @(posedge clk_apb);
+    #(half / 4.0);
+    apb_half_ns = half;
+  endtask
+
+  // LISTED MISS: A REQUEST IN THE CYCLE OF A PREPARATION
+  task automatic run_replace_at_prepare();
+    start_up();
+    apb_fast(1);
+    enable_ports(8'h40);
+    reg_write(6, 'h010, 1);
+    replace_near_prepare(1);
+  endtask
+
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
   // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();
@@ -494,6 +608,8 @@
     fill_random = 0;
     drain(8'hFF);
 
+    replace_after_step();
+
     // A base 200000 cycles of 4.2 ms in the past: the change lands at the next
     // cycle start, 4.19 ms ahead, and stays pending meanwhile
     // Every port runs list 1 by now and requests list 0
@@ -510,6 +626,62 @@
       reg_expect(port, 'h004, 32'h7, 32'h7);
       reg_expect(port, 'h02C, port == p ? 4_196_804 : 380);
     end
+  endtask
+
+  // A request that replaces a pending change just as the position
+  // calculation of a time step ends. Port 3 runs one open entry of 2000 ns,
+  // and a change that restarts it lands 50 ns after the calculation's target
+  // time, so the copies prepare it as soon as the calculation ends. A second
+  // request for a restart 4 us later then replaces it, some whole APB cycles
+  // after the step. The step moves by one core cycle from one attempt to the
+  // next, and the number of APB cycles by one every five attempts, so that
+  // the attempts land in fifteen cycles in a row around the end of the
+  // calculation. The copies must agree whether or not the request meets a
+  // prepared change.
+  task automatic replace_after_step();
+    int port = 3;
+    longint base;
+    longint start;
+    longint change;
+    longint later;
+    entry_t list[$];
+    list = '{'{20'h00002, 2000}};
+    load_list(port, 0, list);
+    base = copy_now() + 600;
+    change_list(port, 0, base, 2000, 1);
+    wait_time(base + 100);
+    fill_enable[port][1] = 1;
+    fill_depth = 2;
+    for (int lead = 94; lead <= 96; lead++)
+      for (int k = 0; k < 5; k++) begin
+        start = copy_now() + 350;
+        change = start + 2 + 384 + 50;
+        later = change + 4000;
+        reg_write(port, 'h014, change[31:0]);
+        reg_write(port, 'h018, change[63:32]);
+        reg_write(port, 'h010, 32'h101);
+        reg_write(port, 'h014, later[31:0]);
+        reg_write(port, 'h018, later[63:32]);
+        wait_time(start);
+        @(negedge clk_apb);
+        core_cycles(k);
+        step_time(2);
+        repeat (lead) @(negedge clk_apb);
+        model[port].unsure(cyc + 100);
+        if (debug)
+          $display("step attempt %0d %0d cycle %0d", lead, k, cyc);
+        reg_write(port, 'h010, 32'h101);
+        wait_time(start + 2 + 384 + 420);
+      end
+    wait_time(later + 100);
+    fill_depth = 0;
+    fill_enable[port][1] = 0;
+    drain(8'h08);
+
+    // Back to list 1 with its 380 ns cycle, as the other ports run it
+    base = copy_now() + 600;
+    change_list(port, 1, base, 380, 2);
+    wait_time(base + 100);
   endtask
 
   task automatic step_time(input longint delta);
@@ -610,17 +782,14 @@
     // and an idle slope of 0, 84 steps down to -588, just above its limit of
     // -592. The idle slope turns to +1 while the frame is on the wire, and the
     // next frame leaves when the credit is back at 0, in the same cycle in
-    // both copies. The model does not judge that cycle here, because the
-    // copies take the send slope one cycle later than the interface
-    // specification's transmitting cycles, which moves it by one. The run
-    // shaper_cycle judges it and is a listed miss.
+    // both copies. The model judges that grant as every other, and the run
+    // shaper_cycle holds its decision to the exact cycle.
     queue_setup(p, 5, 80, 16);
     reg_write(p, 'h1AC, 0);
     reg_write(p, 'h1B0, 32'hFF_FFF9);
     reg_write(p, 'h1B8, 32'hFF_FDB0);
     push_enqueue(p, 5, 0, 64);
     wait_grants(p, 5, 1, 400);
-    model[p].judge_from = cyc + 1200;
     reg_write(p, 'h1AC, 1);
     push_enqueue(p, 5, 0, 64);
     wait_grants(p, 5, 2, 1000);

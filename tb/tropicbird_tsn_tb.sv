@@ -738,6 +738,7 @@ module tropicbird_tsn_tb;
       "shift":    run_shift();
       "shaper_cycle":  run_shaper_cycle();
       "test_mode_apb": run_test_mode_apb();
+      "replace_at_prepare": run_replace_at_prepare();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
