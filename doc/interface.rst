@@ -458,8 +458,8 @@ reaches them.
   than ``now_ns``, found by the position calculation.
 
 At the change time the operational list stops, truncating its running entry,
-and the requested list starts its entry 0. ``OPER_BASE`` then reads the change
-time, ``OPER_CYCLE`` and ``OPER_LEN`` the requested values, ``PORT_STATUS[0]``
+and the requested list starts its entry 0. ``OPER_BASE`` then reads B,
+``OPER_CYCLE`` and ``OPER_LEN`` the requested values, ``PORT_STATUS[0]``
 the requested list, ``PORT_STATUS[1]`` reads 0 and ``PORT_STATUS[2]`` reads 1.
 A change can name the list that is already operational, which restarts it at
 the change time with the new base, cycle and length. List changes are made
@@ -545,12 +545,17 @@ descriptors. It runs on:
   cycle of the step itself the executor still shows the schedule of the old
   time.
 
-A write of ``TIME_OFFSET`` that changes it is a time step. ``ptp_time`` that
-advances with the core clock, 4 ns in every 5 cycles, never makes one.
+A write of ``TIME_OFFSET`` is a time step when it makes ``now_ns`` change by
+other than 0 or +1 ns from one cycle to the next. ``ptp_time`` that advances
+with the core clock, 4 ns in every 5 cycles, never makes one.
 
 If the time falls before ``OPER_BASE``, every gate stays closed until
-``OPER_BASE``. A pending change whose time has passed after a step is treated
-as a change time already past.
+``OPER_BASE``.
+
+A position calculation makes every pending change whose time is not later
+than 384 ns after the calculation starts, a change time that a step has passed
+included. The change reads as made from then, and the requested list runs at
+its position for the time when the calculation ends.
 
 
 Time
@@ -755,7 +760,7 @@ Queue q's registers start at 0x100 + 0x20 * q.
      - ``OPER_BASE_LO``
      - RO
      - 0
-     - [31:0] change time of the operational list, bits 31:0
+     - [31:0] base time of the operational list, bits 31:0
    * - 0x028
      - ``OPER_BASE_HI``
      - RO
@@ -1006,10 +1011,10 @@ registered reset pipeline, and the partitions leave reset last.
   effect. Once the APB side has seen the other end down, such an access ends
   in the first cycle of its access phase.
 * A transfer interrupted by either reset has no effect. For a reset of the APB
-  domain alone, "interrupted" means that the reset asserted before the core
-  performed the access. A write that the core had already performed is
-  complete, although the master never saw it end. No access is performed
-  after the reset that interrupted it.
+  domain alone, an access whose access phase had begun when the reset asserts
+  may still be performed, within 16 ``clk_core`` cycles of the assertion,
+  although the master never sees it end. No other access is performed after
+  the reset.
 * ``test_mode`` changes only while both resets are asserted.
 
 Minimum lengths
