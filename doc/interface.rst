@@ -254,7 +254,9 @@ preamble, start delimiter and inter-frame gap:
 
 A port sends one byte a cycle, so the wire cycles of a frame equal its wire
 bytes (84 to 4370). Its wire time in whole nanoseconds is
-``wire_ns = ceil(wire_bytes * 4 / 5)``.
+``wire_ns = ceil(wire_bytes * 4 / 5)``. A frame's wire time uses the
+``TUNNEL_OVERHEAD`` that its copy holds when the frame enters its queue's head
+cache.
 
 SRAM words
 ----------
@@ -287,17 +289,21 @@ Enqueue
 =======
 
 A descriptor transfers at each rising edge of ``clk_core`` at which
-``enq_valid`` and ``enq_ready`` are both 1. ``enq_ready`` comes from a register
-and does not depend on ``enq_valid`` in the same cycle. While every addressed
-port takes descriptors, one descriptor is taken each cycle.
+``enq_valid`` and ``enq_ready`` are both 1. The source may change or withdraw
+``enq_valid`` and ``enq_data`` while ``enq_ready`` is 0. ``enq_ready`` comes
+from a register and does not depend on ``enq_valid`` in the same cycle. While
+every addressed port takes descriptors, one descriptor is taken each cycle.
 
-Descriptors leave the top's skid buffer in order. A descriptor for a port that
-is disabled (``PORT_ENABLE[p]`` = 0), quarantined (``QUARANTINE[p]`` = 1) or
-reloading (``RELOAD_BUSY[p]`` = 1) is dropped there and counted in
-``ENQ_DROP[p]``, whatever that port's back-pressure. A descriptor for any other
-port waits at the head of the skid buffer while that port cannot take more,
-which stalls the shared interface. ``enq_ready`` then falls, and the descriptor
-behind it waits too, even when it is for another port.
+Descriptors leave the top's skid buffer in order. A descriptor that is at the
+head of the skid buffer in cycle h is dropped there when its port is disabled
+(``PORT_ENABLE[p]`` = 0), quarantined (``QUARANTINE[p]`` = 1) or reloading
+(``RELOAD_BUSY[p]`` = 1) in cycle h - 2, or a reload of it begins in cycle
+h - 1 (``RELOAD_BUSY[p]`` rises then). Without a stall h is the cycle after its
+transfer. The drop is counted in ``ENQ_DROP[p]``, whatever that port's
+back-pressure. A descriptor for any other port waits at the head of the skid
+buffer while that port cannot take more, which stalls the shared interface.
+``enq_ready`` then falls, and the descriptor behind it waits too, even when it
+is for another port.
 
 A descriptor that reaches its port is taken or dropped by both copies. It is
 dropped, and counted in exactly one counter, on the first of these checks
@@ -309,13 +315,15 @@ that fails:
    A queue with ``Q_SIZE`` = 0 drops every descriptor this way.
 
 A descriptor transferred at the pins in cycle t reaches its partition's pins
-in cycle t + 3 and the copies in cycle t + 4. The copies accept or drop it in
-cycle t + 6. If its queue was empty, it is in the queue's head cache, and
-eligible, from cycle t + 9, so its grant can appear at the MAC pins from cycle
-t + 13. Otherwise it waits behind the queue's earlier descriptors, and the
-next head of a queue is cached 12 cycles after the decision that removed the
-previous one. Within a queue, descriptors are granted in the order they were
-taken.
+in cycle t + 3 and the copies in cycle t + 4. A descriptor that leaves the
+skid buffer in cycle s reaches the copies in cycle s + 3. After a stall,
+``enq_ready`` rises in the cycle after the buffer's head leaves. The copies
+accept or drop the descriptor of cycle t in cycle t + 6. If its queue was
+empty, it is in the queue's head cache, and eligible, from cycle t + 9, so its
+grant can appear at the MAC pins from cycle t + 13. Otherwise it waits behind
+the queue's earlier descriptors, and the next head of a queue is cached 12
+cycles after the decision that removed the previous one. Within a queue,
+descriptors are granted in the order they were taken.
 
 Every descriptor taken at the pins is granted, still held in a queue, counted
 in one of ``ENQ_DROP``, ``DROP_QUEUE``, ``DROP_LENGTH``, ``DROP_FULL`` and
@@ -396,7 +404,9 @@ queue limited to a fraction f of the line has ``IDLE_SLOPE`` = round(256 f) and
 
 A queue is transmitting in the ``wire_bytes`` cycles e + 1 to e + wire_bytes
 after its decision cycle e. It is waiting while it holds at least one
-descriptor. Every cycle, the next credit of queue q is:
+descriptor. A descriptor is held from the cycle in which the copies accept it
+(cycle t + 6 under Enqueue) through its decision cycle. Every cycle, the next
+credit of queue q is:
 
 * 0 if the queue is not shaped,
 * else ``sat(credit + SEND_SLOPE)`` if it is transmitting, whatever its gate,
@@ -435,14 +445,14 @@ A list with base time C, cycle time T and entries I0 to I(n-1) starts a cycle
 at every time C + kT. Within a cycle, entry i starts at the cycle start plus
 I0 + ... + I(i-1) and lasts Ii ns. The entry running when the cycle ends is
 truncated there, and entries that would start later do not run in that cycle.
-If the intervals add up to less than T, the last entry is extended to the
-cycle end. At a time that is both the end of one entry and the start of the
-next, the next entry's mask applies.
+If the intervals add up to less than T, entry n-1 runs from their sum to the
+cycle end, even with an interval of 0. At a time that is both the end of one
+entry and the start of the next, the next entry's mask applies.
 
 The gate of queue q is open at time t when bit q of the mask of the entry
 running at t is 1. With ``GATE_CTRL[0]`` (gate enable) at 0, every gate is open
-and no close is ever near. With gate enable at 1 and no list applied since
-reset, every gate is closed.
+and no close is ever near, not even a pending change time. With gate enable at
+1 and no list applied since reset, every gate is closed.
 
 List change
 -----------
@@ -459,8 +469,9 @@ reaches them.
 
 At the change time the operational list stops, truncating its running entry,
 and the requested list starts its entry 0. ``OPER_BASE`` then reads B,
-``OPER_CYCLE`` and ``OPER_LEN`` the requested values, ``PORT_STATUS[0]``
-the requested list, ``PORT_STATUS[1]`` reads 0 and ``PORT_STATUS[2]`` reads 1.
+``OPER_CYCLE`` the requested cycle, ``OPER_LEN`` the length taken (at most
+128), ``PORT_STATUS[0]`` the requested list, ``PORT_STATUS[1]`` reads 0 and
+``PORT_STATUS[2]`` reads 1.
 A change can name the list that is already operational, which restarts it at
 the change time with the new base, cycle and length. List changes are made
 whatever the gate enable, which only chooses between the operational list and
@@ -508,7 +519,8 @@ For an open queue q at ``now_ns``, the next close is the earliest of:
   through the rest of this cycle and on into later cycles,
 * the change time of a pending list change, which counts as a close for
   every queue whatever the requested list holds, from the 8th cycle after the
-  request reaches the copies.
+  request reaches the copies (until then a change time that the request
+  replaced may still count).
 
 The end of a cycle is not a close. Entry 0 of the next cycle decides whether
 the gate stays open across it. The executor looks 4096 ns ahead (the
@@ -544,6 +556,10 @@ descriptors. It runs on:
   other than 0 or +1 ns. Selection is blocked for 480 to 481 cycles. In the
   cycle of the step itself the executor still shows the schedule of the old
   time.
+
+With no list applied since reset and no change pending, a reload runs no
+position calculation and is reported done within 32 cycles, and a time step
+blocks nothing.
 
 A write of ``TIME_OFFSET`` is a time step when it makes ``now_ns`` change by
 other than 0 or +1 ns from one cycle to the next. ``ptp_time`` that advances
@@ -585,7 +601,8 @@ An access starts in its setup phase, when ``apb_psel`` is 1 and
 ``apb_penable`` is 0. It inserts wait states until the core has performed it,
 so that a later access sees its effect. With ``clk_apb`` at 100 MHz,
 ``apb_pready`` is 1 in the 4th cycle of the access phase for a global register
-and in the 5th for a port register. ``apb_pready`` and ``apb_pslverr`` come
+and in the 5th for a port register and for a write of ``TUNNEL_OVERHEAD``,
+``MAX_FRAME`` or ``TIME_OFFSET``. ``apb_pready`` and ``apb_pslverr`` come
 from registers. An access that ends with ``apb_pslverr`` has no effect, and a
 read that ends with it returns 0. It ends with ``apb_pslverr`` when:
 
@@ -933,8 +950,11 @@ that it writes into the chosen memory, and disarms. A new command while a copy
 is armed replaces the armed one.
 
 * A single flipped bit is corrected on every read of that word and counted in
-  ``CORRECTED_A[p]`` or ``CORRECTED_B[p]``. A gate entry is read every time the
-  list passes it, so it counts each time. The port keeps running.
+  ``CORRECTED_A[p]`` or ``CORRECTED_B[p]``. The counters count reads. A walk
+  starts at every entry boundary and reads up to 4096 ns ahead, so a gate
+  entry is counted at least once each time the list passes it, and up to once
+  more for each entry boundary in the 4096 ns before it. The port keeps
+  running.
 * Two flipped bits make the word's reads uncorrectable in that copy, which is a
   difference and quarantines the port. A descriptor word leaves with the
   reload. A gate entry stays until software writes it again.
@@ -980,7 +1000,8 @@ Requests that meet
      - The counter reads 1 afterwards.
    * - Change request and application of a pending change in one cycle
      - The pending change is applied and the request becomes the next pending
-       change.
+       change. The copies apply a pending change up to 4 ns before its change
+       time.
    * - ``PORT_ENABLE[p]`` cleared while a grant is on its way
      - Grants already decided are delivered. No later decision is made.
 

@@ -330,7 +330,8 @@ that set the latency are these:
      - request toggle and its synchronizer, the register path in the core,
        acknowledge toggle and its synchronizer, ``PREADY`` register
      - 4th ``clk_apb`` cycle of the access phase for a global register, 5th
-       for a port register
+       for a port register and for a write of ``TUNNEL_OVERHEAD``,
+       ``MAX_FRAME`` or ``TIME_OFFSET``
 
 The APB figures hold with ``clk_apb`` at 100 MHz. No stage may be added to
 the ready path. Eligibility is computed each cycle from registered state, so
