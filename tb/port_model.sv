@@ -13,6 +13,7 @@ package port_model;
   localparam int ENQ_LAT_MIN = 1;
   localparam int ENQ_LAT_MAX = 40;
   localparam int REFILL_MAX = 32;
+  localparam int ENQ_JUDGE = 6;      // copies accept or drop in cycle a+6
 
   // DESCRIPTORS
   function automatic logic [55:0] make_desc(bit can_xl, int length, longint handle);
@@ -51,10 +52,11 @@ package port_model;
   typedef struct {
     logic [55:0] desc;
     longint      accepted;    // top pin cycle of the transfer
+    bit          unsettled;   // met a full queue at the pins, judged later
   } item_t;
 
   // Drop reasons of one copy
-  typedef enum int {ACCEPT = 0, DROP_FULL = 1, DROP_QUEUE = 2, DROP_LENGTH = 3} enq_result_e;
+  typedef enum int {ACCEPT = 0, DROP_FULL = 1, DROP_QUEUE = 2, DROP_LENGTH = 3, FULL_UNSETTLED = 4} enq_result_e;
 
   class port_ref;
     int          index;
@@ -391,14 +393,34 @@ package port_model;
         drop_length++;
         return DROP_LENGTH;
       end
-      if (fifo[q].size() >= q_size[q]) begin
+      if (q_size[q] == 0) begin
         drop_full++;
         return DROP_FULL;
       end
       item.desc = desc;
       item.accepted = cycle;
+      item.unsettled = fifo[q].size() >= q_size[q];
       fifo[q].push_back(item);
-      return ACCEPT;
+      return item.unsettled ? FULL_UNSETTLED : ACCEPT;
+    endfunction
+
+    // A descriptor that met a full queue at the pins is taken if a decision
+    // before its judgement in cycle a+6 freed a slot. A decision in the cycle
+    // of the judgement is taken not to free it, as the interface specification
+    // leaves that cycle open. Called once the decisions up to `decided` are known.
+    function void settle(longint decided);
+      for (int q = 0; q < NQ; q++)
+        for (int i = 0; i < fifo[q].size(); i++) begin
+          if (!fifo[q][i].unsettled || fifo[q][i].accepted + ENQ_JUDGE > decided + 1)
+            continue;
+          if (i < q_size[q])
+            fifo[q][i].unsettled = 0;
+          else begin
+            fifo[q].delete(i);
+            drop_full++;
+            i--;
+          end
+        end
     endfunction
 
     // CREDITS

@@ -975,6 +975,73 @@
     reg_expect(p, 'h410, model[p].grant_count);
   endtask
 
+  // FULL QUEUE AT ITS HEAD'S DECISION
+  // Queue 3 of port 1 is filled to its size, 1 to 4, in consecutive cycles
+  // from empty, so that its head, transferred in cycle t, is decided in cycle
+  // e = t + 9. One more descriptor for the queue follows d cycles after the
+  // head, and the copies judge it in cycle e + d - 3. Judged before e it is
+  // dropped as full, judged after e it is taken. Descriptors for the disabled
+  // port 7 fill the gap, so that the stream never stalls. The bench's liveness
+  // check is off, so that a wrong drop fails with the counts below.
+  task automatic run_full_queue_pop();
+    int p = 1;
+    int q = 3;
+    start_up();
+    apb_fast(1);
+    enable_ports(8'h02);
+    liveness = 0;
+    for (int size = 1; size <= 4; size++) begin
+      queue_setup(p, q, 0, size);
+      for (int d = size; d <= 7; d++) begin
+        int offset = d - 3;
+        int dropped = offset < 0 ? 1 : 0;
+        int stalls = enq_stalls;
+        int earlier = grant_count[p][q];
+        int n = 0;
+        int sent;
+        longint head_cycle;
+        logic [31:0] value;
+        string judged;
+
+        // A judgement in the decision cycle itself is left open
+        if (offset == 0)
+          continue;
+        core_cycles(100);
+        enq_pause = 1;
+        for (int i = 0; i < size; i++)
+          push_enqueue(p, q, 0, 64);
+        for (int i = size; i < d; i++)
+          push_enqueue(7, 0, 0, 64);
+        push_enqueue(p, q, 0, 64);
+        @(posedge clk_core);
+        enq_pause = 0;
+        while (model[p].fifo[q].size() == 0 && n < 50) begin
+          @(posedge clk_core);
+          n++;
+        end
+        head_cycle = model[p].fifo[q][0].accepted;
+        wait_grants(p, q, earlier + 1, 100);
+        if (grant_first[p] != head_cycle + 13)
+          fail($sformatf("port %0d queue %0d head transferred in cycle %0d reached the pins in cycle %0d",
+                         p, q, head_cycle, grant_first[p]));
+        core_cycles(84 * (size + 1) + 200);
+        if (enq_stalls != stalls)
+          fail($sformatf("enq_ready fell %0d times while port %0d queue %0d filled", enq_stalls - stalls, p, q));
+
+        // Counts against the rule and the model
+        reg_read(p, 'h400, value);
+        sent = grant_count[p][q] - earlier;
+        judged = $sformatf("e%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+        if (value[15:0] != dropped || sent != size + 1 - dropped || model[p].drop_full != dropped)
+          fail($sformatf("port %0d queue %0d of size %0d, descriptor judged in cycle %s: DROP_FULL %0d, %0d of %0d sent, expected %0d dropped",
+                         p, q, size, judged, value[15:0], sent, size + 1, dropped));
+        void'(model[p].flush());
+        reg_write(p, 'h400, 0);
+      end
+    end
+    liveness = 1;
+  endtask
+
   // SEC-DED AND LOCKSTEP
   task automatic wait_quarantine(input int p, input bit level, input int limit = 20000);
     int n = 0;

@@ -159,6 +159,7 @@ module tropicbird_tsn_tb;
   bit     enq_pause = 0;
   int     enq_drop_top[NP];
   longint enq_accepted = 0;
+  int     enq_stalls = 0;       // cycles with a descriptor offered and enq_ready low
 
   // Refill of the queues from the bench
   int     fill_depth = 0;
@@ -489,6 +490,7 @@ module tropicbird_tsn_tb;
         else begin
           grant_wait[p] = 0;
         end
+        model[p].settle(cyc - DECISION_TO_PIN);
       end
 
       // Enqueue
@@ -500,6 +502,8 @@ module tropicbird_tsn_tb;
           take_enqueue(enq_fifo[0]);
           void'(enq_fifo.pop_front());
         end
+        else
+          enq_stalls++;
       end
       else begin
         enq_valid <= 0;
@@ -739,6 +743,7 @@ module tropicbird_tsn_tb;
       "shaper_cycle":  run_shaper_cycle();
       "test_mode_apb": run_test_mode_apb();
       "replace_at_prepare": run_replace_at_prepare();
+      "full_queue_pop":     run_full_queue_pop();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
