@@ -1544,6 +1544,129 @@
     drain(8'hFF);
   endtask
 
+  // APB ACCESSES ACROSS A CORE RESET
+  task automatic core_reset_pulse(input real length_ns);
+    rst_core_n = 0;
+    reset_active = 1;
+    #(length_ns);
+    core_reset_model();
+    @(posedge clk_core);
+    rst_core_n = 1;
+    core_release_cycle = cyc;
+    reset_active = 0;
+  endtask
+
+  // rst_core_n falls lead_ns after the rising edge that begins the access
+  // phase, or before it for a negative lead
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr,
+                                          input logic [31:0] wdata, input real lead_ns,
+                                          input real length_ns, output logic [31:0] rdata,
+                                          output bit err, output bit done);
+    int extra = 0;
+    while (APB_PERIOD_NS * (extra + 1) + lead_ns < 0.0)
+      extra++;
+    @(posedge clk_apb);
+    fork
+      begin
+        repeat (extra) @(posedge clk_apb);
+        apb_xfer(write, addr, wdata, 4'hF, rdata, err, done);
+      end
+      begin
+        #(APB_PERIOD_NS * (extra + 1) + lead_ns);
+        core_reset_pulse(length_ns);
+      end
+    join
+    if (!done)
+      fail($sformatf("access to %h across a core reset did not end", addr));
+  endtask
+
+  task automatic wait_core_link();
+    wait_enq_ready();
+    #(2.0 * APB_RELINK_NS);
+  endtask
+
+  // Reads of ID that bring the accesses since the link came up to count
+  task automatic link_accesses(inout int since_link, input int count);
+    while (since_link < count) begin
+      reg_expect(-1, 'h000, 32'h54534E01);
+      since_link++;
+    end
+  endtask
+
+  // Each trial first makes one or two accesses since the link came up, as
+  // the answer of the bridge's core end alternates between two states. A
+  // read of ID then meets rst_core_n low from 0.1 to 20 ns into its access
+  // phase, for 3.2 to 100 ns. It may end OKAY only with the ID. After that,
+  // short resets of 3.2 to 10 ns meet a read of ID, a write of SCRATCH or a
+  // write of a port's ADMIN_CYCLE whose access phase begins during the reset
+  // or up to 15 ns after it. An access whose SETUP edge came after the reset
+  // asserted must end with PSLVERR, because the two ends cannot agree again
+  // within one APB cycle of the release. A write whose SETUP edge came before
+  // the reset may have been performed and then cleared by it, so it may end
+  // OKAY with the register at 0.
+  task automatic run_apb_core_reset();
+    int since_link = 0;
+    int wrong_reads = 0;
+    int wrong_short = 0;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    bit err;
+    bit done;
+    start_up();
+    #(APB_RELINK_NS);
+
+    // Read of ID with the reset in its access phase
+    for (int k = 0; k < 40; k++) begin
+      real lead = 0.1 + real'((k * 13) % 41) * 0.49;
+      real length = k % 3 == 0 ? 3.2 + real'(k % 7) : 3.2 + real'((k * 29) % 97);
+      link_accesses(since_link, 1 + k % 2);
+      access_across_core_reset(0, 16'h0000, '0, lead, length, rdata, err, done);
+      if (done && (err ? rdata !== 0 : rdata !== 32'h54534E01)) begin
+        fail($sformatf("read of ID across a core reset %0.2f ns into its access phase, %0.1f ns long, after %0d accesses, ended with PSLVERR %0b and %h",
+                       lead, length, since_link, err, rdata));
+        wrong_reads++;
+      end
+      wait_core_link();
+      since_link = 0;
+    end
+
+    // Access phase beginning during a short reset or just after it
+    for (int k = 0; k < 36; k++) begin
+      int kind = k % 3;
+      int p = k % NP;
+      real length = 3.2 + real'((k * 5) % 14) * 0.5;
+      real start = 0.3 + (length + 14.7) * real'((k * 7) % 12) / 11.0;
+      bit setup_in_reset = start > APB_PERIOD_NS;
+      logic [15:0] addr = kind == 0 ? 16'h0000 : (kind == 1 ? 16'h00E0 : port_addr(p, 'h01C));
+      logic [31:0] value = kind == 1 ? 32'h5C00_0000 | k : 32'd1000 + k;
+      string what = kind == 0 ? "read of ID" : $sformatf("write of %h to %h", value, addr);
+      int before_errors = errors;
+      link_accesses(since_link, 1 + (k / 3) % 2);
+      access_across_core_reset(kind != 0, addr, value, -start, length, rdata, err, done);
+      wait_core_link();
+      since_link = 0;
+      if (!done)
+        continue;
+      if (kind != 0) begin
+        reg_read(kind == 1 ? -1 : p, kind == 1 ? 'h0E0 : 'h01C, after);
+        since_link++;
+      end
+      if (!err && setup_in_reset)
+        fail($sformatf("%s across a core reset, SETUP %0.2f ns after the reset began, ended OKAY",
+                       what, start - APB_PERIOD_NS));
+      else if (kind == 0 && rdata !== (err ? 32'h0 : 32'h54534E01))
+        fail($sformatf("%s across a core reset ended with PSLVERR %0b and %h", what, err, rdata));
+      else if (kind != 0 && err && after != 0)
+        fail($sformatf("%s across a core reset ended with PSLVERR but acted", what));
+      else if (kind != 0 && !err && after != value && after != 0)
+        fail($sformatf("%s across a core reset ended OKAY and reads %h", what, after));
+      if (errors != before_errors)
+        wrong_short++;
+    end
+    $display("apb_core_reset: %0d of 40 reads across a reset and %0d of 36 accesses after a short reset broke the rules",
+             wrong_reads, wrong_short);
+  endtask
+
   // SCAN SHIFT
   task automatic run_shift();
     int phase_high = 0;

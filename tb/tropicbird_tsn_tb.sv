@@ -744,6 +744,7 @@ module tropicbird_tsn_tb;
       "test_mode_apb": run_test_mode_apb();
       "replace_at_prepare": run_replace_at_prepare();
       "full_queue_pop":     run_full_queue_pop();
+      "apb_core_reset":     run_apb_core_reset();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
