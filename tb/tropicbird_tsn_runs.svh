@@ -1667,6 +1667,77 @@
              wrong_reads, wrong_short);
   endtask
 
+  // APB RESET ALONE
+  // Port 5 is quarantined by a double-bit error in copy B's descriptor store,
+  // so the copies' UNCORRECTABLE counts differ and each read of it ends with
+  // PSLVERR and counts one mismatch. Each trial reads it as the last of three
+  // or four accesses since the link came up, then resets the APB domain alone
+  // for 10 to 20 ns. No access may be performed after that reset, so the
+  // mismatch count must rise by the trial's own read only. The port's
+  // Q_SIZE[0] must keep its value.
+  task automatic run_apb_reset_alone();
+    int p = 5;
+    int mismatches;
+    logic [31:0] value;
+    start_up();
+    apb_fast(1);
+    queue_setup(p, 0, 0, 16);
+    enable_ports(8'h20);
+    reg_write(p, 'h010, 1);
+    for (int i = 0; i < 2; i++)
+      push_enqueue(p, 0, 0, 64);
+    core_cycles(60);
+    inject(p, 1, 0, 1);
+    for (int i = 0; i < 4; i++)
+      push_enqueue(p, 0, 0, 200 + i);
+    core_cycles(60);
+    reg_write(p, 'h010, 0);
+    wait_quarantine(p, 1);
+    void'(model[p].flush());
+    model[p].judge_from = NEVER;
+    wait_reload(p);
+    reg_read(-1, 'h040 + 4 * p, value);
+    mismatches = int'(value[15:0]);
+    apb_fast(0);
+
+    // Trials count their accesses from a new link
+    @(negedge clk_apb);
+    rst_apb_n = 0;
+    #(APB_RESET_MIN_NS + 0.5);
+    rst_apb_n = 1;
+    #(2.0 * APB_RELINK_NS);
+
+    for (int k = 0; k < 16; k++) begin
+      int accesses = 3 + k % 2;
+      real delay = real'((k * 7) % 30) + 0.5;
+      real length = APB_RESET_MIN_NS + real'((k * 3) % 11);
+
+      // Settle the trial before: reload done and the link up
+      core_cycles(1500);
+      reg_read(-1, 'h040 + 4 * p, value);
+      if (int'(value[15:0]) != mismatches)
+        fail($sformatf("MISMATCH_COUNT[%0d] reads %0d after an APB reset alone, expected %0d",
+                       p, value[15:0], mismatches));
+      mismatches = int'(value[15:0]);
+      reg_expect(p, 'h104, 16, 32'h3FF);
+      if (accesses == 4)
+        reg_expect(-1, 'h000, 32'h54534E01);
+      reg_read(p, 'h414, value, 1);
+      mismatches++;
+
+      #(delay);
+      rst_apb_n = 0;
+      #(length);
+      rst_apb_n = 1;
+      #(2.0 * APB_RELINK_NS);
+    end
+    core_cycles(1500);
+    reg_read(-1, 'h040 + 4 * p, value);
+    if (int'(value[15:0]) != mismatches)
+      fail($sformatf("MISMATCH_COUNT[%0d] reads %0d after an APB reset alone, expected %0d",
+                     p, value[15:0], mismatches));
+  endtask
+
   // SCAN SHIFT
   task automatic run_shift();
     int phase_high = 0;

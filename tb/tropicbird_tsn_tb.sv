@@ -745,6 +745,7 @@ module tropicbird_tsn_tb;
       "replace_at_prepare": run_replace_at_prepare();
       "full_queue_pop":     run_full_queue_pop();
       "apb_core_reset":     run_apb_core_reset();
+      "apb_reset_alone":    run_apb_reset_alone();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
