@@ -975,6 +975,73 @@
     reg_expect(p, 'h410, model[p].grant_count);
   endtask
 
+  // FULL QUEUE AT ITS HEAD'S DECISION
+  // Queue 3 of port 1 is filled to its size, 1 to 4, in consecutive cycles
+  // from empty, so that its head, transferred in cycle t, is decided in cycle
+  // e = t + 9. One more descriptor for the queue follows d cycles after the
+  // head, and the copies judge it in cycle e + d - 3. Judged before e it is
+  // dropped as full, judged after e it is taken. Descriptors for the disabled
+  // port 7 fill the gap, so that the stream never stalls. The bench's liveness
+  // check is off, so that a wrong drop fails with the counts below.
+  task automatic run_full_queue_pop();
+    int p = 1;
+    int q = 3;
+    start_up();
+    apb_fast(1);
+    enable_ports(8'h02);
+    liveness = 0;
+    for (int size = 1; size <= 4; size++) begin
+      queue_setup(p, q, 0, size);
+      for (int d = size; d <= 7; d++) begin
+        int offset = d - 3;
+        int dropped = offset < 0 ? 1 : 0;
+        int stalls = enq_stalls;
+        int earlier = grant_count[p][q];
+        int n = 0;
+        int sent;
+        longint head_cycle;
+        logic [31:0] value;
+        string judged;
+
+        // A judgement in the decision cycle itself is left open
+        if (offset == 0)
+          continue;
+        core_cycles(100);
+        enq_pause = 1;
+        for (int i = 0; i < size; i++)
+          push_enqueue(p, q, 0, 64);
+        for (int i = size; i < d; i++)
+          push_enqueue(7, 0, 0, 64);
+        push_enqueue(p, q, 0, 64);
+        @(posedge clk_core);
+        enq_pause = 0;
+        while (model[p].fifo[q].size() == 0 && n < 50) begin
+          @(posedge clk_core);
+          n++;
+        end
+        head_cycle = model[p].fifo[q][0].accepted;
+        wait_grants(p, q, earlier + 1, 100);
+        if (grant_first[p] != head_cycle + 13)
+          fail($sformatf("port %0d queue %0d head transferred in cycle %0d reached the pins in cycle %0d",
+                         p, q, head_cycle, grant_first[p]));
+        core_cycles(84 * (size + 1) + 200);
+        if (enq_stalls != stalls)
+          fail($sformatf("enq_ready fell %0d times while port %0d queue %0d filled", enq_stalls - stalls, p, q));
+
+        // Counts against the rule and the model
+        reg_read(p, 'h400, value);
+        sent = grant_count[p][q] - earlier;
+        judged = $sformatf("e%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+        if (value[15:0] != dropped || sent != size + 1 - dropped || model[p].drop_full != dropped)
+          fail($sformatf("port %0d queue %0d of size %0d, descriptor judged in cycle %s: DROP_FULL %0d, %0d of %0d sent, expected %0d dropped",
+                         p, q, size, judged, value[15:0], sent, size + 1, dropped));
+        void'(model[p].flush());
+        reg_write(p, 'h400, 0);
+      end
+    end
+    liveness = 1;
+  endtask
+
   // SEC-DED AND LOCKSTEP
   task automatic wait_quarantine(input int p, input bit level, input int limit = 20000);
     int n = 0;
@@ -1475,6 +1542,200 @@
     core_cycles(1000);
     fill_depth = 0;
     drain(8'hFF);
+  endtask
+
+  // APB ACCESSES ACROSS A CORE RESET
+  task automatic core_reset_pulse(input real length_ns);
+    rst_core_n = 0;
+    reset_active = 1;
+    #(length_ns);
+    core_reset_model();
+    @(posedge clk_core);
+    rst_core_n = 1;
+    core_release_cycle = cyc;
+    reset_active = 0;
+  endtask
+
+  // rst_core_n falls lead_ns after the rising edge that begins the access
+  // phase, or before it for a negative lead
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr,
+                                          input logic [31:0] wdata, input real lead_ns,
+                                          input real length_ns, output logic [31:0] rdata,
+                                          output bit err, output bit done);
+    int extra = 0;
+    while (APB_PERIOD_NS * (extra + 1) + lead_ns < 0.0)
+      extra++;
+    @(posedge clk_apb);
+    fork
+      begin
+        repeat (extra) @(posedge clk_apb);
+        apb_xfer(write, addr, wdata, 4'hF, rdata, err, done);
+      end
+      begin
+        #(APB_PERIOD_NS * (extra + 1) + lead_ns);
+        core_reset_pulse(length_ns);
+      end
+    join
+    if (!done)
+      fail($sformatf("access to %h across a core reset did not end", addr));
+  endtask
+
+  task automatic wait_core_link();
+    wait_enq_ready();
+    #(2.0 * APB_RELINK_NS);
+  endtask
+
+  // Reads of ID that bring the accesses since the link came up to count
+  task automatic link_accesses(inout int since_link, input int count);
+    while (since_link < count) begin
+      reg_expect(-1, 'h000, 32'h54534E01);
+      since_link++;
+    end
+  endtask
+
+  // Each trial first makes one or two accesses since the link came up, as
+  // the answer of the bridge's core end alternates between two states. A
+  // read of ID then meets rst_core_n low from 0.1 to 20 ns into its access
+  // phase, for 3.2 to 100 ns. It may end OKAY only with the ID. After that,
+  // short resets of 3.2 to 10 ns meet a read of ID, a write of SCRATCH or a
+  // write of a port's ADMIN_CYCLE whose access phase begins during the reset
+  // or up to 15 ns after it. An access whose SETUP edge came after the reset
+  // asserted must end with PSLVERR, because the two ends cannot agree again
+  // within one APB cycle of the release. A write whose SETUP edge came before
+  // the reset may have been performed and then cleared by it, so it may end
+  // OKAY with the register at 0.
+  task automatic run_apb_core_reset();
+    int since_link = 0;
+    int wrong_reads = 0;
+    int wrong_short = 0;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    bit err;
+    bit done;
+    start_up();
+    #(APB_RELINK_NS);
+
+    // Read of ID with the reset in its access phase
+    for (int k = 0; k < 40; k++) begin
+      real lead = 0.1 + real'((k * 13) % 41) * 0.49;
+      real length = k % 3 == 0 ? 3.2 + real'(k % 7) : 3.2 + real'((k * 29) % 97);
+      link_accesses(since_link, 1 + k % 2);
+      access_across_core_reset(0, 16'h0000, '0, lead, length, rdata, err, done);
+      if (done && (err ? rdata !== 0 : rdata !== 32'h54534E01)) begin
+        fail($sformatf("read of ID across a core reset %0.2f ns into its access phase, %0.1f ns long, after %0d accesses, ended with PSLVERR %0b and %h",
+                       lead, length, since_link, err, rdata));
+        wrong_reads++;
+      end
+      wait_core_link();
+      since_link = 0;
+    end
+
+    // Access phase beginning during a short reset or just after it
+    for (int k = 0; k < 36; k++) begin
+      int kind = k % 3;
+      int p = k % NP;
+      real length = 3.2 + real'((k * 5) % 14) * 0.5;
+      real start = 0.3 + (length + 14.7) * real'((k * 7) % 12) / 11.0;
+      bit setup_in_reset = start > APB_PERIOD_NS;
+      logic [15:0] addr = kind == 0 ? 16'h0000 : (kind == 1 ? 16'h00E0 : port_addr(p, 'h01C));
+      logic [31:0] value = kind == 1 ? 32'h5C00_0000 | k : 32'd1000 + k;
+      string what = kind == 0 ? "read of ID" : $sformatf("write of %h to %h", value, addr);
+      int before_errors = errors;
+      link_accesses(since_link, 1 + (k / 3) % 2);
+      access_across_core_reset(kind != 0, addr, value, -start, length, rdata, err, done);
+      wait_core_link();
+      since_link = 0;
+      if (!done)
+        continue;
+      if (kind != 0) begin
+        reg_read(kind == 1 ? -1 : p, kind == 1 ? 'h0E0 : 'h01C, after);
+        since_link++;
+      end
+      if (!err && setup_in_reset)
+        fail($sformatf("%s across a core reset, SETUP %0.2f ns after the reset began, ended OKAY",
+                       what, start - APB_PERIOD_NS));
+      else if (kind == 0 && rdata !== (err ? 32'h0 : 32'h54534E01))
+        fail($sformatf("%s across a core reset ended with PSLVERR %0b and %h", what, err, rdata));
+      else if (kind != 0 && err && after != 0)
+        fail($sformatf("%s across a core reset ended with PSLVERR but acted", what));
+      else if (kind != 0 && !err && after != value && after != 0)
+        fail($sformatf("%s across a core reset ended OKAY and reads %h", what, after));
+      if (errors != before_errors)
+        wrong_short++;
+    end
+    $display("apb_core_reset: %0d of 40 reads across a reset and %0d of 36 accesses after a short reset broke the rules",
+             wrong_reads, wrong_short);
+  endtask
+
+  // APB RESET ALONE
+  // Port 5 is quarantined by a double-bit error in copy B's descriptor store,
+  // so the copies' UNCORRECTABLE counts differ and each read of it ends with
+  // PSLVERR and counts one mismatch. Each trial reads it as the last of three
+  // or four accesses since the link came up, then resets the APB domain alone
+  // for 10 to 20 ns. No access may be performed after that reset, so the
+  // mismatch count must rise by the trial's own read only. The port's
+  // Q_SIZE[0] must keep its value.
+  task automatic run_apb_reset_alone();
+    int p = 5;
+    int mismatches;
+    logic [31:0] value;
+    start_up();
+    apb_fast(1);
+    queue_setup(p, 0, 0, 16);
+    enable_ports(8'h20);
+    reg_write(p, 'h010, 1);
+    for (int i = 0; i < 2; i++)
+      push_enqueue(p, 0, 0, 64);
+    core_cycles(60);
+    inject(p, 1, 0, 1);
+    for (int i = 0; i < 4; i++)
+      push_enqueue(p, 0, 0, 200 + i);
+    core_cycles(60);
+    reg_write(p, 'h010, 0);
+    wait_quarantine(p, 1);
+    void'(model[p].flush());
+    model[p].judge_from = NEVER;
+    wait_reload(p);
+    reg_read(-1, 'h040 + 4 * p, value);
+    mismatches = int'(value[15:0]);
+    apb_fast(0);
+
+    // Trials count their accesses from a new link
+    @(negedge clk_apb);
+    rst_apb_n = 0;
+    #(APB_RESET_MIN_NS + 0.5);
+    rst_apb_n = 1;
+    #(2.0 * APB_RELINK_NS);
+
+    for (int k = 0; k < 16; k++) begin
+      int accesses = 3 + k % 2;
+      real delay = real'((k * 7) % 30) + 0.5;
+      real length = APB_RESET_MIN_NS + real'((k * 3) % 11);
+
+      // Settle the trial before: reload done and the link up
+      core_cycles(1500);
+      reg_read(-1, 'h040 + 4 * p, value);
+      if (int'(value[15:0]) != mismatches)
+        fail($sformatf("MISMATCH_COUNT[%0d] reads %0d after an APB reset alone, expected %0d",
+                       p, value[15:0], mismatches));
+      mismatches = int'(value[15:0]);
+      reg_expect(p, 'h104, 16, 32'h3FF);
+      if (accesses == 4)
+        reg_expect(-1, 'h000, 32'h54534E01);
+      reg_read(p, 'h414, value, 1);
+      mismatches++;
+
+      #(delay);
+      rst_apb_n = 0;
+      #(length);
+      rst_apb_n = 1;
+      #(2.0 * APB_RELINK_NS);
+    end
+    core_cycles(1500);
+    reg_read(-1, 'h040 + 4 * p, value);
+    if (int'(value[15:0]) != mismatches)
+      fail($sformatf("MISMATCH_COUNT[%0d] reads %0d after an APB reset alone, expected %0d",
+                     p, value[15:0], mismatches));
   endtask
 
   // SCAN SHIFT
