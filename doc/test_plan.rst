@@ -136,10 +136,11 @@ specified 10 ns.
      - 13, 23
      -
 
-One more run checks a rule of the interface specification that the design
-does not meet (record r16). It is a listed miss in ``tb/misses.txt``,
-outside the twelve runs and sign-off's bench check, and ``make
-bench-misses`` fails as soon as it passes or fails for another reason.
+Four more runs check rules of the interface specification that the design
+does not meet (records r16 and r18). Each is a listed miss in
+``tb/misses.txt``, outside the twelve runs and sign-off's bench check, and
+``make bench-misses`` fails as soon as one passes or fails for another
+reason.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +156,25 @@ bench-misses`` fails as soon as it passes or fails for another reason.
        in its third entry.
      - queue 2 decided in the first entry, after the request that reached
        the copies in the cycle in which they prepared the change
+   * - ``apb_core_reset``
+     - Reads of ``ID`` and writes of ``SCRATCH`` and ``ADMIN_CYCLE`` with
+       ``rst_core_n`` low from 0 to 20 ns into the access phase for 3.2 to
+       100 ns, and accesses that begin during a short core reset or up to
+       15 ns after it, after an odd and an even number of accesses. Each
+       must end with ``apb_pslverr``, or OKAY with the right data and effect.
+     - a read of ``ID`` that ends OKAY with data 0
+   * - ``apb_reset_alone``
+     - A quarantined port's ``UNCORRECTABLE`` read (which counts one
+       mismatch), then ``rst_apb_n`` low for 10 to 20 ns. No access may be
+       performed after it, so ``MISMATCH_COUNT`` and the reloads stay as
+       they were.
+     - one more mismatch counted after the APB reset
+   * - ``full_queue_pop``
+     - A queue of ``Q_SIZE`` 1 to 4 filled to its size, and one more
+       descriptor judged by the copies from two cycles before to four after
+       the head's decision. Judged after the decision it must be taken and
+       granted.
+     - the descriptor judged in cycle e + 1 or e + 2 dropped as full
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's

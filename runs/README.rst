@@ -249,3 +249,23 @@ before and after.
      - 0 (56 of the ECO's 96 windows, three draws)
      - 10,216
      - 66,018
+   * - Release 1.2 from the RTL, development layout (commit 29fd416; record r18)
+     - tsn_port
+     - routed ECO (flow's summary)
+     - +11.7
+     - 0
+     - +10.6
+     -
+     - 0 (router)
+     - 10,208
+     - 66,200
+   * - Release 1.2 from the RTL, development layout (commit 29fd416; record r18)
+     - tropicbird_tsn
+     - port path trim (flow's summary)
+     - +4.2
+     - 0
+     - +4.4
+     -
+     - 0 (router)
+     -
+     - 27,551

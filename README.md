@@ -16,7 +16,7 @@ The routed top of release 1.1, 819.3 um by 303.8 um, as laid out by its release 
 (`make pictures` on its final DEF; the partition, the placed layouts and the
 bump map are in `doc/figures/`).
 
-## Release 1.1, and the functional ECO towards release 1.2
+## Release 1.1, and release 1.2 from the RTL
 
 **Release 1.1 is commit 995b559, and it is the signed-off release.** `make
 signoff` ran once, as one command, on a clean checkout of that commit (record
@@ -28,53 +28,23 @@ views were built and every own check passed.
 Release 1.2 corrects the two places where release 1.1 departs from the
 interface specification: the APB answer is held at 0 in test mode, and a
 shaped queue transmits in cycles e + 1 to e + wire_bytes after its decision.
-It is built as a functional ECO of release 1.1's layouts (record r17):
+Both changes are in `rtl/` and `tb/` from commit 29fd416, and release 1.2's
+layouts are built from the RTL by the flow that built release 1.1, so that
+the mends of the defects listed below go into the same layouts. Release 1.2
+is not yet signed off.
 
-- the RTL and testbench of the checkout stay release 1.1's; the change is the
-  patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which `make eco-src`
-  applies to a copy in `build/eco/src`;
-- `make fix` reads release 1.1's DEFs from `base/` (checked against their
-  digests, a15cd219 and 624e8a33, those of record r13) and patches them by
-  script (`flow/fix.tcl` with `flow/patch_LEVEL.tcl`): new cells in free
-  sites beside their connections with every other cell locked, only the
-  nets whose pins changed routed again, and a repair only where the patch's
-  own paths miss the flow's margins;
-- the equivalence checker proves both ECO'd netlists equal to the changed RTL (`make
-  equiv-fix`), and sign-off's equiv and rtl checks pass at both levels;
-- `signoff/LEVEL_eco.toml` signs off each level against the changed design,
-  with a `frozen` table against release 1.1's DEF and the ECO's own bounds.
-
-| level | cells added | removed | resized | moved | nets routed again |
-|---|---|---|---|---|---|
-| `tsn_port` | 64 | 19 | 32 | 9 | 252 |
-| `tropicbird_tsn` | 2 | 0 | 0 | 0 | 7 |
-
-Release 1.2 is not yet signed off. `make signoff` on a clean checkout of
-commit cc434be passed both partition runs (`tsn_port-func` and
-`tsn_port-shift`, `SIGNOFF PASS`, 30 passed each), and its own checks beside
-sign-off failed the scan shift simulation of both levels, which read a chain
-report that a build from `base/` never wrote; that run was stopped at the
-top's sign-off. Commit fa04afa keeps release 1.1's chain reports in `base/`,
-and on the same build the shift simulation then passes through all 36
-chains of the ECO'd top and the four of the ECO'd partition. A second run,
-on a clean checkout of fa04afa, passed both partition runs again and failed
-only the top's shift simulation among its own checks beside sign-off, since
-make had removed the partition's unpacked chain report between two checks
-(fixed in e107846); it was stopped in the top's sign-off so that this work
-could land. The one-command run of `make signoff` that makes release 1.2 is
-open.
-
-| figure (release 1.2 candidate) | release 1.1 (r13) | ECO'd layout | run |
-|---|---|---|---|
-| partition setup at SS / TT / FF | +15.6 / +113.6 / +145.9 ps | +4.0 / +113.0 / +145.9 ps | r17, `tsn_port-func` of commit cc434be |
-| partition hold at SS / TT / FF | +27.5 / +16.5 / +10.3 ps | +27.5 / +16.5 / +10.3 ps | r17, same run |
-| partition worst setup path at SS | `seek_m1[0]` to `length_e[31]` (gate walker) | `now_ns[0]` to `transmitting[6]`, the ECO's path | r17, same run |
-| credit path at SS (transmitting to credit, flow's constraints) | +21.7 ps | +15.9 ps | r17, own timing on sign-off's SS parasitics |
-| partition cells, area, power at TT (func / shift) | 65,973, 10,211 um2, 51.5 / 29.2 mW | 66,018, 10,216 um2, 51.5 / 29.2 mW | r17, partition runs |
-| partition IR drop (func / shift, VDD) | 0.371 / 0.297 % | 0.371 / 0.297 % | r17, partition runs |
-| MAC ready to compared grant, grant gap at full load | 6 cycles, 84.00 | 6 cycles, 84.00 | r17, bench of the changed design |
-| coverage, partition bench (lines / branches) | 97.9 / 95.8 % | 98.0 / 96.0 % | r17, partition runs |
-| mutants, partition, release draw (all / control) | 93.3 / 95 % | 96.7 / 95 % | r17, partition runs |
+- A development layout of commit 29fd416 from the RTL (record r18) routed
+  both levels with no router marker. The flow's own timing on extracted
+  wires gives the partition +11.7 ps of setup and +10.6 ps of hold after its
+  routed ECO, and the top +4.2 ps and +4.4 ps after the port path trim. No
+  sign-off has run on it.
+- The functional ECO of release 1.1's layouts that first carried the two
+  changes (record r17: the ECO'd partition passed `signoff run --release` in
+  both workloads on commit cc434be) is no longer built. Its scripts and
+  patches stay in the tree outside the build and CI (`flow/fix.tcl`,
+  `flow/patch_LEVEL.tcl`, `eco/`, `base/`, `signoff/LEVEL_eco.toml`,
+  `scripts/eco_changes.py`, `scripts/eco_table.py`,
+  `scripts/base_layouts.sh`), and they run at commit 0b90b07.
 
 ## Targets and results
 
@@ -119,27 +89,23 @@ items says otherwise:
 
 - specification, interface, integration notes, design review and test plan
   in `doc/`;
-- the whole RTL at full size, frozen at commit ded8b12; the functional
-  change of release 1.2 is a patch in `eco/`;
-- the self-checking testbench with the reference model of a port, ten runs
-  (twelve with the patch, the two former listed misses among them), passing
-  at both levels in sign-off's bench check and on the final netlists
-  (gatesim); the four-state check after reset passes at both levels and
-  fails when a reset is never asserted;
+- the whole RTL at full size, frozen for release 1.1 at commit ded8b12,
+  with release 1.2's two changes from commit 29fd416;
+- the self-checking testbench with the reference model of a port, twelve
+  runs, passing at both levels in sign-off's bench check (release 1.1's ten
+  runs also on its final netlists, gatesim); the four-state check after
+  reset passes at both levels and fails when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
   scripted ECO stage on the routed database and, at the top, the port path
-  trim after it; release 1.1's layouts kept in `base/` with their digests,
-  and the functional ECO on them as a scripted stage (`make fix`), proved
-  equal to the changed RTL at both levels;
+  trim after it;
 - both levels of release 1.1 signed off (`SIGNOFF PASS`, `--release`) in
-  both workloads, and the ECO'd partition in both workloads with the ECO
-  configuration (record r17);
+  both workloads;
 - the hand-off views of both levels (`make views`): merged GDS, LEF with the
   top's supply pins on M9, a Liberty model for each mode and corner, netlist,
   SPEF for each corner and SDC for each mode, and the check that each model
   stands for its layout within 10 ps, which fails on a stale model;
 - the scan chain map traced from the final netlists (`scan/chain_map.txt`,
-  which the ECO leaves as it is, since it adds no register), and the shift
+  traced again from the layouts of commit 29fd416), and the shift
   simulation of all 36 chains on the final top netlist with the group
   stagger and the tester's timing applied;
 - the IR table of both levels and workloads, and the current of every bump
@@ -150,18 +116,43 @@ items says otherwise:
 Open (`signoff/pending` is empty; each item stands below):
 
 - release 1.2 itself: the one-command `make signoff` from a clean checkout,
-  with the top's sign-off in both workloads on the ECO'd layout, the
-  hand-off views, the IR table, the bump currents and the model check from
-  the ECO'd layouts, in one run. A sign-off of
-  the ECO'd top in `func` on the development build passed every check that
-  it reached (27, drc not reached);
-- sign-off's DRC draws a sample of windows, weighted toward windows with
-  more signal wires. On the ECO'd partition three draws (the second sign-off
-  run's and seeds 1 and 2) judged 56 of the 96 windows that hold a cell or
-  wire of the ECO, with no marker (`make drc-windows-tsn_port`, record r17);
-  the ECO's windows at the top are not yet drawn. For release 1.1, 210 of the partition's 260 windows and 1,664
-  of the top's 2,542 were judged over several draws, with no marker (record
-  r14);
+  with the layouts built from the RTL, the sign-off of both levels in both
+  workloads, the hand-off views, the IR table, the bump currents, the flat
+  timing and the model check;
+- nine cases at the top's ports in which release 1.2's RTL breaks the
+  interface specification with legal inputs, each to be mended at its cause
+  with a test that fails before the mend:
+  1. APB bridge: an access across a core reset can end OKAY with data 0, and
+     a write that ends OKAY is then not performed (the APB end takes the
+     cleared acknowledge toggle as the answer while the link still reads up);
+  2. APB bridge: a reset of the APB domain alone makes the core end read the
+     last address again (it takes the cleared request toggle as a new
+     request), so a register with a read side effect counts twice;
+  3. gate executor: after a position calculation the first decisions do not
+     yet see a pending change time as a close, so a frame can run into the
+     gate that the change closes;
+  4. gate executor: a pending change whose time lies just after a time
+     step's calculation target is never made, or costs a second 480-cycle
+     calculation;
+  5. gate executor: a replacement that reaches the copies 106 to 200 ns
+     before the change time starts a position calculation;
+  6. gate executor: a replacement near the change time leaves the running
+     entry going on past its end (the listed miss `replace_at_prepare`,
+     every release since 1.0);
+  7. gate executor and walker: with entries shorter than 64 ns, a long frame
+     is never granted although no gate closes;
+  8. gate executor: after a time step back before `OPER_BASE`, the gates
+     follow the list before its base;
+  9. queue manager: a descriptor that reaches a full queue in the cycle or
+     two after its head was decided is dropped as full;
+
+  the bench lists cases 1, 2, 6 and 9 as misses (`apb_core_reset`,
+  `apb_reset_alone`, `replace_at_prepare`, `full_queue_pop` in
+  `tb/misses.txt`), each seen failing on the RTL as it stands; cases 3, 4,
+  5, 7 and 8 have no run yet;
+- the sign-off crossing entries of `u_apb_bridge.answer_*` and
+  `u_apb_bridge.hold_*` state that the toggles qualify them, which cases 1
+  and 2 break;
 - sign-off's rtl check at the partition rests 27 of 41,108 compare points
   on 20,000 random cycles instead of a proof, all in the gate walker (24 at
   release 1.1);
@@ -173,32 +164,17 @@ Open (`signoff/pending` is empty; each item stands below):
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
   them longer than the layout at SS;
-- mutants, with the bench of the patch: the release draw catches 29 of the
-  partition's 30 and 20 of its 20 control mutants, and 28 of the top's 30
-  and 16 of its 20 (CI's sign-off checks on a clean clone of commit
-  8b2e9cc; coverage 98.7 / 97.2 % and 99.0 / 97.9 % of lines and
-  branches). The second draw (`--seed 2`, record r16, with the patch's
-  first form of `tx_select`) catches 28 and 20 at the partition and 23 of
-  30 and 19 of 20 at the top, under the first bar of 26. Each survivor left
-  has a written argument that no specified output shows it (records r11,
-  r15, r16), and none is proved;
-- the bench found a third departure from the interface specification, in
-  every release since 1.0: a request that replaces a pending list change and
-  reaches the copies in the cycle in which they prepare that change leaves
-  the preparation set without a position calculation, so the running entry
-  goes on to the new change time instead of the list continuing. It stands
-  as the listed miss `replace_at_prepare` of the changed design's bench
-  (record r16), and needs a change of the RTL or of the specification's
-  List change table;
-- the ECO'd partition's setup margin at SS is 4.0 ps, on the ECO's path
-  from the fit check into the transmitting registers; the credit path from
-  them keeps 15.9 ps with the flow's constraints (21.7 ps at release 1.1);
-- the ready inputs keep 3.9 ps of hold at FF at release 1.1, near the 3 ps
-  margin that the trim leaves; a layout that the flow builds differently
-  (another seed or thread count) is trimmed anew;
-- the top's flow from the RTL (`make route`) now reads the views of the
-  ECO'd partition, so it no longer rebuilds release 1.1's top by itself;
-  release 1.1's top is kept in `base/`;
+- mutants: on commit a23a11e CI's sign-off checks caught 29 of the
+  partition's 30 mutants and 20 of its 20 control mutants, and 28 of the
+  top's 30 and 16 of its 20 (coverage 98.7 / 97.2 % and 99.0 / 97.9 % of
+  lines and branches); the second draw (`--seed 2`, record r16) caught 23 of the
+  top's 30 mutants with release 1.2's bench, under the first bar of 26, and
+  each survivor has a written argument that no specified output shows it
+  (records r11, r15, r16), none proved;
+- sign-off's DRC draws a sample of windows, weighted toward windows with
+  more signal wires; for release 1.1, 210 of the partition's 260 windows
+  and 1,664 of the top's 2,542 were judged over several draws, with no
+  marker (record r14);
 - the bump currents follow sign-off's IR model, which loads each partition
   at one point, so the bumps over the partitions' centres read high.
 
@@ -213,40 +189,37 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels with the ECO configurations, the listed misses of release 1.1's bench and of the changed design's, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
-| `make signoff` | the release: the ECO on both levels' released layouts to GDS, `signoff run --release` with each level's ECO configuration in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
-| `make fix`, `make layout-tsn_port`, `make layout-tropicbird_tsn` | the functional ECO on the layouts of `base/` (checked against their digests); a level's ECO with its routed timing and GDS |
-| `make eco-src`, `make eco-synth`, `make equiv-fix` | the patches of `eco/` applied to a copy of the RTL, testbench and design files; the synthesis of the changed RTL; the equivalence check of each ECO'd netlist against the changed RTL |
-| `make route` | one level from the RTL through detailed routing, the routed ECO and, at the top, the port path trim (the flow that built release 1.1) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the bench's listed misses, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
+| `make signoff` | the release: both levels from the RTL to GDS, `signoff run --release` in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
+| `make route`, `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level from the RTL through detailed routing, the routed ECO and, at the top, the port path trim; a level with its routed timing and GDS |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
-| `make bench` | the ten testbench runs of release 1.1 in the simulator |
-| `make bench-misses`, `make eco-bench-misses` | the listed misses of release 1.1's `tb/misses.txt` and of the changed design's (`replace_at_prepare`), each of which must still fail as listed; a list with no miss must say `none` |
+| `make bench` | the twelve testbench runs of `tb/runs.txt` in the simulator |
+| `make bench-misses` | the listed misses of `tb/misses.txt`, each of which must still fail as listed; a list with no miss must say `none` |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
 | `make reset-x` | the four-state simulation after reset (`reset-x-bad` must fail) |
 | `make scan-map-check`, `make scan-sim-tropicbird_tsn` | the chain map against the final netlists, and the scan shift simulation through every chain (`scan-map-check-bad`, `scan-sim-broken-tsn_port` must fail) |
-| `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw, with those that hold a cell or wire of the ECO |
+| `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses (make, Python, xz and patch among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit fa04afa it ended `20 passed, 0 failed` in 78 min 49 s at 8 threads, with an empty HOME, beside a sign-off run. On commit 8b2e9cc, which brought the last change of the bench, CI's sign-off checks of both levels and the changed design's listed misses passed (`4 passed, 0 failed`, a clean clone with an empty HOME); the commits after it change the shift simulation's prerequisites and documents.
+CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. Commit 0abecd0 adds three listed misses to the bench; on it CI's sign-off checks of both levels (`make ci-signoff-tsn_port ci-signoff-tropicbird_tsn`) and `make bench-misses` passed, and the commits after it change documents only.
 Excerpts of release 1.1's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
-first sign-off run of the ECO'd layouts in
+functional ECO's partition sign-off (record r17) in
 [runs/signoff_excerpts_r17.rst](runs/signoff_excerpts_r17.rst).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.1; `rtl/files.f` gives the order |
-| `eco/` | the functional change of release 1.2 as patches to the RTL, testbench and design files |
-| `base/` | release 1.1's final DEF of each level, compressed, with their digests (`scripts/base_layouts.sh` wrote them) |
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` gives the order |
+| `eco/`, `base/` | the functional ECO of record r17, outside the build: its patches, and release 1.1's final DEFs and chain reports with their digests (`scripts/base_layouts.sh` wrote them); they run at commit 0b90b07 |
 | `tb/` | the self-checking testbench, the four-state reset benches, the reference model of a port and simulation models |
 | `constraints/` | SDC by level and mode (flow, func, shift, views) |
-| `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, the hand-off views, and the functional ECO (`fix.tcl`, `patch_LEVEL.tcl`) |
+| `flow/` | one Tcl script per layout stage, the extraction that the top's ECO uses, the hand-off views, and the functional ECO of record r17 (`fix.tcl`, `patch_LEVEL.tcl`, run at commit 0b90b07) |
 | `scripts/` | the project's own checks and generators |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations (`LEVEL.toml` for release 1.1's design, `LEVEL_eco.toml` for release 1.2, both with `LEVEL_block.toml`); `signoff/pending` would list an open sign-off item, and has none at release 1.2 |
+| `designs/`, `signoff/` | the design descriptions and sign-off configurations (`LEVEL.toml` with `LEVEL_block.toml`; `LEVEL_eco.toml` is the functional ECO's, run at commit 0b90b07); `signoff/pending` would list an open sign-off item, and has none |
 | `tools/` | the tool make includes, synthesis script and hooks |
 | `scan/` | the chain and group map, generated by `make scan-map` |
 | `doc/` | specification, interface, integration notes, design review, test plan, figures |
