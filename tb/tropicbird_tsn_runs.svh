@@ -513,6 +513,75 @@
     replace_near_prepare(1);
   endtask
 
+  // A FRAME ACROSS A CHANGE TIME RIGHT AFTER A BLOCK
+  // Port 2 runs one open 85 ns entry for queues 2, 3 and 7, which hold frames
+  // of 100 to 400 bytes. Each attempt requests list 1, which closes them for
+  // its first 300 ns, with a base 50 cycles in the past, so the position
+  // calculation finds the change time X after its own end. X lands 19 ns
+  // later after the block from one attempt to the next, 0 to 190 ns, where
+  // the first decisions must already count it as a close. X is known to the
+  // ns from the pins, so the gate state is judged from the write's answer on.
+  // Liveness is left out while selection is blocked.
+  task automatic run_change_after_block();
+    int p = 2;
+    int queues[3] = '{2, 3, 7};
+    int request_lag = 8;    // write's start to the request at the copies, in ns
+    longint base;
+    longint start;
+    longint change;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    foreach (queues[i]) begin
+      queue_setup(p, queues[i], 16 * i, 16);
+      fill_enable[p][queues[i]] = 1;
+    end
+    enable_ports(8'h04);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h0008C, 85}};
+    load_list(p, 0, list);
+    list = '{'{20'h00000, 300}, '{20'h0008C, 300}};
+    load_list(p, 1, list);
+    base = copy_now() + 600;
+    change_list(p, 0, base, 85, 1);
+    wait_time(base + 100);
+    fill_depth = 2;
+    fill_random = 1;
+    fill_least = 100;
+    fill_span = 301;
+
+    for (int i = 0; i <= 10 && errors == 0; i++) begin
+      int cycle_ns = 600 + 40 * i;
+      reg_write(p, 'h01C, cycle_ns);
+      reg_write(p, 'h020, 2);
+      start = copy_now() + 300;
+      change = start + request_lag + 385 + 19 * i;
+      base = change - 50 * cycle_ns;
+      reg_write(p, 'h014, base[31:0]);
+      reg_write(p, 'h018, base[63:32]);
+      wait_time(start);
+      liveness = 0;
+      reg_write(p, 'h010, 32'h103);
+      model[p].gate_unsure_from = NEVER;
+      model[p].gate_unsure_to = -1;
+      if (debug)
+        $display("block attempt %0d cycle %0d change %0d model %0d", i, cyc, change, model[p].pend_time);
+      wait_time(change + 400);
+      liveness = 1;
+
+      // Back to the open list
+      base = copy_now() + 500;
+      change_list(p, 0, base, 85, 1);
+      wait_time(base + 100);
+    end
+    if (errors > 0)
+      model[p].judge_from = NEVER;
+    fill_depth = 0;
+    fill_random = 0;
+    fill_least = 46;
+    drain(8'h04);
+  endtask
+
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
   // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();

@@ -165,6 +165,7 @@ module tropicbird_tsn_tb;
   bit     fill_enable[NP][32];
   int     fill_length = 64;
   bit     fill_random = 0;
+  int     fill_least = 46;
   int     fill_span = 1200;
   longint handle_next = 1;
 
@@ -391,7 +392,7 @@ module tropicbird_tsn_tb;
       if (fill_enable[p][q] && model[p].fifo[q].size() + inflight[p][q] < fill_depth) begin
         int length = fill_length;
         if (fill_random)
-          length = 46 + int'($urandom % fill_span);
+          length = fill_least + int'($urandom % fill_span);
         push_enqueue(p, q, 0, length);
         return;
       end
@@ -739,6 +740,7 @@ module tropicbird_tsn_tb;
       "shaper_cycle":  run_shaper_cycle();
       "test_mode_apb": run_test_mode_apb();
       "replace_at_prepare": run_replace_at_prepare();
+      "change_after_block": run_change_after_block();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
