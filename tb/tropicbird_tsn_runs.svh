@@ -762,6 +762,106 @@
     end
   endtask
 
+  // A TIME STEP JUST BEFORE A CHANGE TIME
+  // Port 3 runs list 0, which opens queues 0 to 3, or list 1, which opens 4
+  // to 7, each as two 4000 ns entries, and every queue holds minimum frames.
+  // Each attempt requests the other list about 1.2 us ahead and steps the time
+  // forward by 3 ns when the copies' time is 384 to 399 ns before the change
+  // time X, one ns more from one attempt to the next, so that the step's
+  // position calculation ends within a few ns of X. The first decision after
+  // the step must come as its block ends, or at X if that is later, the next
+  // ones every 84 cycles, and from X on only the requested list's queues.
+  // Liveness is judged by these checks alone here. +lead_from=N starts the
+  // sweep at N ns.
+  task automatic run_step_before_change();
+    int p = 3;
+    int running = 0;
+    int first_lead = 384;
+    longint base;
+    longint change;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h08);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h0000F, 4000}, '{20'h0000F, 4000}};
+    load_list(p, 0, list);
+    list = '{'{20'h000F0, 4000}, '{20'h000F0, 4000}};
+    load_list(p, 1, list);
+    fill_depth = 2;
+    base = copy_now() + 600;
+    change_list(p, 0, base, 8000, 2);
+    wait_time(base + 200);
+    liveness = 0;
+
+    if ($value$plusargs("lead_from=%d", first_lead))
+      ;
+    for (int lead = first_lead; lead <= 398 && errors == 0; lead++) begin
+      int target = 1 - running;
+      longint step_cycle = -1;
+      longint change_cycle = NEVER;
+      longint previous = -1;
+      longint seen;
+      change = copy_now() + 1200;
+      change_list(p, target, change, 8000, 2);
+      wait_time(change - lead - 5);
+      step_time(3);
+      core_cycles(12);
+      for (longint c = cyc; c > cyc - 20; c--)
+        if (now_hist[c % 1024] - now_hist[(c - 1) % 1024] > 1)
+          step_cycle = c;
+      if (debug)
+        $display("step attempt %0d cycle %0d step %0d ns before the change", lead, step_cycle,
+                 change - now_hist[(step_cycle - 1) % 1024]);
+
+      seen = model[p].grant_count;
+      while (copy_now() < change + 2000 && errors == 0) begin
+        @(posedge clk_core);
+        if (change_cycle == NEVER && copy_now() >= change)
+          change_cycle = cyc;
+        if (model[p].grant_count != seen) begin
+          longint e = model[p].last_eval;
+          int q = model[p].last_queue;
+          longint t = now_hist[e % 1024];
+          seen = model[p].grant_count;
+          if (e <= step_cycle)
+            continue;
+          if (q / 4 != (t >= change ? target : running))
+            fail($sformatf("port %0d queue %0d granted at %0d ns, change to list %0d at %0d",
+                           p, q, t, target, change));
+          else if (previous < 0 && (e < step_cycle + 481 || (e > step_cycle + 482 && e > change_cycle)))
+            fail($sformatf("port %0d decided %0d cycles after the time step, expected 481 to 482 or at %0d ns",
+                           p, e - step_cycle, change));
+          else if (previous >= 0 && e - previous > 84)
+            fail($sformatf("port %0d decided %0d cycles after the previous decision, expected 84",
+                           p, e - previous));
+          previous = e;
+        end
+      end
+      if (errors > 0)
+        break;
+      reg_expect(p, 'h004, 32'h4 | target, 32'h7);
+      reg_expect(p, 'h024, change[31:0]);
+      reg_expect(p, 'h028, change[63:32]);
+      running = target;
+    end
+
+    // A new change brings the copies and the model together again
+    if (errors > 0)
+      model[p].judge_from = NEVER;
+    base = copy_now() + 800;
+    change_list(p, 0, base, 8000, 2);
+    wait_time(base + 200);
+    liveness = 1;
+    fill_depth = 0;
+    reg_write(p, 'h010, 0);
+    drain(8'h08);
+  endtask
+
   // CREDIT SHAPERS
   task automatic run_shapers();
     entry_t list[$];

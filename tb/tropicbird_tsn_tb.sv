@@ -741,6 +741,7 @@ module tropicbird_tsn_tb;
       "test_mode_apb": run_test_mode_apb();
       "replace_at_prepare": run_replace_at_prepare();
       "change_after_block": run_change_after_block();
+      "step_before_change": run_step_before_change();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
