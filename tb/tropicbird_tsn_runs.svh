@@ -582,6 +582,86 @@
     drain(8'h04);
   endtask
 
+  // Fails once when a decision of port p comes later than limit cycles after
+  // the one before it, while gap_watch is set
+  bit gap_watch = 0;
+
+  task automatic watch_gaps(input int p, input int limit);
+    longint seen = model[p].grant_count;
+    longint previous = -1;
+    gap_watch = 1;
+    while (gap_watch) begin
+      @(posedge clk_core);
+      if (model[p].grant_count != seen) begin
+        seen = model[p].grant_count;
+        if (previous >= 0 && model[p].last_eval - previous > limit && errors == 0)
+          fail($sformatf("port %0d decided %0d cycles after the previous decision, expected %0d",
+                         p, model[p].last_eval - previous, limit));
+        previous = model[p].last_eval;
+      end
+    end
+  endtask
+
+  // A REPLACEMENT WELL BEFORE THE CHANGE IS PREPARED
+  // Port 4 runs four open entries of 200, 300, 250 and 250 ns, and every
+  // queue holds minimum frames. Each attempt requests list 1 with a change
+  // time X 290 ns into the 300 ns entry, 1.2 to 2.2 us ahead, and replaces
+  // it by a restart of list 0 20 us ahead that reaches the copies 107 to
+  // 198 ns before X. The change is prepared at most 96 ns before X, so no
+  // replacement here meets a prepared change, and grants must follow each
+  // other every 84 cycles throughout.
+  task automatic run_replace_early();
+    int p = 4;
+    int request_lag = 8;
+    longint base;
+    longint change;
+    longint later;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h10);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h000FF, 200}, '{20'h000FF, 300}, '{20'h000FF, 250}, '{20'h000FF, 250}};
+    load_list(p, 0, list);
+    list = '{'{20'h000FF, 1000}};
+    load_list(p, 1, list);
+    fill_depth = 2;
+    base = copy_now() + 600;
+    change_list(p, 0, base, 1000, 4);
+    wait_time(base + 300);
+    liveness = 0;
+    fork
+      watch_gaps(p, 84);
+    join_none
+
+    for (int i = 0; i <= 10 && errors == 0; i++) begin
+      int lead = 108 + 9 * i;
+      change = base + 1000 * ((copy_now() + 1700 - base) / 1000) + 490;
+      reg_write(p, 'h014, change[31:0]);
+      reg_write(p, 'h018, change[63:32]);
+      reg_write(p, 'h01C, 1000);
+      reg_write(p, 'h020, 1);
+      reg_write(p, 'h010, 32'h103);
+      later = copy_now() + 20000;
+      reg_write(p, 'h014, later[31:0]);
+      reg_write(p, 'h018, later[63:32]);
+      reg_write(p, 'h020, 4);
+      wait_time(change - lead - request_lag);
+      if (debug)
+        $display("replace attempt %0d cycle %0d change %0d", lead, cyc, change);
+      reg_write(p, 'h010, 32'h101);
+      wait_time(change + 300);
+    end
+    gap_watch = 0;
+    liveness = 1;
+    fill_depth = 0;
+    drain(8'h10);
+  endtask
+
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
   // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();

@@ -742,6 +742,7 @@ module tropicbird_tsn_tb;
       "replace_at_prepare": run_replace_at_prepare();
       "change_after_block": run_change_after_block();
       "step_before_change": run_step_before_change();
+      "replace_early":      run_replace_early();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
