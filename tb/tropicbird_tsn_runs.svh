@@ -513,6 +513,155 @@
     replace_near_prepare(1);
   endtask
 
+  // A FRAME ACROSS A CHANGE TIME RIGHT AFTER A BLOCK
+  // Port 2 runs one open 85 ns entry for queues 2, 3 and 7, which hold frames
+  // of 100 to 400 bytes. Each attempt requests list 1, which closes them for
+  // its first 300 ns, with a base 50 cycles in the past, so the position
+  // calculation finds the change time X after its own end. X lands 19 ns
+  // later after the block from one attempt to the next, 0 to 190 ns, where
+  // the first decisions must already count it as a close. X is known to the
+  // ns from the pins, so the gate state is judged from the write's answer on.
+  // Liveness is left out while selection is blocked.
+  task automatic run_change_after_block();
+    int p = 2;
+    int queues[3] = '{2, 3, 7};
+    int request_lag = 8;    // write's start to the request at the copies, in ns
+    longint base;
+    longint start;
+    longint change;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    foreach (queues[i]) begin
+      queue_setup(p, queues[i], 16 * i, 16);
+      fill_enable[p][queues[i]] = 1;
+    end
+    enable_ports(8'h04);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h0008C, 85}};
+    load_list(p, 0, list);
+    list = '{'{20'h00000, 300}, '{20'h0008C, 300}};
+    load_list(p, 1, list);
+    base = copy_now() + 600;
+    change_list(p, 0, base, 85, 1);
+    wait_time(base + 100);
+    fill_depth = 2;
+    fill_random = 1;
+    fill_least = 100;
+    fill_span = 301;
+
+    for (int i = 0; i <= 10 && errors == 0; i++) begin
+      int cycle_ns = 600 + 40 * i;
+      reg_write(p, 'h01C, cycle_ns);
+      reg_write(p, 'h020, 2);
+      start = copy_now() + 300;
+      change = start + request_lag + 385 + 19 * i;
+      base = change - 50 * cycle_ns;
+      reg_write(p, 'h014, base[31:0]);
+      reg_write(p, 'h018, base[63:32]);
+      wait_time(start);
+      liveness = 0;
+      reg_write(p, 'h010, 32'h103);
+      model[p].gate_unsure_from = NEVER;
+      model[p].gate_unsure_to = -1;
+      if (debug)
+        $display("block attempt %0d cycle %0d change %0d model %0d", i, cyc, change, model[p].pend_time);
+      wait_time(change + 400);
+      liveness = 1;
+
+      // Back to the open list
+      base = copy_now() + 500;
+      change_list(p, 0, base, 85, 1);
+      wait_time(base + 100);
+    end
+    if (errors > 0)
+      model[p].judge_from = NEVER;
+    fill_depth = 0;
+    fill_random = 0;
+    fill_least = 46;
+    drain(8'h04);
+  endtask
+
+  // Fails once when a decision of port p comes later than limit cycles after
+  // the one before it, while gap_watch is set
+  bit gap_watch = 0;
+
+  task automatic watch_gaps(input int p, input int limit);
+    longint seen = model[p].grant_count;
+    longint previous = -1;
+    gap_watch = 1;
+    while (gap_watch) begin
+      @(posedge clk_core);
+      if (model[p].grant_count != seen) begin
+        seen = model[p].grant_count;
+        if (previous >= 0 && model[p].last_eval - previous > limit && errors == 0)
+          fail($sformatf("port %0d decided %0d cycles after the previous decision, expected %0d",
+                         p, model[p].last_eval - previous, limit));
+        previous = model[p].last_eval;
+      end
+    end
+  endtask
+
+  // A REPLACEMENT WELL BEFORE THE CHANGE IS PREPARED
+  // Port 4 runs four open entries of 200, 300, 250 and 250 ns, and every
+  // queue holds minimum frames. Each attempt requests list 1 with a change
+  // time X 290 ns into the 300 ns entry, 1.2 to 2.2 us ahead, and replaces
+  // it by a restart of list 0 20 us ahead that reaches the copies 107 to
+  // 198 ns before X. The change is prepared at most 96 ns before X, so no
+  // replacement here meets a prepared change, and grants must follow each
+  // other every 84 cycles throughout.
+  task automatic run_replace_early();
+    int p = 4;
+    int request_lag = 8;
+    longint base;
+    longint change;
+    longint later;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h10);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h000FF, 200}, '{20'h000FF, 300}, '{20'h000FF, 250}, '{20'h000FF, 250}};
+    load_list(p, 0, list);
+    list = '{'{20'h000FF, 1000}};
+    load_list(p, 1, list);
+    fill_depth = 2;
+    base = copy_now() + 600;
+    change_list(p, 0, base, 1000, 4);
+    wait_time(base + 300);
+    liveness = 0;
+    fork
+      watch_gaps(p, 84);
+    join_none
+
+    for (int i = 0; i <= 10 && errors == 0; i++) begin
+      int lead = 108 + 9 * i;
+      change = base + 1000 * ((copy_now() + 1700 - base) / 1000) + 490;
+      reg_write(p, 'h014, change[31:0]);
+      reg_write(p, 'h018, change[63:32]);
+      reg_write(p, 'h01C, 1000);
+      reg_write(p, 'h020, 1);
+      reg_write(p, 'h010, 32'h103);
+      later = copy_now() + 20000;
+      reg_write(p, 'h014, later[31:0]);
+      reg_write(p, 'h018, later[63:32]);
+      reg_write(p, 'h020, 4);
+      wait_time(change - lead - request_lag);
+      if (debug)
+        $display("replace attempt %0d cycle %0d change %0d", lead, cyc, change);
+      reg_write(p, 'h010, 32'h101);
+      wait_time(change + 300);
+    end
+    gap_watch = 0;
+    liveness = 1;
+    fill_depth = 0;
+    drain(8'h10);
+  endtask
+
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
   // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();
@@ -691,6 +840,106 @@
       model[p].gate_unsure_from = cyc;
       model[p].gate_unsure_to = cyc + 1000;
     end
+  endtask
+
+  // A TIME STEP JUST BEFORE A CHANGE TIME
+  // Port 3 runs list 0, which opens queues 0 to 3, or list 1, which opens 4
+  // to 7, each as two 4000 ns entries, and every queue holds minimum frames.
+  // Each attempt requests the other list about 1.2 us ahead and steps the time
+  // forward by 3 ns when the copies' time is 384 to 399 ns before the change
+  // time X, one ns more from one attempt to the next, so that the step's
+  // position calculation ends within a few ns of X. The first decision after
+  // the step must come as its block ends, or at X if that is later, the next
+  // ones every 84 cycles, and from X on only the requested list's queues.
+  // Liveness is judged by these checks alone here. +lead_from=N starts the
+  // sweep at N ns.
+  task automatic run_step_before_change();
+    int p = 3;
+    int running = 0;
+    int first_lead = 384;
+    longint base;
+    longint change;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h08);
+    reg_write(p, 'h010, 1);
+    list = '{'{20'h0000F, 4000}, '{20'h0000F, 4000}};
+    load_list(p, 0, list);
+    list = '{'{20'h000F0, 4000}, '{20'h000F0, 4000}};
+    load_list(p, 1, list);
+    fill_depth = 2;
+    base = copy_now() + 600;
+    change_list(p, 0, base, 8000, 2);
+    wait_time(base + 200);
+    liveness = 0;
+
+    if ($value$plusargs("lead_from=%d", first_lead))
+      ;
+    for (int lead = first_lead; lead <= 398 && errors == 0; lead++) begin
+      int target = 1 - running;
+      longint step_cycle = -1;
+      longint change_cycle = NEVER;
+      longint previous = -1;
+      longint seen;
+      change = copy_now() + 1200;
+      change_list(p, target, change, 8000, 2);
+      wait_time(change - lead - 5);
+      step_time(3);
+      core_cycles(12);
+      for (longint c = cyc; c > cyc - 20; c--)
+        if (now_hist[c % 1024] - now_hist[(c - 1) % 1024] > 1)
+          step_cycle = c;
+      if (debug)
+        $display("step attempt %0d cycle %0d step %0d ns before the change", lead, step_cycle,
+                 change - now_hist[(step_cycle - 1) % 1024]);
+
+      seen = model[p].grant_count;
+      while (copy_now() < change + 2000 && errors == 0) begin
+        @(posedge clk_core);
+        if (change_cycle == NEVER && copy_now() >= change)
+          change_cycle = cyc;
+        if (model[p].grant_count != seen) begin
+          longint e = model[p].last_eval;
+          int q = model[p].last_queue;
+          longint t = now_hist[e % 1024];
+          seen = model[p].grant_count;
+          if (e <= step_cycle)
+            continue;
+          if (q / 4 != (t >= change ? target : running))
+            fail($sformatf("port %0d queue %0d granted at %0d ns, change to list %0d at %0d",
+                           p, q, t, target, change));
+          else if (previous < 0 && (e < step_cycle + 481 || (e > step_cycle + 482 && e > change_cycle)))
+            fail($sformatf("port %0d decided %0d cycles after the time step, expected 481 to 482 or at %0d ns",
+                           p, e - step_cycle, change));
+          else if (previous >= 0 && e - previous > 84)
+            fail($sformatf("port %0d decided %0d cycles after the previous decision, expected 84",
+                           p, e - previous));
+          previous = e;
+        end
+      end
+      if (errors > 0)
+        break;
+      reg_expect(p, 'h004, 32'h4 | target, 32'h7);
+      reg_expect(p, 'h024, change[31:0]);
+      reg_expect(p, 'h028, change[63:32]);
+      running = target;
+    end
+
+    // A new change brings the copies and the model together again
+    if (errors > 0)
+      model[p].judge_from = NEVER;
+    base = copy_now() + 800;
+    change_list(p, 0, base, 8000, 2);
+    wait_time(base + 200);
+    liveness = 1;
+    fill_depth = 0;
+    reg_write(p, 'h010, 0);
+    drain(8'h08);
   endtask
 
   // CREDIT SHAPERS

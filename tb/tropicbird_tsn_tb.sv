@@ -166,6 +166,7 @@ module tropicbird_tsn_tb;
   bit     fill_enable[NP][32];
   int     fill_length = 64;
   bit     fill_random = 0;
+  int     fill_least = 46;
   int     fill_span = 1200;
   longint handle_next = 1;
 
@@ -392,7 +393,7 @@ module tropicbird_tsn_tb;
       if (fill_enable[p][q] && model[p].fifo[q].size() + inflight[p][q] < fill_depth) begin
         int length = fill_length;
         if (fill_random)
-          length = 46 + int'($urandom % fill_span);
+          length = fill_least + int'($urandom % fill_span);
         push_enqueue(p, q, 0, length);
         return;
       end
@@ -746,6 +747,9 @@ module tropicbird_tsn_tb;
       "full_queue_pop":     run_full_queue_pop();
       "apb_core_reset":     run_apb_core_reset();
       "apb_reset_alone":    run_apb_reset_alone();
+      "change_after_block": run_change_after_block();
+      "step_before_change": run_step_before_change();
+      "replace_early":      run_replace_early();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
