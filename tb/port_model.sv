@@ -323,7 +323,7 @@ package port_model;
       apply_pending(t);
       if (!gate_enable)
         return '1;
-      if (!oper_valid)
+      if (!oper_valid || t < oper_base)
         return '0;
       if (t < ent_start || t >= ent_end) begin
         locate(t, idx, ent_start, ent_end);

@@ -693,6 +693,73 @@
     end
   endtask
 
+  // STEP BACK BEFORE THE BASE
+  // Port 4 runs a list of two entries from base B, each opening four of its
+  // backlogged queues. Once the list runs, the time steps back to 1 to 4 us
+  // before B, and every gate must stay closed until B comes again.
+  task automatic run_step_back_before_base();
+    int port = 4;
+    int distances[5] = '{1000, 1730, 2470, 3210, 4000};
+    longint base;
+    longint sent;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(port, q, q * 16, 16);
+      fill_enable[port][q] = 1;
+    end
+    enable_ports(8'h10);
+    reg_write(port, 'h010, 1);
+    list = '{'{20'h0000F, 600}, '{20'h000F0, 400}};
+    load_list(port, 0, list);
+    fill_depth = 2;
+    fill_random = 1;
+    fill_span = 200;
+    base = copy_now() + 800;
+    change_list(port, 0, base, 1000, 2);
+    fork
+      watch_before_base(port, base);
+    join_none
+
+    foreach (distances[i]) begin
+      wait_time(base + 700);
+      step_time(base - distances[i] - copy_now());
+      core_cycles(10);
+      sent = model[port].grant_count;
+      wait_time(base + 1200);
+      if (model[port].grant_count == sent)
+        fail($sformatf("port %0d sent nothing from OPER_BASE after a step back of %0d ns",
+                       port, distances[i]));
+    end
+    watching = 0;
+    fill_depth = 0;
+    fill_random = 0;
+    drain(8'h10);
+    reg_expect(port, 'h024, base[31:0]);
+    reg_expect(port, 'h028, base[63:32]);
+  endtask
+
+  // The model leaves the gates unjudged for 1000 cycles after a step, so a
+  // grant decided there before OPER_BASE is failed here. In the cycle of the
+  // step the executor still shows the old time, so a decision there is left
+  // alone.
+  task automatic watch_before_base(input int port, input longint base);
+    longint seen = model[port].grant_count;
+    watching = 1;
+    while (watching) begin
+      @(posedge clk_core);
+      if (model[port].grant_count != seen) begin
+        longint e = cyc - DECISION_TO_PIN;
+        longint t = now_hist[e % 1024];
+        seen = model[port].grant_count;
+        if (t < base && now_hist[(e - 1) % 1024] <= t && !model[port].gate_sure(e))
+          fail($sformatf("port %0d queue %0d granted at %0d ns with its gate closed, %0d ns before OPER_BASE",
+                         port, model[port].last_queue, t, base - t));
+      end
+    end
+  endtask
+
   // CREDIT SHAPERS
   task automatic run_shapers();
     entry_t list[$];
