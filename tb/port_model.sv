@@ -3,6 +3,7 @@ package port_model;
   localparam int NQ = tsn_pkg::NUM_QUEUES;
   localparam int HORIZON_NS = 4096;
   localparam int DECISION_NS = 4;
+  localparam int MIN_INTERVAL_NS = 64;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // Bounds on the enqueue path and the head refill, in core cycles. A descriptor
@@ -108,6 +109,7 @@ package port_model;
     longint      pend_cycle;
     int          pend_len;
     int          pend_list;
+    bit          short_list;     // an entry of the operational list runs under MIN_INTERVAL_NS
 
     // Cached entry of the operational list
     longint      ent_start;
@@ -167,6 +169,7 @@ package port_model;
       oper_len = 0;
       oper_list = 0;
       pend_valid = 0;
+      short_list = 0;
       ent_start = 1;
       ent_end = 0;
       gate_unsure_from = NEVER;
@@ -234,6 +237,7 @@ package port_model;
           gcl_interval[data[7:0]] = stage_interval;
           ent_start = 1;
           ent_end = 0;
+          find_short();
         end
         'h400: drop_full = 0;
         'h404: drop_queue = 0;
@@ -279,6 +283,23 @@ package port_model;
         pend_valid = 0;
         ent_start = 1;
         ent_end = 0;
+        find_short();
+      end
+    endfunction
+
+    // Entries as they run, truncated at the cycle end and the last one extended
+    function void find_short();
+      longint acc = 0;
+      short_list = 0;
+      if (!oper_valid)
+        return;
+      for (int i = 0; i < oper_len && acc < oper_cycle; i++) begin
+        longint length = gcl_interval[oper_list * 128 + i];
+        if (i == oper_len - 1 || acc + length > oper_cycle)
+          length = oper_cycle - acc;
+        if (length > 0 && length < MIN_INTERVAL_NS)
+          short_list = 1;
+        acc += length;
       end
     endfunction
 
@@ -518,6 +539,10 @@ package port_model;
         result = 1;
       else if (!mask[q] || !fits(q, now_ns, wns))
         return 0;
+      // With an entry under MIN_INTERVAL_NS the executor may see a close too
+      // early and hold the frame back, so a fit is only possible
+      else if (short_list)
+        result = 1;
       if (shaped[q]) begin
         if (cmax[q] < 0)
           return 0;

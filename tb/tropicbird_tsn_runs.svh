@@ -513,6 +513,84 @@
     replace_near_prepare(1);
   endtask
 
+  // SHORT ENTRIES AND LONG FRAMES
+  // Port 2 runs lists of 20 to 128 entries of 24 to 40 ns that all open
+  // every queue, so no gate ever closes, with one long frame in each of
+  // several queues. MAX_FRAME is 4095 and TUNNEL_OVERHEAD 60, so a CAN XL
+  // frame of 1522 bytes needs 1282 ns. The executor may hold a frame back
+  // while it has not seen the horizon, but its walk reads one entry a cycle
+  // and covers 4096 ns in 4096 / interval reads. A free port may therefore
+  // wait for two such walks and 64 cycles while a frame is held, and no
+  // longer.
+  task automatic run_short_entries();
+    int port = 2;
+    int intervals[6] = '{40, 40, 40, 32, 24, 24};
+    int counts[6] = '{50, 20, 128, 64, 20, 128};
+    bit can_xl[6] = '{1, 0, 0, 1, 0, 0};
+    int lengths[6][$] = '{'{1522, 1522}, '{2300, 4095, 2301, 3000}, '{2650, 2300, 4095, 3700},
+                          '{1522, 1522, 1522, 1522}, '{700, 700, 700, 700, 700, 700, 700, 700},
+                          '{700, 700, 700, 700, 700, 700, 700, 700}};
+    longint base;
+    bit stalled;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++)
+      queue_setup(port, q, q * 16, 4);
+    reg_write(-1, 'h010, 60);
+    reg_write(-1, 'h014, 4095);
+    enable_ports(8'h04);
+    reg_write(port, 'h010, 1);
+
+    foreach (intervals[i]) begin
+      int bound = 2 * ((HORIZON_NS + intervals[i] - 1) / intervals[i]) + 64;
+      list.delete();
+      repeat (counts[i])
+        list.push_back('{20'h000FF, intervals[i]});
+      load_list(port, i % 2, list);
+      base = copy_now() + 600;
+      change_list(port, i % 2, base, intervals[i] * counts[i], counts[i]);
+      wait_time(base + 100);
+      foreach (lengths[i][k])
+        push_enqueue(port, 7 - k * 8 / lengths[i].size(), can_xl[i], lengths[i][k]);
+      wait_frames_out(port, bound, stalled);
+      if (stalled)
+        fail($sformatf("port %0d left frames waiting %0d cycles on a free port through %0d entries of %0d ns",
+                       port, bound, counts[i], intervals[i]));
+
+      // Gate enable 0 lets the frames out, so that the next list starts empty
+      if (model[port].held() > 0) begin
+        reg_write(port, 'h010, 0);
+        drain(8'h04);
+        reg_write(port, 'h010, 1);
+      end
+    end
+    reg_write(-1, 'h010, 0);
+    reg_write(-1, 'h014, 1522);
+  endtask
+
+  // Waits until the port's queues are empty, or until the port has been free
+  // for more than bound cycles while a frame was held for certain
+  task automatic wait_frames_out(input int port, input int bound, output bit stalled);
+    int idle = 0;
+    stalled = 0;
+    while (model[port].held() > 0 || enq_fifo.size() > 0) begin
+      longint e;
+      bit waiting = 0;
+      @(posedge clk_core);
+      e = cyc - DECISION_TO_PIN;
+      if (!grant_wait[port] && e >= model[port].last_eval + model[port].last_wire)
+        for (int q = 0; q < NQ; q++)
+          if (model[port].head_state(q, e) == 2)
+            waiting = 1;
+      idle = waiting ? idle + 1 : 0;
+      if (idle > bound) begin
+        stalled = 1;
+        return;
+      end
+    end
+  endtask
+
   // TIME STEPS AND A CHANGE TIME ALREADY PAST
   // Every port runs the first list, so that each one's executor sees the steps.
   task automatic run_steps();

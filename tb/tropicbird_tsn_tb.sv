@@ -740,6 +740,7 @@ module tropicbird_tsn_tb;
       "test_mode_apb": run_test_mode_apb();
       "replace_at_prepare": run_replace_at_prepare();
       "step_back_before_base": run_step_back_before_base();
+      "short_entries": run_short_entries();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
