@@ -750,6 +750,8 @@ module tropicbird_tsn_tb;
       "change_after_block": run_change_after_block();
       "step_before_change": run_step_before_change();
       "replace_early":      run_replace_early();
+      "step_back_before_base": run_step_back_before_base();
+      "short_entries": run_short_entries();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
