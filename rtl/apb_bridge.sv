@@ -33,6 +33,12 @@ module apb_bridge (
   // APB end down since its own reset, and the APB end reports down for as long
   // as it does not see core_up. Either reset therefore clears both ends of the
   // request and acknowledge toggles before any further request is taken.
+  //
+  // A toggle and the link state cross in separate synchronizers, which may
+  // resolve a cycle apart. No reset clears a toggle or the data beside it
+  // directly, because the far end could take that change as a request or an
+  // answer. Each end clears its toggle only while the other end can see that
+  // it is down, and changes its held data only with its own toggle.
   logic        core_up;        // core end out of reset and resynchronized
   logic        core_linked;    // core end accepts requests
   logic        apb_down;       // APB end does not see the core end up
@@ -119,10 +125,13 @@ module apb_bridge (
   // returned, which is always an ACCESS cycle. While the link is down an
   // access ends in its first ACCESS cycle with an error. In test mode the
   // bridge answers nothing: PREADY and PSLVERR are held at 0 at the pins.
+  logic issue;
+
+  assign issue = apb_rst_n & (state == IDLE) & start & !apb_down;
+
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       state <= IDLE;
-      req_toggle <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata <= '0;
@@ -136,7 +145,6 @@ module apb_bridge (
               prdata <= '0;
               state <= DONE;
             end else begin
-              req_toggle <= !req_toggle;
               state <= WAIT;
             end
           end
@@ -160,9 +168,18 @@ module apb_bridge (
           state <= IDLE;
         end
       endcase
-      if (apb_down) begin
-        req_toggle <= 1'b0;
-      end
+    end
+  end
+
+  // REQUEST TOGGLE
+  // This end's reset sets apb_down at once and the toggle is cleared one
+  // clk_apb edge later. The core end drops its link within four of its own
+  // cycles of apb_down, so it never sees the cleared toggle as a request.
+  always_ff @(posedge clk_apb) begin
+    if (apb_down) begin
+      req_toggle <= 1'b0;
+    end else if (issue) begin
+      req_toggle <= !req_toggle;
     end
   end
 
@@ -170,19 +187,11 @@ module apb_bridge (
   assign pslverr = pslverr_q & !test_mode;
 
   always_ff @(posedge clk_apb) begin
-    if (!apb_rst_n) begin
-      hold_write <= 1'b0;
-      hold_strb <= '0;
-    end else if ((state == IDLE) & start) begin
+    if (issue) begin
       hold_write <= pwrite;
-      hold_strb <= pstrb;
-    end
-  end
-
-  always_ff @(posedge clk_apb) begin
-    if ((state == IDLE) & start) begin
       hold_addr <= paddr;
       hold_wdata <= pwdata;
+      hold_strb <= pstrb;
     end
   end
 
@@ -238,13 +247,14 @@ module apb_bridge (
   // CORE END RESPONSE
   // A response that arrives after the link dropped is discarded, so a request
   // that a reset interrupted is never acknowledged later.
+  logic answer_ready;
+
+  assign answer_ready = rsp_valid & busy & answer_due & core_linked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       answer_due <= 1'b0;
-      ack_toggle <= 1'b0;
-      answer_rdata <= '0;
-      answer_error <= 1'b0;
     end else begin
       if (request_new) begin
         busy <= 1'b1;
@@ -253,15 +263,27 @@ module apb_bridge (
         busy <= 1'b0;
         answer_due <= 1'b0;
       end
-      if (rsp_valid & busy & answer_due & core_linked) begin
-        ack_toggle <= !ack_toggle;
-        answer_rdata <= rsp_error ? 32'd0 : rsp_rdata;
-        answer_error <= rsp_error;
-      end
       if (!core_linked) begin
         answer_due <= 1'b0;
-        ack_toggle <= 1'b0;
       end
+    end
+  end
+
+  // The core reset leaves the acknowledge toggle and the answer as they are,
+  // so the APB end never takes a cleared answer for its own. The toggle is
+  // cleared while the APB end is seen down, before the link comes up again.
+  always_ff @(posedge clk) begin
+    if (apb_down_core) begin
+      ack_toggle <= 1'b0;
+    end else if (answer_ready) begin
+      ack_toggle <= !ack_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_ready) begin
+      answer_rdata <= rsp_error ? 32'd0 : rsp_rdata;
+      answer_error <= rsp_error;
     end
   end
 

@@ -107,12 +107,12 @@ reason = "acknowledge toggle and link state of the core end, into the APB clock"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.hold_*"]
-reason = "request fields held in the APB domain, taken by the core end only on a new synchronized request toggle"
+reason = "request fields held in the APB domain, loaded only as the request toggle changes and never reset, so they are stable from before the toggle changes until the next request; the core end takes them only on a new synchronized request toggle, and the clear of that toggle after a reset of the APB domain reaches it only after it has dropped its link"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.answer_*"]
-reason = "answer held in the core domain, read by the APB end only once the synchronized acknowledge toggle matches its request"
+reason = "answer held in the core domain, loaded only when the core end answers a request and never reset, so it is stable from before the acknowledge toggle changes until the next request, which the APB end makes only after it has taken or refused this answer; the APB end reads it only while the synchronized toggle matches its request, and the core end clears the toggle only while it sees the APB end down"
 
 [[crossing]]
 scheme = "reset"
