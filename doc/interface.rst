@@ -1034,9 +1034,25 @@ The APB synchronizer clears at once and releases at the second ``clk_apb`` edge
 after the pin rises, which resets the bridge's APB end. One ``clk_apb`` cycle
 makes sure that an edge of that clock falls within the reset.
 
-After the later release, accesses end with ``apb_pslverr`` until both ends of
-the bridge agree, at most about 8 ``clk_apb`` cycles. In that time the APB
-synchronizer releases (two edges), the core end sees the APB end down and
-raises its own state, the APB end sees that through its two-flop synchronizer
-and reports itself up, and the core end sees that in turn, two or three core
-cycles later.
+The bridge's bounds below hold with ``clk_core`` at 1.25 GHz. The APB end
+reports the core end down from the fourth rising ``clk_apb`` edge after
+``rst_core_n`` falls, however short the reset. The reset reaches the bridge's
+core end at the third ``clk_core`` edge, before the second rising ``clk_apb``
+edge, and the APB end adds its two-flop synchronizer and one register. An
+access whose setup phase begins at or after that edge ends in the first cycle
+of its access phase. After a reset of the APB domain alone, the same holds for
+an access whose setup phase begins at or after the second rising ``clk_apb``
+edge after ``rst_apb_n`` rises. An access that is in its access phase at that
+edge ends in the cycle after the next edge.
+
+Both ends agree again at the sixth rising ``clk_apb`` edge after the later
+release, and at exactly the fifth after a reset of the APB domain alone. An
+access whose setup phase begins at or after that edge is answered normally.
+The sixth edge comes from a minimum core reset that the APB end sees only at
+the fourth edge after the assertion, which is then the third after the
+release. The core end sees the APB end down within four ``clk_core`` cycles and
+raises its state, and the APB end sees that two edges later and reports itself
+up at the third. After a longer core reset the core end raises its state
+within seven ``clk_core`` cycles of the release, so the ends agree by the
+fourth edge. After a reset of the APB domain the core end stays up, and the
+APB end reports itself up at the third edge after its synchronizer releases.
