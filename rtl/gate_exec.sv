@@ -403,7 +403,7 @@ module gate_exec
   assign chain_step  = boundary & ~g_change_next & ~cut_valid;
   assign track       = pending & pend_near & ~integrated & g_live & ~pc_active & after_ok;
   assign close_in    = (pend_gap <= PREPARE_NS);
-  assign chain_trunc = chain_step & track & next_ok & next_holds;
+  assign chain_trunc = chain_step & track & next_ok & next_holds & close_in;
   assign chain_cut   = chain_step & track & next_ok & ~next_holds & close_in & peek_ready & peek_holds;
   assign trunc_now   = ~boundary & ~restart & track & close_in & in_entry;
   assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
@@ -724,7 +724,7 @@ module gate_exec
         capped    <= '0;
       end else if (chain_step) begin
         after_gap <= next_gap;
-        in_entry  <= 1'b0;
+        in_entry  <= next_ok & next_holds;
         after_ok  <= next_ok & pend_near & ~pend_moved;
         for (int q = 0; q < NQ; q++)
           capped[q] <= next_ok & (next_gap < {3'b000, next_rel[q]});
