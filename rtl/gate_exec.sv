@@ -286,10 +286,11 @@ module gate_exec
 
   // DISTANCE TO THE PENDING CHANGE
   logic        pend_near;       // pend_gap is valid
-  logic [15:0] pend_gap;        // change minus the time of the applied entry stage (now_last + 2)
+  logic [15:0] pend_gap;        // change minus the time of the applied entry stage
   logic        pend_load;
   logic        pend_moved;      // the distance changes other than by the time
-  assign pend_load  = request_seen | (pending & pending_known & ~pend_near & probe_near & probe_future);
+  logic        g_live;
+  assign pend_load  = request_seen | (pending & pending_known & ~pend_near & g_live & probe_near & probe_future);
   assign pend_moved = request | pend_load;
 
   // WALKER CONTROL
@@ -351,7 +352,9 @@ module gate_exec
   assign next_usable = next_ready & next_held;
 
   // APPLIED ENTRY, TWO NS AHEAD OF now_last
-  logic                g_live;
+  // While a position calculation waits for its target time P, the located entry stands at P
+  // with g_live low, and pend_gap is held at the change time minus P.
+  logic                g_placed;       // the applied entry and pend_gap belong together
   logic                g_hold;         // idle entry before the first list: closed, no end
   logic [NQ-1:0]       g_mask;
   logic [31:0]         g_rem;
@@ -671,6 +674,7 @@ module gate_exec
       list_running    <= 1'b0;
       next_held       <= 1'b0;
       g_live          <= 1'b1;
+      g_placed        <= 1'b1;
       g_hold          <= 1'b1;
       g_mask          <= '0;
       g_rem           <= 32'd1;
@@ -705,7 +709,7 @@ module gate_exec
         pend_gap  <= probe_gap;
       end else if (restart || (change_step && next_usable)) begin
         pend_near <= 1'b0;
-      end else if (pend_near && advance) begin
+      end else if (pend_near && advance && g_live) begin
         pend_gap <= pend_gap - 16'd1;
       end
 
@@ -731,7 +735,7 @@ module gate_exec
       end else begin
         after_gap <= after_diff[15:0];
         in_entry  <= pending & pend_near & after_le0;
-        after_ok  <= pending & pend_near & ~pend_moved & g_live;
+        after_ok  <= pending & pend_near & ~pend_moved & g_placed;
         for (int q = 0; q < NQ; q++)
           capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, g_rel[q]});
       end
@@ -817,6 +821,7 @@ module gate_exec
         pc_state      <= PC_LEAD;
         reload_seen   <= reload_seen | reload;
         g_live        <= 1'b0;
+        g_placed      <= 1'b0;
         g_hold        <= 1'b0;
         g_change_next <= 1'b0;
         integrated    <= 1'b0;
@@ -840,6 +845,8 @@ module gate_exec
             if (alu_done) begin
               if (alu_negative) begin
                 pending_known <= 1'b1;
+                pend_near     <= (alu_result[63:16] == '1) & (alu_result[15:0] != '0);
+                pend_gap      <= ~alu_result[15:0] + 16'd1;
                 pc_state      <= PC_OPER;
               end else begin
                 pc_state <= PC_PEND_DIV;
@@ -875,7 +882,7 @@ module gate_exec
             if (alu_done) begin
               pending_time  <= alu_result;
               pending_known <= 1'b1;
-              pc_state      <= PC_OPER;
+              pc_state      <= PC_PEND;
             end
 
           // no list yet: the idle entry runs until the first change
@@ -883,11 +890,13 @@ module gate_exec
             if (list_running) begin
               pc_state <= PC_OPER_W;
             end else begin
-              g_live   <= 1'b1;
-              g_hold   <= 1'b1;
-              g_mask   <= '0;
-              primed   <= '0;
-              pc_state <= PC_PRIME;
+              g_live    <= 1'b1;
+              g_placed  <= 1'b1;
+              g_hold    <= 1'b1;
+              g_mask    <= '0;
+              pend_near <= 1'b0;
+              primed    <= '0;
+              pc_state  <= PC_PRIME;
             end
 
           PC_OPER_W:
@@ -919,6 +928,7 @@ module gate_exec
               g_rem         <= next_length;
               g_rel         <= next_rel;
               g_change_next <= 1'b0;
+              g_placed      <= 1'b1;
               pc_state      <= PC_SYNC;
             end
 
