@@ -404,7 +404,7 @@ module gate_exec
   assign change_step = boundary & g_change_next;
   assign cut_step    = boundary & ~g_change_next & cut_valid;
   assign chain_step  = boundary & ~g_change_next & ~cut_valid;
-  assign track       = pending & pend_near & ~integrated & g_live & ~pc_active & after_ok;
+  assign track       = pending & pend_near & ~integrated & g_placed & after_ok;
   assign close_in    = (pend_gap <= PREPARE_NS);
   assign chain_trunc = chain_step & track & next_ok & next_holds & close_in;
   assign chain_cut   = chain_step & track & next_ok & ~next_holds & close_in & peek_ready & peek_holds;
@@ -412,7 +412,7 @@ module gate_exec
   assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
   assign prepare     = chain_trunc | chain_cut | trunc_now | cut_now;
   assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid & ~next_usable;
-  assign missed      = pending & pend_near & ~integrated & g_live & ~pc_active & (pend_gap <= 16'd2);
+  assign missed      = pending & pend_near & ~integrated & g_live & (pend_gap <= 16'd2);
 
   // OUTPUT CANDIDATES
   logic [NQ-1:0]       step_open;
@@ -473,6 +473,8 @@ module gate_exec
   logic [63:0] target_time;    // P
   logic [63:0] sync_time;      // P - 2
   logic        reload_seen;
+  logic        request_late;      // request_seen of the previous cycle
+  logic [1:0]  request_lead;      // now_ns advance from a request to the restart of its calculation
   logic        request_restart;   // a request replaced a prepared change or met a position calculation
 
   // shared 64-bit adder, two stages
@@ -654,6 +656,8 @@ module gate_exec
       target_time     <= '0;
       sync_time       <= '0;
       reload_seen     <= 1'b0;
+      request_late    <= 1'b0;
+      request_lead    <= '0;
       reload_done     <= 1'b0;
       request_restart <= 1'b0;
       gate_busy       <= 1'b0;
@@ -697,6 +701,11 @@ module gate_exec
     end else begin
       reload_done     <= 1'b0;
       request_seen    <= request;
+      request_late    <= request_seen;
+      if (request_seen)
+        request_lead <= {1'b0, advance};
+      else if (restart)
+        request_lead <= request_late ? request_lead + {1'b0, advance} : 2'd0;
       request_restart <= (request & (integrated | pc_active)) | request_block;
       gate_busy       <= restart | request_block | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
       next_held       <= next_ready & ~walk_start & ~restart;
@@ -791,7 +800,7 @@ module gate_exec
       end
 
       if (trunc_now) begin
-        g_rem         <= {16'd0, pend_gap} - {31'd0, advance};
+        g_rem         <= {16'd0, pend_gap} - {31'd0, advance & g_live};
         g_hold        <= 1'b0;
         g_change_next <= 1'b1;
         integrated    <= 1'b1;
@@ -853,10 +862,11 @@ module gate_exec
               end
             end
 
-          // the change is applied here if a cycle start of the new list lies within the lead
+          // the change is applied here if a cycle start of the new list lies after the
+          // request's now_ns and not after P
           PC_PEND_DIV:
             if (div_done) begin
-              if (pending_known || div_remainder < LEAD_NS) begin
+              if (pending_known || div_remainder < LEAD_NS + {30'd0, request_lead}) begin
                 oper_base    <= pending_base;
                 oper_cycle   <= pending_cycle;
                 oper_length  <= pending_length;
