@@ -404,7 +404,7 @@ module gate_exec
   assign change_step = boundary & g_change_next;
   assign cut_step    = boundary & ~g_change_next & cut_valid;
   assign chain_step  = boundary & ~g_change_next & ~cut_valid;
-  assign track       = pending & pend_near & ~integrated & g_placed & after_ok;
+  assign track       = pending & pend_near & ~integrated & g_placed & after_ok & ~request;
   assign close_in    = (pend_gap <= PREPARE_NS);
   assign chain_trunc = chain_step & track & next_ok & next_holds & close_in;
   assign chain_cut   = chain_step & track & next_ok & ~next_holds & close_in & peek_ready & peek_holds;
