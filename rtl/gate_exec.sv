@@ -360,6 +360,8 @@ module gate_exec
   logic [31:0]         g_rem;
   logic [NQ-1:0][12:0] g_rel;
   logic                g_change_next;  // the applied entry ends at the pending change
+  logic                g_prefix;       // P lies before OPER_BASE
+  logic                g_far;          // the closed entry before OPER_BASE stops short of it
   logic [1:0]          primed;
 
   // CHANGE RELATIVE TO THE APPLIED AND THE NEXT ENTRY
@@ -411,7 +413,8 @@ module gate_exec
   assign trunc_now   = ~boundary & ~restart & track & close_in & in_entry;
   assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
   assign prepare     = chain_trunc | chain_cut | trunc_now | cut_now;
-  assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid & ~next_usable;
+  assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid &
+                       (~next_usable | (g_far & ~g_change_next));
   assign missed      = pending & pend_near & ~integrated & g_live & (pend_gap <= 16'd2);
 
   // OUTPUT CANDIDATES
@@ -525,7 +528,6 @@ module gate_exec
   // remainder of a distance by the cycle time
   logic        div_start;
   logic [63:0] div_dividend;
-  logic        div_negative;
   logic [31:0] div_divisor;
   logic        div_done;
   logic [31:0] div_remainder;
@@ -535,7 +537,6 @@ module gate_exec
     .rst_n     (rst_n),
     .start     (div_start),
     .dividend  (div_dividend),
-    .negative  (div_negative),
     .divisor   (div_divisor),
     .done      (div_done),
     .remainder (div_remainder),
@@ -559,7 +560,6 @@ module gate_exec
     alu_b        = '0;
     div_start    = 1'b0;
     div_dividend = alu_result;
-    div_negative = 1'b0;
     div_divisor  = oper_cycle;
     if (!restart) begin
       case (pc_state)
@@ -601,7 +601,7 @@ module gate_exec
         end
         PC_BACK_W: begin
           div_start    = alu_done;
-          div_negative = 1'b1;
+          div_dividend = '0;
         end
         PC_SYNC_SET: begin
           alu_go  = 1'b1;
@@ -684,6 +684,8 @@ module gate_exec
       g_rem           <= 32'd1;
       g_rel           <= '0;
       g_change_next   <= 1'b0;
+      g_prefix        <= 1'b0;
+      g_far           <= 1'b0;
       primed          <= '0;
       cut_valid       <= 1'b0;
       cut_mask        <= '0;
@@ -766,6 +768,7 @@ module gate_exec
         g_rem         <= next_length;
         g_rel         <= next_rel;
         g_change_next <= 1'b0;
+        g_far         <= 1'b0;
         integrated    <= 1'b0;
         oper_base     <= pending_base;
         oper_cycle    <= pending_cycle;
@@ -812,6 +815,14 @@ module gate_exec
         integrated <= 1'b1;
       end
 
+      // Before OPER_BASE a closed entry runs up to it. At 2^32 ns or more it stops
+      // short, and a new calculation follows. A restart in the same cycle loads it
+      // again later, so the restart is left out of this path.
+      if (pc_state == PC_BACK_W && alu_done) begin
+        g_mask <= '0;
+        g_rem  <= (alu_result[63:32] != '0) ? 32'hFFFF_FFFF : alu_result[31:0];
+      end
+
       // change request; one arriving with the change itself becomes the next pending change
       if (request_seen)
         pending_known <= probe_future;
@@ -833,6 +844,8 @@ module gate_exec
         g_placed      <= 1'b0;
         g_hold        <= 1'b0;
         g_change_next <= 1'b0;
+        g_prefix      <= 1'b0;
+        g_far         <= 1'b0;
         integrated    <= 1'b0;
         cut_valid     <= 1'b0;
       end else begin
@@ -913,9 +926,13 @@ module gate_exec
             if (alu_done)
               pc_state <= alu_negative ? PC_BACK_W : PC_OPER_DIV;
 
+          // the walk locates position 0 for the list's first entry
           PC_BACK_W:
-            if (alu_done)
+            if (alu_done) begin
+              g_prefix <= 1'b1;
+              g_far    <= (alu_result[63:32] != '0);
               pc_state <= PC_OPER_DIV;
+            end
 
           PC_OPER_DIV:
             if (div_done)
@@ -929,7 +946,13 @@ module gate_exec
               pc_state  <= PC_LOCATE;
             end
 
-          PC_LOCATE: pc_state <= PC_LOCATE_W;
+          PC_LOCATE:
+            if (g_prefix) begin
+              g_placed <= 1'b1;
+              pc_state <= PC_SYNC;
+            end else begin
+              pc_state <= PC_LOCATE_W;
+            end
 
           // the located entry is applied at P while the walk for its successor runs
           PC_LOCATE_W:

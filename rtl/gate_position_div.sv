@@ -3,8 +3,7 @@ module gate_position_div (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [63:0] dividend,    // magnitude of the distance
-  input  logic        negative,    // distance lies before the base
+  input  logic [63:0] dividend,
   input  logic [31:0] divisor,     // nonzero cycle time
   output logic        done,        // one-cycle pulse
   output logic [31:0] remainder,   // position in the cycle, 0 .. divisor-1
@@ -17,7 +16,6 @@ module gate_position_div (
   logic [6:0]  count;
   logic        running;
   logic        fixing;
-  logic        sign;
 
   // ONE RESTORING STEP
   logic [32:0] trial;
@@ -33,7 +31,6 @@ module gate_position_div (
       count     <= '0;
       running   <= 1'b0;
       fixing    <= 1'b0;
-      sign      <= 1'b0;
       done      <= 1'b0;
       remainder <= '0;
       left_m1   <= '0;
@@ -43,7 +40,6 @@ module gate_position_div (
         shift   <= dividend;
         partial <= '0;
         cycle   <= divisor;
-        sign    <= negative;
         count   <= 7'd64;
         running <= 1'b1;
         fixing  <= 1'b0;
@@ -59,16 +55,10 @@ module gate_position_div (
           fixing  <= 1'b1;
         end
       end else if (fixing) begin
-        // a time before the base counts back from the end of the cycle
-        fixing <= 1'b0;
-        done   <= 1'b1;
-        if (sign && partial != '0) begin
-          remainder <= cycle - partial;
-          left_m1   <= partial - 32'd1;
-        end else begin
-          remainder <= partial;
-          left_m1   <= cycle + ~partial;
-        end
+        fixing    <= 1'b0;
+        done      <= 1'b1;
+        remainder <= partial;
+        left_m1   <= cycle + ~partial;
       end
     end
   end
