@@ -289,6 +289,8 @@ module gate_exec
   logic [15:0] pend_gap;        // change minus the time of the applied entry stage
   logic        pend_load;
   logic        pend_moved;      // the distance changes other than by the time
+  logic        pend_place;      // a calculation measures the change from its target time
+  logic        idle_entry;      // a calculation with no list ends on the idle entry
   logic        g_live;
   assign pend_load  = request_seen | (pending & pending_known & ~pend_near & g_live & probe_near & probe_future);
   assign pend_moved = request | pend_load;
@@ -552,6 +554,9 @@ module gate_exec
   assign restart   = reload | request_restart | underrun | late | missed |
                      (jump & (list_running | pc_active | pending));
 
+  assign pend_place = (pc_state == PC_PEND_W) & alu_done & alu_negative;
+  assign idle_entry = (pc_state == PC_OPER) & ~list_running;
+
   // ADDER AND DIVIDER OPERANDS
   always_comb begin
     alu_go       = 1'b0;
@@ -718,7 +723,10 @@ module gate_exec
       end else if (pend_load) begin
         pend_near <= request_seen ? request_near : 1'b1;
         pend_gap  <= probe_gap;
-      end else if (restart || (change_step && next_usable)) begin
+      end else if (pend_place) begin
+        pend_near <= (alu_result[63:16] == '1) & (alu_result[15:0] != '0);
+        pend_gap  <= ~alu_result[15:0] + 16'd1;
+      end else if (restart || (change_step && next_usable) || idle_entry) begin
         pend_near <= 1'b0;
       end else if (pend_near && advance && g_live) begin
         pend_gap <= pend_gap - 16'd1;
@@ -749,6 +757,14 @@ module gate_exec
         after_ok  <= pending & pend_near & ~pend_moved & g_placed;
         for (int q = 0; q < NQ; q++)
           capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, g_rel[q]});
+      end
+
+      // Before OPER_BASE a closed entry runs up to it. At 2^32 ns or more it stops
+      // short, and a new calculation follows. The entry is loaded ahead of every
+      // other load and without the restart, which keeps it off their paths.
+      if (pc_state == PC_BACK_W && alu_done) begin
+        g_mask <= '0;
+        g_rem  <= (alu_result[63:32] != '0) ? 32'hFFFF_FFFF : alu_result[31:0];
       end
 
       // applied entry and output candidates
@@ -815,14 +831,6 @@ module gate_exec
         integrated <= 1'b1;
       end
 
-      // Before OPER_BASE a closed entry runs up to it. At 2^32 ns or more it stops
-      // short, and a new calculation follows. A restart in the same cycle loads it
-      // again later, so the restart is left out of this path.
-      if (pc_state == PC_BACK_W && alu_done) begin
-        g_mask <= '0;
-        g_rem  <= (alu_result[63:32] != '0) ? 32'hFFFF_FFFF : alu_result[31:0];
-      end
-
       // change request; one arriving with the change itself becomes the next pending change
       if (request_seen)
         pending_known <= probe_future;
@@ -867,8 +875,6 @@ module gate_exec
             if (alu_done) begin
               if (alu_negative) begin
                 pending_known <= 1'b1;
-                pend_near     <= (alu_result[63:16] == '1) & (alu_result[15:0] != '0);
-                pend_gap      <= ~alu_result[15:0] + 16'd1;
                 pc_state      <= PC_OPER;
               end else begin
                 pc_state <= PC_PEND_DIV;
@@ -917,7 +923,6 @@ module gate_exec
               g_placed  <= 1'b1;
               g_hold    <= 1'b1;
               g_mask    <= '0;
-              pend_near <= 1'b0;
               primed    <= '0;
               pc_state  <= PC_PRIME;
             end
