@@ -286,10 +286,13 @@ module gate_exec
 
   // DISTANCE TO THE PENDING CHANGE
   logic        pend_near;       // pend_gap is valid
-  logic [15:0] pend_gap;        // change minus the time of the applied entry stage (now_last + 2)
+  logic [15:0] pend_gap;        // change minus the time of the applied entry stage
   logic        pend_load;
   logic        pend_moved;      // the distance changes other than by the time
-  assign pend_load  = request_seen | (pending & pending_known & ~pend_near & probe_near & probe_future);
+  logic        pend_place;      // a calculation measures the change from its target time
+  logic        idle_entry;      // a calculation with no list ends on the idle entry
+  logic        g_live;
+  assign pend_load  = request_seen | (pending & pending_known & ~pend_near & g_live & probe_near & probe_future);
   assign pend_moved = request | pend_load;
 
   // WALKER CONTROL
@@ -351,12 +354,16 @@ module gate_exec
   assign next_usable = next_ready & next_held;
 
   // APPLIED ENTRY, TWO NS AHEAD OF now_last
-  logic                g_live;
+  // While a position calculation waits for its target time P, the located entry stands at P
+  // with g_live low, and pend_gap is held at the change time minus P.
+  logic                g_placed;       // the applied entry and pend_gap belong together
   logic                g_hold;         // idle entry before the first list: closed, no end
   logic [NQ-1:0]       g_mask;
   logic [31:0]         g_rem;
   logic [NQ-1:0][12:0] g_rel;
   logic                g_change_next;  // the applied entry ends at the pending change
+  logic                g_prefix;       // P lies before OPER_BASE
+  logic                g_far;          // the closed entry before OPER_BASE stops short of it
   logic [1:0]          primed;
 
   // CHANGE RELATIVE TO THE APPLIED AND THE NEXT ENTRY
@@ -401,15 +408,16 @@ module gate_exec
   assign change_step = boundary & g_change_next;
   assign cut_step    = boundary & ~g_change_next & cut_valid;
   assign chain_step  = boundary & ~g_change_next & ~cut_valid;
-  assign track       = pending & pend_near & ~integrated & g_live & ~pc_active & after_ok;
+  assign track       = pending & pend_near & ~integrated & g_placed & after_ok & ~request;
   assign close_in    = (pend_gap <= PREPARE_NS);
-  assign chain_trunc = chain_step & track & next_ok & next_holds;
+  assign chain_trunc = chain_step & track & next_ok & next_holds & close_in;
   assign chain_cut   = chain_step & track & next_ok & ~next_holds & close_in & peek_ready & peek_holds;
   assign trunc_now   = ~boundary & ~restart & track & close_in & in_entry;
   assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
   assign prepare     = chain_trunc | chain_cut | trunc_now | cut_now;
-  assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid & ~next_usable;
-  assign missed      = pending & pend_near & ~integrated & g_live & ~pc_active & (pend_gap <= 16'd2);
+  assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid &
+                       (~next_usable | (g_far & ~g_change_next));
+  assign missed      = pending & pend_near & ~integrated & g_live & (pend_gap <= 16'd2);
 
   // OUTPUT CANDIDATES
   logic [NQ-1:0]       step_open;
@@ -470,6 +478,8 @@ module gate_exec
   logic [63:0] target_time;    // P
   logic [63:0] sync_time;      // P - 2
   logic        reload_seen;
+  logic        request_late;      // request_seen of the previous cycle
+  logic [1:0]  request_lead;      // now_ns advance from a request to the restart of its calculation
   logic        request_restart;   // a request replaced a prepared change or met a position calculation
 
   // shared 64-bit adder, two stages
@@ -520,7 +530,6 @@ module gate_exec
   // remainder of a distance by the cycle time
   logic        div_start;
   logic [63:0] div_dividend;
-  logic        div_negative;
   logic [31:0] div_divisor;
   logic        div_done;
   logic [31:0] div_remainder;
@@ -530,7 +539,6 @@ module gate_exec
     .rst_n     (rst_n),
     .start     (div_start),
     .dividend  (div_dividend),
-    .negative  (div_negative),
     .divisor   (div_divisor),
     .done      (div_done),
     .remainder (div_remainder),
@@ -546,6 +554,9 @@ module gate_exec
   assign restart   = reload | request_restart | underrun | late | missed |
                      (jump & (list_running | pc_active | pending));
 
+  assign pend_place = (pc_state == PC_PEND_W) & alu_done & alu_negative;
+  assign idle_entry = (pc_state == PC_OPER) & ~list_running;
+
   // ADDER AND DIVIDER OPERANDS
   always_comb begin
     alu_go       = 1'b0;
@@ -554,7 +565,6 @@ module gate_exec
     alu_b        = '0;
     div_start    = 1'b0;
     div_dividend = alu_result;
-    div_negative = 1'b0;
     div_divisor  = oper_cycle;
     if (!restart) begin
       case (pc_state)
@@ -596,7 +606,7 @@ module gate_exec
         end
         PC_BACK_W: begin
           div_start    = alu_done;
-          div_negative = 1'b1;
+          div_dividend = '0;
         end
         PC_SYNC_SET: begin
           alu_go  = 1'b1;
@@ -651,6 +661,8 @@ module gate_exec
       target_time     <= '0;
       sync_time       <= '0;
       reload_seen     <= 1'b0;
+      request_late    <= 1'b0;
+      request_lead    <= '0;
       reload_done     <= 1'b0;
       request_restart <= 1'b0;
       gate_busy       <= 1'b0;
@@ -671,11 +683,14 @@ module gate_exec
       list_running    <= 1'b0;
       next_held       <= 1'b0;
       g_live          <= 1'b1;
+      g_placed        <= 1'b1;
       g_hold          <= 1'b1;
       g_mask          <= '0;
       g_rem           <= 32'd1;
       g_rel           <= '0;
       g_change_next   <= 1'b0;
+      g_prefix        <= 1'b0;
+      g_far           <= 1'b0;
       primed          <= '0;
       cut_valid       <= 1'b0;
       cut_mask        <= '0;
@@ -693,6 +708,11 @@ module gate_exec
     end else begin
       reload_done     <= 1'b0;
       request_seen    <= request;
+      request_late    <= request_seen;
+      if (request_seen)
+        request_lead <= {1'b0, advance};
+      else if (restart)
+        request_lead <= request_late ? request_lead + {1'b0, advance} : 2'd0;
       request_restart <= (request & (integrated | pc_active)) | request_block;
       gate_busy       <= restart | request_block | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
       next_held       <= next_ready & ~walk_start & ~restart;
@@ -703,9 +723,12 @@ module gate_exec
       end else if (pend_load) begin
         pend_near <= request_seen ? request_near : 1'b1;
         pend_gap  <= probe_gap;
-      end else if (restart || (change_step && next_usable)) begin
+      end else if (pend_place) begin
+        pend_near <= (alu_result[63:16] == '1) & (alu_result[15:0] != '0);
+        pend_gap  <= ~alu_result[15:0] + 16'd1;
+      end else if (restart || (change_step && next_usable) || idle_entry) begin
         pend_near <= 1'b0;
-      end else if (pend_near && advance) begin
+      end else if (pend_near && advance && g_live) begin
         pend_gap <= pend_gap - 16'd1;
       end
 
@@ -724,16 +747,24 @@ module gate_exec
         capped    <= '0;
       end else if (chain_step) begin
         after_gap <= next_gap;
-        in_entry  <= 1'b0;
+        in_entry  <= next_ok & next_holds;
         after_ok  <= next_ok & pend_near & ~pend_moved;
         for (int q = 0; q < NQ; q++)
           capped[q] <= next_ok & (next_gap < {3'b000, next_rel[q]});
       end else begin
         after_gap <= after_diff[15:0];
         in_entry  <= pending & pend_near & after_le0;
-        after_ok  <= pending & pend_near & ~pend_moved & g_live;
+        after_ok  <= pending & pend_near & ~pend_moved & g_placed;
         for (int q = 0; q < NQ; q++)
           capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, g_rel[q]});
+      end
+
+      // Before OPER_BASE a closed entry runs up to it. At 2^32 ns or more it stops
+      // short, and a new calculation follows. The entry is loaded ahead of every
+      // other load and without the restart, which keeps it off their paths.
+      if (pc_state == PC_BACK_W && alu_done) begin
+        g_mask <= '0;
+        g_rem  <= (alu_result[63:32] != '0) ? 32'hFFFF_FFFF : alu_result[31:0];
       end
 
       // applied entry and output candidates
@@ -753,6 +784,7 @@ module gate_exec
         g_rem         <= next_length;
         g_rel         <= next_rel;
         g_change_next <= 1'b0;
+        g_far         <= 1'b0;
         integrated    <= 1'b0;
         oper_base     <= pending_base;
         oper_cycle    <= pending_cycle;
@@ -787,7 +819,7 @@ module gate_exec
       end
 
       if (trunc_now) begin
-        g_rem         <= {16'd0, pend_gap} - {31'd0, advance};
+        g_rem         <= {16'd0, pend_gap} - {31'd0, advance & g_live};
         g_hold        <= 1'b0;
         g_change_next <= 1'b1;
         integrated    <= 1'b1;
@@ -817,8 +849,11 @@ module gate_exec
         pc_state      <= PC_LEAD;
         reload_seen   <= reload_seen | reload;
         g_live        <= 1'b0;
+        g_placed      <= 1'b0;
         g_hold        <= 1'b0;
         g_change_next <= 1'b0;
+        g_prefix      <= 1'b0;
+        g_far         <= 1'b0;
         integrated    <= 1'b0;
         cut_valid     <= 1'b0;
       end else begin
@@ -846,10 +881,11 @@ module gate_exec
               end
             end
 
-          // the change is applied here if a cycle start of the new list lies within the lead
+          // the change is applied here if a cycle start of the new list lies after the
+          // request's now_ns and not after P
           PC_PEND_DIV:
             if (div_done) begin
-              if (pending_known || div_remainder < LEAD_NS) begin
+              if (pending_known || div_remainder < LEAD_NS + {30'd0, request_lead}) begin
                 oper_base    <= pending_base;
                 oper_cycle   <= pending_cycle;
                 oper_length  <= pending_length;
@@ -875,7 +911,7 @@ module gate_exec
             if (alu_done) begin
               pending_time  <= alu_result;
               pending_known <= 1'b1;
-              pc_state      <= PC_OPER;
+              pc_state      <= PC_PEND;
             end
 
           // no list yet: the idle entry runs until the first change
@@ -883,20 +919,25 @@ module gate_exec
             if (list_running) begin
               pc_state <= PC_OPER_W;
             end else begin
-              g_live   <= 1'b1;
-              g_hold   <= 1'b1;
-              g_mask   <= '0;
-              primed   <= '0;
-              pc_state <= PC_PRIME;
+              g_live    <= 1'b1;
+              g_placed  <= 1'b1;
+              g_hold    <= 1'b1;
+              g_mask    <= '0;
+              primed    <= '0;
+              pc_state  <= PC_PRIME;
             end
 
           PC_OPER_W:
             if (alu_done)
               pc_state <= alu_negative ? PC_BACK_W : PC_OPER_DIV;
 
+          // the walk locates position 0 for the list's first entry
           PC_BACK_W:
-            if (alu_done)
+            if (alu_done) begin
+              g_prefix <= 1'b1;
+              g_far    <= (alu_result[63:32] != '0);
               pc_state <= PC_OPER_DIV;
+            end
 
           PC_OPER_DIV:
             if (div_done)
@@ -910,7 +951,13 @@ module gate_exec
               pc_state  <= PC_LOCATE;
             end
 
-          PC_LOCATE: pc_state <= PC_LOCATE_W;
+          PC_LOCATE:
+            if (g_prefix) begin
+              g_placed <= 1'b1;
+              pc_state <= PC_SYNC;
+            end else begin
+              pc_state <= PC_LOCATE_W;
+            end
 
           // the located entry is applied at P while the walk for its successor runs
           PC_LOCATE_W:
@@ -919,6 +966,7 @@ module gate_exec
               g_rem         <= next_length;
               g_rel         <= next_rel;
               g_change_next <= 1'b0;
+              g_placed      <= 1'b1;
               pc_state      <= PC_SYNC;
             end
 
