@@ -131,6 +131,7 @@ module port_sched
   logic [31:0]           queue_rdata;
   logic                  queue_hit;
   logic                  queue_ro_error;
+  logic [NQ-1:0]         decide_select;
   logic                  pop_valid;
   logic [4:0]            pop_queue;
   logic [NQ-1:0]         head_valid;
@@ -162,6 +163,7 @@ module port_sched
     .enq_accept       (enq_accept),
     .enq_drop         (enq_drop),
     .enq_drop_reason  (enq_drop_reason),
+    .decide_select    (decide_select),
     .pop_valid        (pop_valid),
     .pop_queue        (pop_queue),
     .head_valid       (head_valid),
@@ -271,6 +273,7 @@ module port_sched
     .gate_ttc        (gate_ttc),
     .credit_ok       (credit_ok),
     .shaped          (shaped),
+    .decide_select   (decide_select),
     .pop_valid       (pop_valid),
     .pop_queue       (pop_queue),
     .grant_valid     (grant_valid),

@@ -21,6 +21,7 @@ module queue_mgr
   output logic                          enq_accept,
   output logic                          enq_drop,
   output logic [1:0]                    enq_drop_reason,
+  input  logic [NUM_QUEUES-1:0]         decide_select,   // head decided in this cycle
   input  logic                          pop_valid,
   input  logic [4:0]                    pop_queue,
   output logic [NUM_QUEUES-1:0]         head_valid,
@@ -137,26 +138,54 @@ module queue_mgr
     e1_desc <= enq_desc;
   end
 
+  // POP DECODE
+  // A pop for a queue without a valid head is ignored, which only happens
+  // when a flush lands between a decision and its pop.
+  logic [NQ-1:0] pop_select;
+  logic          pop_any;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      pop_select[q] = pop_valid & (pop_queue == 5'(q)) & head_valid[q];
+    end
+  end
+
+  assign pop_any = |pop_select;
+
   // ENQUEUE DECISION
   // An accepted descriptor for an empty queue goes straight to the head cache
   // and keeps its ring slot unwritten; every later one is written to its slot.
+  // A head leaves its queue in its decision cycle, but count falls only with the
+  // pop a cycle later. A pop frees its slot in its own cycle. A descriptor that
+  // meets a full queue whose head is decided in the same cycle is taken late: the
+  // decision sets only the outcome and one flag, and the flag stores the
+  // descriptor a cycle later, with the pop, to keep the decision path short.
+  logic [NQ-1:0] late_select;    // descriptor taken late for this queue, stored now
+  logic [NQ-1:0] queue_full_now;
+  logic [NQ-1:0] full_hit;
   logic [NQ-1:0] accept_select;
   logic [NQ-1:0] direct_select;
+  logic [NQ-1:0] take_select;
   logic          e1_accept;
   logic          e1_full;
   logic          e1_direct;
   logic          e1_store;
+  logic          rescue;
   logic [1:0]    e1_reason;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      accept_select[q] = e1_select[q] & !e1_too_long & !queue_full[q];
+      queue_full_now[q] = queue_full[q] & !(pop_select[q] & !late_select[q]);
+      full_hit[q] = e1_select[q] & !e1_too_long & queue_full_now[q];
+      accept_select[q] = e1_select[q] & !e1_too_long & !queue_full_now[q];
       direct_select[q] = accept_select[q] & !waiting[q];
+      take_select[q] = accept_select[q] | late_select[q];
     end
   end
 
   assign e1_accept = |accept_select;
-  assign e1_full = |(e1_select & queue_full);
+  assign e1_full = |full_hit;
+  assign rescue = |(full_hit & decide_select) & !flush;
   assign e1_direct = |direct_select;
   assign e1_store = e1_accept & !e1_direct;
 
@@ -176,25 +205,29 @@ module queue_mgr
       enq_drop <= 1'b0;
       enq_drop_reason <= REASON_FULL;
     end else begin
-      enq_accept <= e1_accept;
-      enq_drop <= e1_valid & !e1_accept;
+      enq_accept <= e1_accept | rescue;
+      enq_drop <= e1_valid & !e1_accept & !rescue;
       enq_drop_reason <= e1_reason;
     end
   end
 
-  // POP DECODE
-  // A pop for a queue without a valid head is ignored, which only happens
-  // when a flush lands between a decision and its pop.
-  logic [NQ-1:0] pop_select;
-  logic          pop_any;
+  logic          rescued;
+  logic [NQ-1:0] rescued_select;
+  logic          full_drop;
 
-  always_comb begin
-    for (int q = 0; q < NQ; q++) begin
-      pop_select[q] = pop_valid & (pop_queue == 5'(q)) & head_valid[q];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rescued <= 1'b0;
+      rescued_select <= '0;
+      full_drop <= 1'b0;
+    end else begin
+      rescued <= rescue;
+      rescued_select <= full_hit;
+      full_drop <= e1_valid & e1_in_range & !e1_too_long & e1_full;
     end
   end
 
-  assign pop_any = |pop_select;
+  assign late_select = rescued ? rescued_select : '0;
 
   // HELD DESCRIPTORS
   always_ff @(posedge clk) begin
@@ -208,15 +241,15 @@ module queue_mgr
       head_last <= '1;
     end else begin
       for (int q = 0; q < NQ; q++) begin
-        if (accept_select[q] & !pop_select[q]) begin
+        if (take_select[q] & !pop_select[q]) begin
           count[q] <= count[q] + 10'd1;
-        end else if (pop_select[q] & !accept_select[q]) begin
+        end else if (pop_select[q] & !take_select[q]) begin
           count[q] <= count[q] - 10'd1;
         end
-        waiting[q] <= accept_select[q] | (waiting[q] & !(count_one[q] & pop_select[q]));
-        if (accept_select[q] & !pop_select[q]) begin
+        waiting[q] <= take_select[q] | (waiting[q] & !(count_one[q] & pop_select[q]));
+        if (take_select[q] & !pop_select[q]) begin
           head_last[q] <= !waiting[q];
-        end else if (pop_select[q] & !accept_select[q]) begin
+        end else if (pop_select[q] & !take_select[q]) begin
           head_last[q] <= head_last[q] | count_two[q];
         end
       end
@@ -245,7 +278,15 @@ module queue_mgr
     .code (e1_code)
   );
 
-  assign tail_forward = e2_accept & (|(e2_select & e1_select));
+  // the late descriptor takes the slot stage in place of an accepted one
+  logic          e2_take;
+  logic          e2_write;
+  logic [NQ-1:0] e2_queues;
+  assign e2_take = e2_accept | rescued;
+  assign e2_write = e2_store | rescued;
+  assign e2_queues = e2_select | late_select;
+
+  assign tail_forward = e2_take & (|(e2_queues & e1_select));
 
   always_comb begin
     tail_pick = '0;
@@ -287,7 +328,7 @@ module queue_mgr
   logic       insert_valid;
   logic [63:0] insert_word;
 
-  assign insert_valid = e2_store & !flush;
+  assign insert_valid = e2_write & !flush;
   assign insert_word = e2_code ^ {62'd0, inject_armed & inject_two, inject_armed};
 
   always_ff @(posedge clk) begin
@@ -382,7 +423,7 @@ module queue_mgr
         end else if ((base_write[q] | size_write[q]) & !waiting[q]) begin
           head_offset[q] <= '0;
         end
-        if (e2_accept & e2_select[q]) begin
+        if (e2_take & e2_queues[q]) begin
           tail_offset[q] <= e2_next_tail;
         end else if ((base_write[q] | size_write[q]) & !waiting[q]) begin
           tail_offset[q] <= '0;
@@ -429,7 +470,7 @@ module queue_mgr
     end
   end
 
-  assign pending = {1'b0, enq_valid} + {1'b0, e1_valid} + {1'b0, e2_store};
+  assign pending = {1'b0, enq_valid} + {1'b0, e1_valid} + {1'b0, e2_write};
 
   queue_store u_store (
     .clk          (clk),
@@ -603,7 +644,8 @@ module queue_mgr
       flush_pending <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      held_total <= (flush_pending ? 15'd0 : held_total) + {14'd0, e1_accept} - {14'd0, pop_any};
+      held_total <= (flush_pending ? 15'd0 : held_total) + {14'd0, e1_accept} + {14'd0, rescued} -
+                    {14'd0, pop_any};
       flush_pending <= flush;
       flush_done <= flush_pending;
     end
@@ -634,7 +676,7 @@ module queue_mgr
     end else begin
       if (counter_clear[0]) begin
         drop_full <= '0;
-      end else if (e1_valid & e1_in_range & !e1_too_long & e1_full & (drop_full != '1)) begin
+      end else if (full_drop & !rescued & (drop_full != '1)) begin
         drop_full <= drop_full + 16'd1;
       end
       if (counter_clear[1]) begin

@@ -27,6 +27,7 @@ module tx_select
   input  logic [NUM_QUEUES-1:0]         credit_ok,
   input  logic [NUM_QUEUES-1:0]         shaped,
 
+  output logic [NUM_QUEUES-1:0]         decide_select,
   output logic                          pop_valid,
   output logic [4:0]                    pop_queue,
   output logic                          grant_valid,
@@ -77,6 +78,7 @@ module tx_select
   logic [12:0] grant_wire;
 
   assign decide = (|eligible) & mac_ready & !block & !gate_busy & !reload_busy & timer_ok & !grant_valid;
+  assign decide_select = decide ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
