@@ -5,6 +5,13 @@ set aspect_ratio 1.6              ;# core width over height
 set target_utilization 0.63       ;# on the final layout, SRAMs included
 set buffer_growth 0.067           ;# tree, repair and hold buffers after the scan swap, as routed
 set core_margin 1.08              ;# die edge to core, four rows
+set utilization_ceiling 0.64      ;# on a held core, the target's upper bound
+
+# The outline is held at the one derived at RTL freeze (release 1.1), since
+# the top's floorplan, its pins and the chip's outline are built on it. A
+# later netlist only reports the core that 63% would give, and its estimate
+# on the held core must stay within one point of the target.
+set held_core {191.862 120.150}
 set tap_distance 25.0
 
 # SRAMS
@@ -67,6 +74,7 @@ proc scan_partition_ports {} {
 # the target utilization and aspect ratio.
 proc core_size {} {
   global aspect_ratio target_utilization buffer_growth tap_distance sram_master sram_pin_channel sram_halo copy_sides
+  global held_core utilization_ceiling
   set cells 0.0
   set scan_growth 0.0
   set srams 0.0
@@ -117,7 +125,7 @@ proc core_size {} {
     set height [expr {$core_area / $width}]
   }
 
-  write_report floorplan_size.txt [format {core size of %s
+  set report [format {core size of %s
   synthesized cells    %9.1f um2
   scan swap            %9.1f um2 (%d flops)
   buffers to come      %9.1f um2 (%.1f%%)
@@ -130,6 +138,19 @@ proc core_size {} {
     [expr {$final_cells - $cells - $scan_growth}] [expr {100 * $buffer_growth}] \
     $taps $srams [expr {$final_cells + $taps + $srams}] \
     [expr {100 * $target_utilization}] $core_area $width $height $aspect_ratio]
+
+  if {[info exists held_core]} {
+    lassign $held_core width height
+    set estimate [expr {($final_cells + $taps + $srams) / ($width * $height)}]
+    append report [format "\n  held core            %9.2f um x %.2f um, %.1f%% by the same estimate" \
+      $width $height [expr {100 * $estimate}]]
+  }
+  write_report floorplan_size.txt $report
+  if {[info exists held_core]} {
+    if {$estimate > $utilization_ceiling} {
+      error [format "the netlist needs %.1f%% of the held core, over %.0f%%" [expr {100 * $estimate}] [expr {100 * $utilization_ceiling}]]
+    }
+  }
   return [list $width $height]
 }
 
