@@ -412,7 +412,7 @@
   // fifteen attempts it reaches the copies in fifteen cycles in a row around
   // the preparation. Selection may then be blocked or not, and the copies
   // must agree either way. In the bench's runs every entry is open
-  // for queue 1 and the restart is at the next cycle start. The listed miss
+  // for queue 1 and the restart is at the next cycle start. The run
   // replace_at_prepare opens queue 2 alone in the third entry and restarts
   // the list three cycles later, so that the running list must go on through
   // two whole cycles after a request that meets the preparation.
@@ -504,7 +504,7 @@
     apb_half_ns = half;
   endtask
 
-  // LISTED MISS: A REQUEST IN THE CYCLE OF A PREPARATION
+  // A REQUEST IN THE CYCLE OF A PREPARATION
   task automatic run_replace_at_prepare();
     start_up();
     apb_fast(1);
