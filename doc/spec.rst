@@ -602,8 +602,9 @@ and 650 registers to a partition, mostly in the head cache, the credit with
 its four 24-bit settings, and the gate executor's close distances. Synthesis
 keeps every register, because two equal copies would otherwise be merged.
 
-The flow derives the partition's outline from its synthesized netlist on every
-run. It starts from the scanned cell area, because the cells grow at the scan
+Up to release 1.1 the flow derived the partition's outline from its
+synthesized netlist on every run (release 1.2 holds it, see Outlines at RTL
+freeze below). It starts from the scanned cell area, because the cells grow at the scan
 swap and again with the clock tree, repair and hold buffers. For the netlist
 of the first synthesis at 8 queues:
 
@@ -714,6 +715,16 @@ clock from the north centre:
      - 248,875 um²
      - 28,980 of its own, 556,764 with the partitions
      -
+
+Release 1.2's RTL synthesizes to 60,072 cells in the partition. With the
+scan swap, the buffers to come, taps and SRAMs that is 14,695 um², and at
+63% its outline would grow to a die of 24,014 um², over the limits'
+23,700 um². From release 1.2 the flow
+therefore holds the partition's core at 191.862 um by 120.150 um, the
+outline above, on which the top's floorplan and the chip's outline rest. The
+floorplan still reports the core that 63% would need, and fails if the
+netlist's estimate on the held core exceeds 64%. The final layout of release
+1.2 is at 63.7% (record r19).
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
 top, twice the planned estimates of 32,000 and 24,000. The partition at 8

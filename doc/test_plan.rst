@@ -135,46 +135,80 @@ specified 10 ns.
        and IR workload.
      - 13, 23
      -
-
-Four more runs check rules of the interface specification that the design
-does not meet (records r16 and r18). Each is a listed miss in
-``tb/misses.txt``, outside the twelve runs and sign-off's bench check, and
-``make bench-misses`` fails as soon as one passes or fails for another
-reason.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 64 20
-
-   * - Run
-     - Drives and checks
-     - Fails on the design with
    * - ``replace_at_prepare``
      - The replacing request of ``gates`` on a list whose third entry alone
        opens queue 2, with the restart three cycles later. After each
        request the running list must go on, so queue 2 may be decided only
        in its third entry.
-     - queue 2 decided in the first entry, after the request that reached
-       the copies in the cycle in which they prepared the change
+     -
+     -
+   * - ``replace_early``
+     - Four open entries of 200, 300, 250 and 250 ns with minimum frames on
+       port 4. A change to a time X 290 ns into the 300 ns entry, 1.2 to
+       2.2 us ahead, replaced by a request that reaches the copies 107 to
+       198 ns before X, before the change is prepared. Grants must follow
+       every 84 cycles.
+     -
+     -
+   * - ``change_after_block``
+     - One open 85 ns entry for queues 2, 3 and 7 with frames of 100 to 400
+       bytes, and eleven requests for a list that closes them for 300 ns with
+       a base 50 cycles in the past, so that the position calculation finds
+       the change time 0 to 190 ns after its block. The first decisions
+       after the block must count the change time as a close.
+     -
+     -
+   * - ``step_before_change``
+     - Port 3 alternates between a list that opens queues 0 to 3 and one
+       that opens 4 to 7, each change requested about 1.2 us ahead, and the
+       time stepped 3 ns forward 384 to 399 ns before it. The first decision
+       must come as the step's block ends or at the change time, grants must
+       then follow every 84 cycles, only the requested list's queues may go
+       from the change time, and ``PORT_STATUS`` and ``OPER_BASE`` must show
+       the change made.
+     -
+     -
+   * - ``step_back_before_base``
+     - Time steps back to 1 to 4 us before the base of a running two-entry
+       list. No grant may be decided before the base.
+     -
+     -
+   * - ``short_entries``
+     - Ethernet frames of 2,300 to 4,095 bytes through lists of 20 and 128
+       entries of 40 ns, CAN XL frames of 1,522 bytes with an overhead of 60
+       through 32 ns entries and 700-byte frames through 24 ns entries,
+       every mask open. A free port may hold a frame for at most two walks
+       to the horizon and 64 cycles (270 to 406 cycles).
+     -
+     -
+   * - ``full_queue_pop``
+     - A queue of ``Q_SIZE`` 1 to 4 filled to its size, and one more
+       descriptor judged by the copies from two cycles before to four after
+       the head's decision. Judged in or after the decision cycle it must be
+       taken and granted.
+     -
+     -
    * - ``apb_core_reset``
      - Reads of ``ID`` and writes of ``SCRATCH`` and ``ADMIN_CYCLE`` with
        ``rst_core_n`` low from 0 to 20 ns into the access phase for 3.2 to
        100 ns, and accesses that begin during a short core reset or up to
        15 ns after it, after an odd and an even number of accesses. Each
        must end with ``apb_pslverr``, or OKAY with the right data and effect.
-     - a read of ``ID`` that ends OKAY with data 0
+     -
+     -
    * - ``apb_reset_alone``
      - A quarantined port's ``UNCORRECTABLE`` read (which counts one
        mismatch), then ``rst_apb_n`` low for 10 to 20 ns. No access may be
        performed after it, so ``MISMATCH_COUNT`` and the reloads stay as
        they were.
-     - one more mismatch counted after the APB reset
-   * - ``full_queue_pop``
-     - A queue of ``Q_SIZE`` 1 to 4 filled to its size, and one more
-       descriptor judged by the copies from two cycles before to four after
-       the head's decision. Judged after the decision it must be taken and
-       granted.
-     - the descriptor judged in cycle e + 1 or e + 2 dropped as full
+     -
+     -
+
+The last nine runs check cases at the ports in which release 1.2's RTL
+before its mends broke the interface specification. Each failed on that RTL
+(commit 29fd416) with the case's symptom and passes on the mended RTL
+(record r19). ``tb/misses.txt`` lists no miss and holds ``none``, and
+``make bench-misses`` holds it to that.
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
@@ -311,8 +345,9 @@ Not covered yet
   are generated for it.
 * The bench checks the enqueue and refill latencies, and the length of the
   position calculation, against bounds rather than the exact figures.
-* For entries shorter than 64 ns we check only that no frame overruns its
-  close, not which frames are held back.
+* For entries shorter than 64 ns we check that no frame overruns its close
+  and that a frame on a free port goes within the bound of
+  ``short_entries``, not which frames are held back.
 * A configuration fault held in a copy's registers, a read and the clearing
   of ``UNCORRECTABLE`` before a release, two corrections in one copy in the
   same cycle, and counters reaching saturation are not forced by any run.
@@ -342,8 +377,3 @@ Not covered yet
   in fifteen cycles in a row, which covered them in every build that we ran.
   The partition's ``next_ok`` mutant is caught only through a shift of
   timing in ``steps`` (record r11).
-* The design departs from the interface specification when a request that
-  replaces a pending change reaches the copies in the cycle in which they
-  prepare it (listed miss ``replace_at_prepare``). The ``gates`` run keeps
-  every entry open for its queue there, so it judges no gate state that
-  this departure changes.
