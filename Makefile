@@ -422,7 +422,9 @@ signoff:
 
 # CI
 # From the RTL freeze, coverage runs with the bench and the mutants.
-CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses place early check-floorplan equiv \
+# Sign-off's bench check takes the twelve runs of the design descriptions,
+# so bench runs every run of tb/runs.txt.
+CI_STEPS := lock $(foreach lvl,$(LEVELS),ci-signoff-$(lvl)) bench-misses bench place early check-floorplan equiv \
             layout-tsn_port layout-tropicbird_tsn targets targets-bad reset-x reset-x-bad \
             scan-map-check scan-map-check-bad views-bad scan-sim-tsn_port scan-sim-broken-tsn_port
 
