@@ -7,11 +7,13 @@ set buffer_growth 0.067           ;# tree, repair and hold buffers after the sca
 set core_margin 1.08              ;# die edge to core, four rows
 set utilization_ceiling 0.64      ;# on a held core, the target's upper bound
 
-# The outline is held at the one derived at RTL freeze (release 1.1), since
-# the top's floorplan, its pins and the chip's outline are built on it. A
-# later netlist only reports the core that 63% would give, and its estimate
-# on the held core must stay within one point of the target.
-set held_core {191.862 120.150}
+# The core is held at release 1.1's 444 rows, with three sites more than its
+# width, since the top's floorplan and the chip's outline are built on it and
+# the die may not exceed 23,700 um2. On release 1.1's exact core the top's
+# tree builder gave its registers a tree of 32 levels (record r19). A later
+# netlist only reports the core that 63% would give, and its estimate on the
+# held core must stay within one point of the target.
+set held_core {192.024 119.880}
 set tap_distance 25.0
 
 # SRAMS
