@@ -662,6 +662,156 @@
     drain(8'h10);
   endtask
 
+  // REPLACEMENT NEAR THE CHANGE TIME
+  // Port 5 runs list 0 of four 250 ns entries, opening queues 0 and 1, 2 and
+  // 3, 4 and 5, then 6 and 7, or list 1 of four 300 ns entries in another
+  // order, with every queue backlogged. Each attempt requests a restart of
+  // the running list at X, 1.2 to 2 us ahead and 103 to 143 ns into one of
+  // its entries, and a request for the other list, based 1000 to 2500 ns
+  // after X, replaces it. The APB clock runs at its specified period, and the
+  // replacing write's access phase begins 110 to 150 ns before X. Its edges
+  // are moved by whole core cycles before the write, so that the request
+  // reaches the copies from two cycles before to two cycles after the one in
+  // which their applied entry reaches the start of X's entry. The restart
+  // must never take effect: the running list goes on entry by entry until
+  // the new base, and the other list runs from there.
+  localparam int SWAP_REQUEST_CYCLES = 25;   // APB falling edge before the write to the request at the copies
+  localparam int SWAP_ENTRY_LEAD_NS = 2;     // the copies apply an entry this far ahead of now_ns
+
+  logic [19:0] swap_masks[2][4] = '{'{20'h03, 20'h0C, 20'h30, 20'hC0}, '{20'h30, 20'hC0, 20'h03, 20'h0C}};
+  int          swap_interval[2] = '{250, 300};
+  int          swap_list = 0;
+  longint      swap_base = 0;
+  int          swap_next_list = 0;
+  longint      swap_next_base = NEVER;
+
+  // First cycle in which the copies' time reaches t, while ptp_time runs with the clock
+  function automatic longint copy_cycle(longint t);
+    longint elapsed_ps = (t - TIME_START - time_step_ns - longint'(time_offset)) * 1000;
+    return (elapsed_ps + period_ps - 1) / period_ps + 5;
+  endfunction
+
+  task automatic run_replace_at_change();
+    int port = 5;
+    int leads[3] = '{110, 130, 150};
+    int offsets[5] = '{0, -1, 1, -2, 2};
+    int distances[4] = '{1000, 1490, 2010, 2490};
+    entry_t list[$];
+    start_up();
+    apb_fast(0);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(port, q, q * 16, 16);
+      fill_enable[port][q] = 1;
+    end
+    enable_ports(8'h20);
+    reg_write(port, 'h010, 1);
+    for (int l = 0; l < 2; l++) begin
+      list.delete();
+      foreach (swap_masks[l][i])
+        list.push_back('{swap_masks[l][i], swap_interval[l]});
+      load_list(port, l, list);
+    end
+    fill_depth = 2;
+    fill_random = 1;
+    fill_span = 200;
+    swap_base = copy_now() + 600;
+    change_list(port, 0, swap_base, 4 * swap_interval[0], 4);
+    fork
+      watch_swap(port);
+    join_none
+
+    for (int i = 0; i < 15; i++) begin
+      int interval = swap_interval[swap_list];
+      int lead = leads[i / 5];
+      int offset = offsets[i % 5];
+      longint entry;
+      longint change;
+      longint later;
+      longint target;
+      longint falling;
+      int step;
+      int shifts;
+      bit core_high;
+
+      // X lies lead - 7 ns into its entry, so the access phase begins about
+      // 7 ns before the entry does.
+      entry = swap_base + ((copy_now() + 1800 - swap_base) / interval + 1) * interval;
+      change = entry + lead - 7;
+      later = change + distances[i % 4];
+      wait_time(change - 1750);
+      change_list(port, swap_list, change, 4 * interval, 4);
+      reg_write(port, 'h014, later[31:0]);
+      reg_write(port, 'h018, later[63:32]);
+      reg_write(port, 'h01C, 4 * swap_interval[1 - swap_list]);
+
+      // Falling APB edge k after the one at cycle falling comes 12.5 k cycles
+      // later, rounded down, plus one cycle for every shift.
+      target = copy_cycle(entry - SWAP_ENTRY_LEAD_NS) - SWAP_REQUEST_CYCLES + offset;
+      wait_time(entry - 200);
+      @(negedge clk_apb);
+      falling = cyc;
+      core_high = clk_core;
+      step = 13;
+      forever begin
+        shifts = int'(target - falling) - (25 * step) / 2 - ((step % 2 == 1 && core_high) ? 1 : 0);
+        if (shifts <= 12)
+          break;
+        step++;
+      end
+      if (shifts < 0)
+        fail($sformatf("replacement %0d cannot be placed at cycle %0d", i, target));
+      repeat (shifts)
+        apb_delay_edges();
+      repeat (step - shifts)
+        @(negedge clk_apb);
+      if (debug)
+        $display("replace attempt %0d lead %0d offset %0d change %0d entry %0d edge cycle %0d target %0d",
+                 i, lead, offset, change, entry, cyc, target);
+      model[port].unsure(cyc + 100);
+      swap_next_list = 1 - swap_list;
+      swap_next_base = later;
+      reg_write(port, 'h010, 32'h101 | (swap_next_list << 1));
+      wait_time(later + 700);
+      reg_expect(port, 'h004, 32'h4 | swap_next_list, 32'h7);
+      reg_expect(port, 'h024, later[31:0]);
+      swap_list = swap_next_list;
+      swap_base = later;
+      swap_next_base = NEVER;
+    end
+    watching = 0;
+    fill_depth = 0;
+    fill_random = 0;
+    drain(8'h20);
+  endtask
+
+  // Judges every grant of the port against the list that must run: the
+  // running one until the requested base, the requested one from there. No
+  // queue opens in two entries in a row, so each window ends with its entry.
+  task automatic watch_swap(input int port);
+    longint seen = model[port].grant_count;
+    watching = 1;
+    while (watching) begin
+      @(posedge clk_core);
+      if (model[port].grant_count != seen) begin
+        longint e = cyc - DECISION_TO_PIN;
+        longint t = now_hist[e % 1024];
+        int q = model[port].last_queue;
+        int wns = wire_ns(model[port].last_wire);
+        int l = t < swap_next_base ? swap_list : swap_next_list;
+        longint base = t < swap_next_base ? swap_base : swap_next_base;
+        longint slot = (t - base) / swap_interval[l];
+        longint close = base + (slot + 1) * swap_interval[l];
+        seen = model[port].grant_count;
+        if (t < swap_next_base && swap_next_base < close)
+          close = swap_next_base;
+        if (!swap_masks[l][slot % 4][q] || t + DECISION_NS + wns > close)
+          fail($sformatf("port %0d queue %0d frame of %0d ns granted at %0d ns in entry %0d of list %0d, which %s",
+                         port, q, wns, t, slot % 4, l,
+                         swap_masks[l][slot % 4][q] ? $sformatf("ends at %0d", close) : "closes it"));
+      end
+    end
+  endtask
+
   // SHORT ENTRIES AND LONG FRAMES
   // Port 2 runs lists of 20 to 128 entries of 24 to 40 ns that all open
   // every queue, so no gate ever closes, with one long frame in each of

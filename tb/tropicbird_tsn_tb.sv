@@ -121,6 +121,7 @@ module tropicbird_tsn_tb;
     case (test)
       "workload": watchdog_us = 120;
       "resets":   watchdog_us = 120;
+      "replace_at_change": watchdog_us = 200;
       default:    watchdog_us = 100;
     endcase
     #(real'(watchdog_us) * 1000.0);
@@ -752,6 +753,7 @@ module tropicbird_tsn_tb;
       "replace_early":      run_replace_early();
       "step_back_before_base": run_step_back_before_base();
       "short_entries": run_short_entries();
+      "replace_at_change": run_replace_at_change();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
