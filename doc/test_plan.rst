@@ -142,6 +142,16 @@ specified 10 ns.
        in its third entry.
      -
      -
+   * - ``replace_at_change``
+     - Port 5 runs four 250 ns entries or four 300 ns entries, every queue
+       backlogged. Fifteen times a restart of the running list at X, 1.6 us
+       ahead, is replaced by a request for the other list based 1,000 to
+       2,490 ns after X, whose access phase begins 110, 130 or 150 ns before
+       X and which reaches the copies from two cycles before to two after
+       the entry boundary before X. Each grant is judged against the running
+       list until the new base and the requested list from it.
+     -
+     -
    * - ``replace_early``
      - Four open entries of 200, 300, 250 and 250 ns with minimum frames on
        port 4. A change to a time X 290 ns into the 300 ns entry, 1.2 to
@@ -204,11 +214,13 @@ specified 10 ns.
      -
      -
 
-The last nine runs check cases at the ports in which release 1.2's RTL
+The last ten runs check cases at the ports in which release 1.2's RTL
 before its mends broke the interface specification. Each failed on that RTL
 (commit 29fd416) with the case's symptom and passes on the mended RTL
-(record r19). ``tb/misses.txt`` lists no miss and holds ``none``, and
-``make bench-misses`` holds it to that.
+(record r19). Sign-off's bench check takes at most twelve runs, so it runs
+the first twelve, which the design descriptions list; CI runs all
+twenty-two with ``make bench``. ``tb/misses.txt`` lists no miss and holds
+``none``, and ``make bench-misses`` holds it to that.
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
@@ -353,6 +365,17 @@ Not covered yet
   same cycle, and counters reaching saturation are not forced by any run.
 * The frame end is checked against the time at the pins in whole
   nanoseconds, not against a finer time.
+* The bench rounds the core clock's half period up, so ``clk_core`` runs at
+  801 ps with ``+period_ns=0.8`` and ``ptp_time`` gains about 1 ns every
+  640 ns on the APB clock. The runs measure times from the copies' time, so
+  no check depends on it, but it stays unmended.
+* ``replace_at_change`` places its request to the core cycle from two
+  latencies measured on this RTL (25 core cycles from the APB edge to the
+  request at the copies, and the applied entry 2 ns ahead of the copies'
+  time) and from 12.5 core cycles an APB period. A change of either pipeline
+  can move the request out of the one-cycle window that it aims at, and the
+  run would then pass without checking it; its sweep of two cycles either
+  side gives little slack.
 * No run holds an APB access across the reset that leaves test mode; the
   bridge then ends it with ``apb_pslverr`` (design review, row 49).
 * The four-state reset check leaves the APB reset alone unproven: with
