@@ -365,9 +365,9 @@ Not covered yet
   same cycle, and counters reaching saturation are not forced by any run.
 * The frame end is checked against the time at the pins in whole
   nanoseconds, not against a finer time.
-* The bench rounds the core clock's half period up, so ``clk_core`` runs at
-  801 ps with ``+period_ns=0.8`` and ``ptp_time`` gains about 1 ns every
-  640 ns on the APB clock. The runs measure times from the copies' time, so
+* The bench adds 0.5 ps before it rounds the core clock's period, so
+  ``clk_core`` runs at 801 ps with ``+period_ns=0.8`` and ``ptp_time`` gains
+  about 1 ns every 640 ns on the APB clock. The runs measure times from the copies' time, so
   no check depends on it, but it stays unmended.
 * ``replace_at_change`` places its request to the core cycle from two
   latencies measured on this RTL (25 core cycles from the APB edge to the
