@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Synchronizers, clock cells and partitions are never touched.
 set trim_inputs {mac_grant_ready* enq_valid enq_data* ptp_time*}
 set trim_outputs {mac_grant_valid* mac_grant_data* enq_ready safety_quarantine*}
-set trim_hold_margin 3.0          ;# ps, the flow reads hold within 0.4 ps of sign-off
+set trim_hold_margin 1.5          ;# ps, the flow reads hold within 0.4 ps of sign-off
 set trim_setup_aim 20.0           ;# ps
 set trim_flavors {R L SL}
 set trim_keep {*_sync* *u_icg*}
