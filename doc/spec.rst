@@ -716,9 +716,10 @@ clock from the north centre:
      - 28,980 of its own, 556,764 with the partitions
      -
 
-Release 1.2's RTL synthesizes to 60,072 cells in the partition. With the
-scan swap, the buffers to come, taps and SRAMs that is 14,695 um², and at
-63% its outline would grow to a die of 24,014 um², over the limits'
+Release 1.2's mended RTL, with a carry of the walker's look-ahead that was
+later withdrawn, synthesized to 60,072 cells in the partition. With the scan
+swap, the buffers to come, taps and SRAMs that was 14,695 um², and at 63%
+its outline would have grown to a die of 24,014 um², over the limits'
 23,700 um². From release 1.2 the flow therefore holds the partition's core
 at 192.024 um by 119.880 um (3,556 sites by 444 rows), which gives a die of
 194.184 um by 122.040 um (23,698 um²) and a top of 820.044 um by 303.750 um.
@@ -726,8 +727,9 @@ That is three sites wider than the outline above. With the outline above
 exactly, the tree builder gave the top's registers a tree of 32 levels and
 845 to 913 ps, and the top missed setup by 597 ps (record r19). The
 floorplan still reports the core that 63% would need, and fails if the
-netlist's estimate on the held core exceeds 64%. The final layout of
-release 1.2 is at 63.7% (record r19).
+netlist's estimate on the held core exceeds 64%. The RTL as it stands
+synthesizes to 58,243 cells, and its final layout is at 62.6% (record
+r19).
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
 top, twice the planned estimates of 32,000 and 24,000. The partition at 8

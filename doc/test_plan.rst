@@ -17,8 +17,10 @@ check, equivalence and the placed timing run in CI at both levels.
 Bench runs
 ==========
 
-Each run is selected with ``+test=NAME``, and the twelve runs together took
-34 seconds in Verilator, one after the other (record r16). Every run checks
+Each run is selected with ``+test=NAME``. The twelve runs of sign-off's
+bench check took 53 seconds there, and the twenty-two runs of the bench
+1 min 45 s in Verilator, one after the other, on the RTL that still had the
+walker's carry (record r19). Every run checks
 each grant at the MAC pins and the MAC rule, and ends by comparing the
 counters with the model. Most runs
 load their registers with a 4 ns APB clock to save simulated time. The
@@ -216,11 +218,13 @@ specified 10 ns.
 
 The last ten runs check cases at the ports in which release 1.2's RTL
 before its mends broke the interface specification. Each failed on that RTL
-(commit 29fd416) with the case's symptom and passes on the mended RTL
+(commit 29fd416) with the case's symptom, and nine pass on the mended RTL
 (record r19). Sign-off's bench check takes at most twelve runs, so it runs
-the first twelve, which the design descriptions list; CI runs all
-twenty-two with ``make bench``. ``tb/misses.txt`` lists no miss and holds
-``none``, and ``make bench-misses`` holds it to that.
+the first twelve, which the design descriptions list; CI runs the others
+with ``make bench``. ``short_entries`` still fails, since the mend of the
+gate walker's look-ahead was withdrawn, and it is the one listed miss of
+``tb/misses.txt`` (expected text ``left frames waiting``), which ``make
+bench-misses`` holds to its failure.
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's

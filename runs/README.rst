@@ -269,3 +269,73 @@ before and after.
      - 0 (router)
      -
      - 27,551
+   * - Release 1.2 mended RTL, first layout, outline derived at 63 % (record r19)
+     - tropicbird_tsn
+     - port path trim (flow's summary)
+     - -0.6
+     -
+     - -12.9
+     -
+     - 2 (router)
+     -
+     - 27,172
+   * - Release 1.2 mended RTL, release 1.1's core (record r19)
+     - tropicbird_tsn
+     - port path trim (flow's summary)
+     - -596.1
+     -
+     - -11.2
+     -
+     - 0 (router)
+     -
+     -
+   * - Release 1.2 mended RTL, held core (commit f86dae5; record r19)
+     - tsn_port
+     - routed ECO (flow's summary); sign-off checks with ``--only``
+     - +13.6 (sign-off +15.7)
+     - 0
+     - +10.1 (sign-off +10.1)
+     -
+     - 0 (router)
+     - 10,383
+     - 67,521
+   * - Release 1.2 mended RTL, held core (commit f86dae5; record r19)
+     - tropicbird_tsn
+     - port path trim (flow's summary); sign-off slack with ``--only``
+     - +0.2 (sign-off -0.03, shift run)
+     -
+     - +0.6
+     -
+     - 0 (router)
+     -
+     - 27,939
+   * - Release 1.2 mended RTL, trim hold margin 1.5 ps (commit b6cf89d; record r19)
+     - tropicbird_tsn
+     - port path trim (flow's summary); sign-off slack with ``--only``
+     - +1.2 (sign-off +9.1)
+     -
+     - +0.6 (sign-off +0.6)
+     -
+     - 0 (router)
+     -
+     -
+   * - Release 1.2 mended RTL without the walker's carry (commit 6ae5f85; record r19)
+     - tsn_port
+     - routed ECO (flow's summary)
+     - +13.4
+     - 0
+     - +10.1
+     -
+     - 0 (router)
+     - 10,137
+     - 65,244
+   * - Release 1.2 mended RTL without the walker's carry (commit 6ae5f85; record r19)
+     - tropicbird_tsn
+     - port path trim (flow's summary)
+     - +10.3
+     -
+     - +1.5
+     -
+     - 0 (router)
+     -
+     - 26,548

@@ -26,18 +26,38 @@ passed `signoff run --release` in workloads `func` and `shift`, the hand-off
 views were built and every own check passed.
 
 Release 1.2 corrects the two places where release 1.1 departs from the
-interface specification: the APB answer is held at 0 in test mode, and a
-shaped queue transmits in cycles e + 1 to e + wire_bytes after its decision.
-Both changes are in `rtl/` and `tb/` from commit 29fd416, and release 1.2's
-layouts are built from the RTL by the flow that built release 1.1, so that
-the mends of the defects listed below go into the same layouts. Release 1.2
-is not yet signed off.
+interface specification (the APB answer is held at 0 in test mode, and a
+shaped queue transmits in cycles e + 1 to e + wire_bytes after its
+decision) and eight of nine cases at the top's ports in which the RTL broke
+the specification with legal inputs: the APB bridge under a core reset and
+under an APB reset alone, the gate executor around position calculations,
+replacements and steps back before `OPER_BASE`, and the queue manager's
+full check. Each mend has a run of the bench that failed on commit 29fd416
+and passes now. The ninth case, long frames never granted through entries
+under 64 ns, is open again: its mend (the gate walker carrying its
+look-ahead across entry boundaries) granted a frame past its close in a
+probe of record r19 and was withdrawn, and its run `short_entries` is the
+one listed miss of `tb/misses.txt`. **Release 1.2 is not yet signed off:
+`make signoff` has not run on it.**
 
-- A development layout of commit 29fd416 from the RTL (record r18) routed
-  both levels with no router marker. The flow's own timing on extracted
-  wires gives the partition +11.7 ps of setup and +10.6 ps of hold after its
-  routed ECO, and the top +4.2 ps and +4.4 ps after the port path trim. No
-  sign-off has run on it.
+Release 1.2's layouts are built from the RTL by the flow that built release
+1.1. The flow now holds the partition's core at 192.024 um by 119.880 um
+instead of deriving it (record r19; the specification, section Outlines at
+RTL freeze). Figures of the development layouts, both levels built from the
+RTL at 8 threads (record r19):
+
+| figure | limit | measured | run |
+|---|---|---|---|
+| partition setup / hold after the routed ECO (flow, extracted wires) | >= 0 | +13.4 ps / +10.1 ps | r19, commit 6ae5f85 |
+| top setup / hold after the port path trim (flow) | >= 0 | +10.3 ps / +1.5 ps | r19, commit 6ae5f85 |
+| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,698 um2 (194.184 x 122.040 um); 249,088 um2 (820.044 x 303.750 um) | r19, commit 6ae5f85 |
+| cells | partition ceiling 64,000 | partition 58,243 synthesized, 65,244 placed and routed; top 13,984 and 26,548 | r19, commit 6ae5f85 |
+| partition utilization | 63 % | 62.6 % | r19, `make targets` on commit 6ae5f85 |
+| mutants caught | 85 %, 70 % of control mutants | top 28 of 30 and 14 of 20; partition 28 of 30 and 20 of 20 | r19, sign-off mutants on commit 6ae5f85 |
+| MAC ready to compared grant; mean grant gap | at most 7 cycles; 84.0 to 84.4 | 6 cycles; 84.00 | r19, sign-off's bench check on commit 6ae5f85 |
+| sign-off's placement, size, routing, bench, slack, exceptions, constrained, power and goals checks | pass | partition: pass in func and shift (setup +15.7 ps, hold +10.1 ps); top: pass in func and shift (setup +9.1 ps, hold +0.6 ps), with the walker's carry | r19, `signoff run --only`, layouts of commit b6cf89d |
+| sign-off's crossings and structure checks, top | pass | 10 of 10, 7 of 7 items | r19, `signoff run --only`, layout of commit b6cf89d |
+
 - The functional ECO of release 1.1's layouts that first carried the two
   changes (record r17: the ECO'd partition passed `signoff run --release` in
   both workloads on commit cc434be) is no longer built. Its scripts and
@@ -48,8 +68,10 @@ is not yet signed off.
 
 ## Targets and results
 
-Each row names the run that measured it. "r13" is the release run of commit
-995b559 above; the layouts are those that it built.
+The table is release 1.1's, the signed-off release. Each row names the run
+that measured it. "r13" is the release run of commit 995b559 above; the
+layouts are those that it built. Release 1.2's figures replace these once
+it is signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,10 +112,13 @@ items says otherwise:
 - specification, interface, integration notes, design review and test plan
   in `doc/`;
 - the whole RTL at full size, frozen for release 1.1 at commit ded8b12,
-  with release 1.2's two changes from commit 29fd416;
-- the self-checking testbench with the reference model of a port, twelve
-  runs, passing at both levels in sign-off's bench check (release 1.1's ten
-  runs also on its final netlists, gatesim); the four-state check after
+  with release 1.2's two changes from commit 29fd416 and the mends of eight
+  cases at the ports (APB bridge, gate executor, queue manager) merged
+  after it, each with a run that failed before its mend;
+- the self-checking testbench with the reference model of a port: twelve
+  runs in sign-off's bench check at both levels (release 1.1's ten runs also
+  on its final netlists, gatesim), and nine more for the mended cases at the
+  ports, which `make bench` runs with the twelve in CI; the four-state check after
   reset passes at both levels and fails when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
   scripted ECO stage on the routed database and, at the top, the port path
@@ -105,7 +130,8 @@ items says otherwise:
   SPEF for each corner and SDC for each mode, and the check that each model
   stands for its layout within 10 ps, which fails on a stale model;
 - the scan chain map traced from the final netlists (`scan/chain_map.txt`,
-  traced again from the layouts of commit 29fd416), and the shift
+  traced again from the layouts of release 1.2's mended RTL, commit
+  6ae5f85), and the shift
   simulation of all 36 chains on the final top netlist with the group
   stagger and the tester's timing applied;
 - the IR table of both levels and workloads, and the current of every bump
@@ -119,40 +145,28 @@ Open (`signoff/pending` is empty; each item stands below):
   with the layouts built from the RTL, the sign-off of both levels in both
   workloads, the hand-off views, the IR table, the bump currents, the flat
   timing and the model check;
-- nine cases at the top's ports in which release 1.2's RTL breaks the
-  interface specification with legal inputs, each to be mended at its cause
-  with a test that fails before the mend:
-  1. APB bridge: an access across a core reset can end OKAY with data 0, and
-     a write that ends OKAY is then not performed (the APB end takes the
-     cleared acknowledge toggle as the answer while the link still reads up);
-  2. APB bridge: a reset of the APB domain alone makes the core end read the
-     last address again (it takes the cleared request toggle as a new
-     request), so a register with a read side effect counts twice;
-  3. gate executor: after a position calculation the first decisions do not
-     yet see a pending change time as a close, so a frame can run into the
-     gate that the change closes;
-  4. gate executor: a pending change whose time lies just after a time
-     step's calculation target is never made, or costs a second 480-cycle
-     calculation;
-  5. gate executor: a replacement that reaches the copies 106 to 200 ns
-     before the change time starts a position calculation;
-  6. gate executor: a replacement near the change time leaves the running
-     entry going on past its end (the listed miss `replace_at_prepare`,
-     every release since 1.0);
-  7. gate executor and walker: with entries shorter than 64 ns, a long frame
-     is never granted although no gate closes;
-  8. gate executor: after a time step back before `OPER_BASE`, the gates
-     follow the list before its base;
-  9. queue manager: a descriptor that reaches a full queue in the cycle or
-     two after its head was decided is dropped as full;
-
-  the bench lists cases 1, 2, 6 and 9 as misses (`apb_core_reset`,
-  `apb_reset_alone`, `replace_at_prepare`, `full_queue_pop` in
-  `tb/misses.txt`), each seen failing on the RTL as it stands; cases 3, 4,
-  5, 7 and 8 have no run yet;
-- the sign-off crossing entries of `u_apb_bridge.answer_*` and
-  `u_apb_bridge.hold_*` state that the toggles qualify them, which cases 1
-  and 2 break;
+- long frames through entries under 64 ns (the run `short_entries`, listed
+  miss): a frame whose gate stays open long enough is never granted where
+  no walk reaches the horizon before the next entry boundary. The mend that
+  carried the walker's look-ahead across boundaries (commit ac050db) was
+  withdrawn (revert in the commit after b6cf89d): a probe on port 2, one
+  hundred 24 ns entries open for queue 7 (queue 5 open in every fourth)
+  then a closed entry of 200 ns, saw a 2,397 ns frame granted 2,289 ns
+  before its close. A mend for both is open (record r19);
+- the mutant draw at the top catches 14 of 20 control mutants on commit
+  6ae5f85, exactly the bar; with the walker's carry it caught 13. The
+  survivors 90, 94 and 108 in the gate executor and walker and 97, 101 and
+  106 in the APB bridge and the global registers have no better test yet
+  (record r19);
+- the top's MAC ready inputs stay the tightest paths: sign-off read -0.03 ps
+  of setup at SS on `mac_grant_ready[3]` before the trim's hold margin went
+  from 3 ps to 1.5 ps, and +9.1 ps after it (layouts with the carry, record
+  r19); the layouts of commit 6ae5f85 have the flow's figures only;
+- the crossing entries of `u_apb_bridge.answer_*` and `u_apb_bridge.hold_*`
+  are rewritten for the mended bridge, and sign-off's crossings and
+  structure checks pass on the top's final netlist of a development layout
+  (10 of 10 and 7 of 7 items, run with `--only`, record r19), but not yet in
+  a whole sign-off run;
 - sign-off's rtl check at the partition rests 27 of 41,108 compare points
   on 20,000 random cycles instead of a proof, all in the gate walker (24 at
   release 1.1);
@@ -164,10 +178,7 @@ Open (`signoff/pending` is empty; each item stands below):
 - the reset pins' bounds of 1.6 ns are not compared between the top's
   models and its layout (maximum delays without a clock); the models read
   them longer than the layout at SS;
-- mutants: on commit a23a11e CI's sign-off checks caught 29 of the
-  partition's 30 mutants and 20 of its 20 control mutants, and 28 of the
-  top's 30 and 16 of its 20 (coverage 98.7 / 97.2 % and 99.0 / 97.9 % of
-  lines and branches); the second draw (`--seed 2`, record r16) caught 23 of the
+- mutants: the second draw (`--seed 2`, record r16) caught 23 of the
   top's 30 mutants with release 1.2's bench, under the first bar of 26, and
   each survivor has a written argument that no specified output shows it
   (records r11, r15, r16), none proved;
@@ -189,12 +200,12 @@ committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the bench's listed misses, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the bench's listed misses and all its runs, the flow at full size through detailed routing and GDS at both levels, sign-off's early checks on the placed layouts, the floorplan check, equivalence of each placed netlist, the layout targets, the four-state check, the chain map and the abstract's supply pins with their bad inputs, and the partition's scan shift simulation |
 | `make signoff` | the release: both levels from the RTL to GDS, `signoff run --release` in workloads func and shift (partition first), the hand-off views, then every own check; the checks that need only the layouts run beside the sign-off runs |
 | `make route`, `make layout-tsn_port`, `make layout-tropicbird_tsn` | one level from the RTL through detailed routing, the routed ECO and, at the top, the port path trim; a level with its routed timing and GDS |
 | `make views` | the hand-off views of both levels into `build/views/` (`views-bad` must fail) |
 | `make model-check` | each level's models against its layout at every corner (`model-check-stale` must fail) |
-| `make bench` | the twelve testbench runs of `tb/runs.txt` in the simulator |
+| `make bench` | every run of `tb/runs.txt` (twenty-one) in Verilator; sign-off's bench check runs the first twelve |
 | `make bench-misses` | the listed misses of `tb/misses.txt`, each of which must still fail as listed; a list with no miss must say `none` |
 | `make flat-timing` | flat timing and skew of both levels' sign-off outputs, both modes at the slow and fast corners (`flat-timing-bad` must fail) |
 | `make targets`, `make ir-table`, `make bump-current` | the layout targets on the final DEFs, the IR table of the four sign-off runs and the bump currents (`targets-bad`, `bump-current-bad` must fail) |
@@ -203,7 +214,7 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. Commit 0abecd0 adds three listed misses to the bench; on it CI's sign-off checks of both levels (`make ci-signoff-tsn_port ci-signoff-tropicbird_tsn`) and `make bench-misses` passed, and the commits after it change documents only.
+CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since; on commit 6ae5f85 its sign-off checks of both levels passed (record r19), the layouts of both levels, `make targets` and the chain map were built and checked outside CI, and `make bench-misses` and `make bench` are named below.
 Excerpts of release 1.1's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
 functional ECO's partition sign-off (record r17) in
