@@ -324,6 +324,11 @@ with 97, 101 and 106 (the APB bridge and global registers, read above as
 changing no output) as the other control survivors. At the partition the
 same checks pass, with 28 of 30 and 20 of 20 mutants caught.
 
+On commit 6ae5f85 ``make bench-misses`` passed (``MISS short_entries: still
+fails as listed: port 2 left frames waiting 270 cycles on a free port
+through 20 entries of 40 ns``) and ``make bench`` passed all twenty-one
+runs (104 s of run time in Verilator).
+
 What was not run
 ----------------
 

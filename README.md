@@ -214,7 +214,7 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since; on commit 6ae5f85 its sign-off checks of both levels passed (record r19), the layouts of both levels, `make targets` and the chain map were built and checked outside CI, and `make bench-misses` and `make bench` are named below.
+CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since; on commit 6ae5f85 its sign-off checks of both levels passed (record r19), the layouts of both levels, `make targets` and the chain map were built and checked outside CI, and on it `make bench-misses` passed (`short_entries` fails as listed) and `make bench` passed all twenty-one runs in 104 s of run time (record r19). A CI run on a clean clone of commit 65fca16 had passed both levels' sign-off checks when this README was written; the rest was still running.
 Excerpts of release 1.1's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
 functional ECO's partition sign-off (record r17) in
