@@ -351,7 +351,26 @@ module gate_exec
   // the walker result is used one cycle after it appears, so the derived distances are settled
   logic next_held;
   logic next_usable;
-  assign next_usable = next_ready & next_held;
+  logic behind;          // the walk in progress is for the applied entry
+  logic follow;
+  assign next_usable = next_ready & next_held & ~behind;
+  assign follow      = behind & next_ready & next_held;
+
+  // SPARE ENTRY
+  // A walk started at a boundary delivers its first entry about eight cycles
+  // later, so the entry after a shorter one is taken from the previous walk,
+  // which read it as its look-ahead entry. That entry is then applied with
+  // its closes at its own end, and follows the walk in progress once it
+  // delivers, until that walk is done or the entry is about to end.
+  logic          spare_valid;
+  logic [NQ-1:0] spare_mask;
+  logic [31:0]   spare_length;
+  logic          ahead_valid;    // the entry after the applied one is known
+  logic [NQ-1:0] ahead_mask;
+  logic [31:0]   ahead_length;
+  assign ahead_valid  = ~behind & (next_ready | spare_valid);
+  assign ahead_mask   = next_ready ? next_mask : spare_mask;
+  assign ahead_length = next_ready ? next_length : spare_length;
 
   // APPLIED ENTRY, TWO NS AHEAD OF now_last
   // While a position calculation waits for its target time P, the located entry stands at P
@@ -384,8 +403,8 @@ module gate_exec
   logic        peek_holds;
   assign after_diff = {1'b0, pend_gap} - {1'b0, g_rem[15:0]};
   assign after_le0  = g_hold | (g_rem[31:16] != '0) | after_diff[16] | (after_diff[15:0] == '0);
-  assign next_diff  = {1'b0, after_gap} - {1'b0, next_length[15:0]};
-  assign next_le0   = (next_length[31:16] != '0) | next_diff[16] | (next_diff[15:0] == '0);
+  assign next_diff  = {1'b0, after_gap} - {1'b0, ahead_length[15:0]};
+  assign next_le0   = (ahead_length[31:16] != '0) | next_diff[16] | (next_diff[15:0] == '0);
   assign peek_holds = (peek_length[31:16] != '0) | (next_gap <= peek_length[15:0]);
 
   // BOUNDARIES AND THE WALK OF THE NEW LIST
@@ -403,6 +422,8 @@ module gate_exec
   logic close_in;
   logic underrun;
   logic missed;
+  logic late_step;      // the spare entry applies
+  logic follow_end;     // the walk for the entry after the applied one starts
 
   assign boundary    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~restart;
   assign change_step = boundary & g_change_next;
@@ -416,7 +437,9 @@ module gate_exec
   assign cut_now     = ~boundary & ~restart & track & close_in & ~in_entry & next_ok & next_holds;
   assign prepare     = chain_trunc | chain_cut | trunc_now | cut_now;
   assign underrun    = g_live & ~g_hold & advance & (g_rem == 32'd1) & ~cut_valid &
-                       (~next_usable | (g_far & ~g_change_next));
+                       (~(next_usable | (spare_valid & ~g_change_next)) | (g_far & ~g_change_next));
+  assign late_step   = chain_step & ~next_usable;
+  assign follow_end  = follow & (walk_done | (g_rem[31:5] == '0) | (pending & pend_near));
   assign missed      = pending & pend_near & ~integrated & g_live & (pend_gap <= 16'd2);
 
   // OUTPUT CANDIDATES
@@ -648,7 +671,7 @@ module gate_exec
         walk_list   = pending_list;
         walk_cycle  = pending_cycle;
         walk_length = pending_length;
-      end else if ((chain_step && next_usable) || located) begin
+      end else if ((chain_step && next_usable) || located || follow_end) begin
         walk_start = 1'b1;
       end
     end
@@ -682,6 +705,10 @@ module gate_exec
       oper_list       <= 1'b0;
       list_running    <= 1'b0;
       next_held       <= 1'b0;
+      behind          <= 1'b0;
+      spare_valid     <= 1'b0;
+      spare_mask      <= '0;
+      spare_length    <= '0;
       g_live          <= 1'b1;
       g_placed        <= 1'b1;
       g_hold          <= 1'b1;
@@ -717,6 +744,21 @@ module gate_exec
       gate_busy       <= restart | request_block | (pc_active & ~((pc_state == PC_PRIME) && primed == 2'd2));
       next_held       <= next_ready & ~walk_start & ~restart;
 
+      // spare entry and the walk behind
+      if (restart || walk_start)
+        behind <= 1'b0;
+      else if (late_step)
+        behind <= 1'b1;
+      if (restart) begin
+        spare_valid <= 1'b0;
+      end else if (walk_start) begin
+        spare_valid  <= peek_ready & ~prepare & (pc_state != PC_LOCATE);
+        spare_mask   <= peek_mask;
+        spare_length <= peek_length;
+      end else if (late_step) begin
+        spare_valid <= 1'b0;
+      end
+
       // distance to the pending change
       if (request) begin
         pend_near <= 1'b0;
@@ -735,7 +777,7 @@ module gate_exec
       // change and next entry as seen from the applied entry
       next_gap   <= next_diff[15:0];
       next_holds <= next_le0;
-      next_ok    <= after_ok & ~in_entry & next_ready & ~walk_start & ~boundary & ~trunc_now & ~pend_moved;
+      next_ok    <= after_ok & ~in_entry & ahead_valid & ~walk_start & ~boundary & ~trunc_now & ~pend_moved;
       if (change_step || restart) begin
         in_entry <= 1'b0;
         after_ok <= 1'b0;
@@ -750,13 +792,13 @@ module gate_exec
         in_entry  <= next_ok & next_holds;
         after_ok  <= next_ok & pend_near & ~pend_moved;
         for (int q = 0; q < NQ; q++)
-          capped[q] <= next_ok & (next_gap < {3'b000, next_rel[q]});
+          capped[q] <= next_usable & next_ok & (next_gap < {3'b000, next_rel[q]});
       end else begin
         after_gap <= after_diff[15:0];
         in_entry  <= pending & pend_near & after_le0;
         after_ok  <= pending & pend_near & ~pend_moved & g_placed;
         for (int q = 0; q < NQ; q++)
-          capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, g_rel[q]});
+          capped[q] <= after_ok & ~in_entry & (after_gap < {3'b000, follow ? next_rel[q] : g_rel[q]});
       end
 
       // Before OPER_BASE a closed entry runs up to it. At 2^32 ns or more it stops
@@ -778,6 +820,9 @@ module gate_exec
         if (!g_hold)
           g_rem <= g_rem - 32'd1;
       end
+
+      if (follow)
+        g_rel <= next_rel;
 
       if (change_step && next_usable) begin
         g_mask        <= next_mask;
@@ -801,15 +846,15 @@ module gate_exec
         cut_valid     <= 1'b0;
       end
 
-      if (chain_step && next_usable) begin
-        g_mask <= next_mask;
-        g_rel  <= next_rel;
+      if (chain_step) begin
+        g_mask <= ahead_mask;
+        g_rel  <= next_usable ? next_rel : '0;
         if (chain_trunc) begin
           g_rem         <= {16'd0, pend_gap} - 32'd1;
           g_change_next <= 1'b1;
           integrated    <= 1'b1;
         end else begin
-          g_rem <= next_length;
+          g_rem <= ahead_length;
         end
         if (chain_cut) begin
           cut_valid  <= 1'b1;
@@ -827,7 +872,7 @@ module gate_exec
 
       if (cut_now) begin
         cut_valid  <= 1'b1;
-        cut_mask   <= next_mask;
+        cut_mask   <= ahead_mask;
         integrated <= 1'b1;
       end
 

@@ -868,6 +868,97 @@
     reg_write(-1, 'h014, 1522);
   endtask
 
+  // RUNS OF 5 NS OR LESS
+  // Port 3 keeps every queue backlogged with minimum frames on lists whose
+  // gates never close, each with one run of 1 to 5 ns: a short interval, an
+  // entry truncated by the cycle end, a last entry running from the sum of
+  // the intervals to the cycle end, and a short entry 0. Decisions must
+  // follow each other every 84 cycles through every pass of the short run.
+  // At the end a change requested 976 ns ahead, with a 5 ns run 332 ns
+  // before its change time, must be made at that time without a block. A
+  // frame that does not fit before the change time waits for it, which adds
+  // up to 90 cycles to one gap there, while a block adds about 480.
+  task automatic run_short_run();
+    int p = 3;
+    int lengths[3] = '{1, 3, 5};
+    longint base;
+    longint change;
+    int cycle_ns;
+    int side = 0;
+    entry_t list[$];
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h08);
+    reg_write(p, 'h010, 1);
+    fill_depth = 2;
+    liveness = 0;
+
+    for (int i = 0; i < 6; i++) begin
+      case (i)
+        0, 1, 2: begin
+          list = '{'{20'h000FF, 600}, '{20'h000FF, lengths[i]}, '{20'h000FF, 700}};
+          cycle_ns = 1300 + lengths[i];
+        end
+        3: begin
+          list = '{'{20'h000FF, 789}, '{20'h000FF, 372}, '{20'h000FF, 796}, '{20'h000FF, 436}};
+          cycle_ns = 1962;
+        end
+        4: begin
+          list = '{'{20'h000FF, 600}, '{20'h000FF, 700}, '{20'h000FF, 0}};
+          cycle_ns = 1303;
+        end
+        default: begin
+          list = '{'{20'h000FF, 2}, '{20'h000FF, 600}, '{20'h000FF, 700}};
+          cycle_ns = 1302;
+        end
+      endcase
+      side = i % 2;
+      load_list(p, side, list);
+      base = copy_now() + 600;
+      change_list(p, side, base, cycle_ns, list.size());
+      wait_time(base + 200);
+      if (debug)
+        $display("short run list %0d cycle %0d base %0d", i, cyc, base);
+      fork
+        watch_gaps(p, 84);
+      join_none
+      wait_time(base + 200 + 5 * cycle_ns);
+      gap_watch = 0;
+      core_cycles(2);
+    end
+
+    // A change 976 ns ahead, 332 ns after the start of a 5 ns run
+    list = '{'{20'h000FF, 789}, '{20'h000FF, 372}, '{20'h000FF, 796}, '{20'h000FF, 436}};
+    load_list(p, 0, list);
+    base = copy_now() + 600;
+    change_list(p, 0, base, 1962, 4);
+    list = '{'{20'h000FF, 1000}};
+    load_list(p, 1, list);
+    wait_time(base + 200);
+    fork
+      watch_gaps(p, 84 + 90);
+    join_none
+    change = base + 1962 * ((copy_now() + 2500 - base) / 1962) + 327;
+    reg_write(p, 'h014, change[31:0]);
+    reg_write(p, 'h018, change[63:32]);
+    reg_write(p, 'h01C, 1000);
+    reg_write(p, 'h020, 1);
+    wait_time(change - 976 - 8);
+    reg_write(p, 'h010, 32'h103);
+    wait_time(change + 2000);
+    gap_watch = 0;
+    reg_expect(p, 'h004, 32'h1, 32'h3);
+    reg_expect(p, 'h024, change[31:0]);
+    reg_expect(p, 'h028, change[63:32]);
+    liveness = 1;
+    fill_depth = 0;
+    drain(8'h08);
+  endtask
+
   // Waits until the port's queues are empty, or until the port has been free
   // for more than bound cycles while a frame was held for certain
   task automatic wait_frames_out(input int port, input int bound, output bit stalled);

@@ -753,6 +753,7 @@ module tropicbird_tsn_tb;
       "replace_early":      run_replace_early();
       "step_back_before_base": run_step_back_before_base();
       "short_entries": run_short_entries();
+      "short_run":     run_short_run();
       "replace_at_change": run_replace_at_change();
       default:    fail($sformatf("unknown test %s", test));
     endcase
