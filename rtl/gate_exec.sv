@@ -297,6 +297,7 @@ module gate_exec
 
   // WALKER CONTROL
   logic        walk_start;
+  logic        walk_carry;
   logic        walk_abort;
   logic        walk_locate;
   logic        walk_list;
@@ -321,6 +322,7 @@ module gate_exec
     .clk               (clk),
     .rst_n             (rst_n),
     .start             (walk_start),
+    .carry             (walk_carry),
     .abort             (walk_abort),
     .locate            (walk_locate),
     .start_index       (walk_index),
@@ -647,6 +649,7 @@ module gate_exec
 
   always_comb begin
     walk_start   = 1'b0;
+    walk_carry   = 1'b0;
     walk_abort   = restart;
     walk_locate  = 1'b0;
     walk_index   = after_index;
@@ -668,11 +671,13 @@ module gate_exec
         walk_length  = pending_length;
       end else if (change_step) begin
         walk_start  = 1'b1;
+        walk_carry  = 1'b1;
         walk_list   = pending_list;
         walk_cycle  = pending_cycle;
         walk_length = pending_length;
       end else if ((chain_step && next_usable) || located || follow_end) begin
         walk_start = 1'b1;
+        walk_carry = chain_step;
       end
     end
   end

@@ -7,6 +7,7 @@ module gate_walker
 
   // WALK START
   input  logic                  start,          // aborts any walk in progress
+  input  logic                  carry,          // start: keep the look-ahead of the walk in progress
   input  logic                  abort,
   input  logic                  locate,         // skip entries until the one holding the target
   input  logic [6:0]            start_index,
@@ -52,6 +53,31 @@ module gate_walker
   logic [31:0] cycle_m1;
   logic [6:0]  last_index;
   logic [31:0] seek_m1;      // cycle - 1 - target
+
+  // CARRIED LOOK-AHEAD
+  // With entries shorter than a walk, a new walk at every boundary would never
+  // see further than one entry time. A carried walk reads its next entry and the
+  // one after again, then goes on from the first entry the previous walk had not
+  // taken, with that walk's closes moved to the end of the new next entry. The
+  // jump to that entry is a redirect at stage c, and the cycle position follows
+  // in the empty stage behind it, so the subtractor's path gains no level. A
+  // queue that opens during a carried walk was not followed by it, so its close
+  // is pinned to the end of the next entry until a new walk starts, which
+  // happens at the first boundary after the carried walk has finished.
+  logic        carried;      // this walk continues the previous one
+  logic        carry_ok;     // the walk in progress can be continued
+  logic        carry_exact;  // ... and its next entry after the boundary opens no queue
+  logic        carry_now;
+  logic        short_seen;   // an entry under MIN_INTERVAL_NS seen since the last new walk
+  logic [NUM_QUEUES-1:0] pinned;
+  logic [NUM_QUEUES-1:0] pin_next;
+  logic [1:0]  front;        // entries of a carried walk at stage c before its jump
+  logic        zero_c;
+  logic        jump_c;       // the entry after the next one is at stage c
+  logic        reach_load;
+  logic        recount;      // the entry after the next one is already counted
+  logic [6:0]  reach_index;  // first entry not yet taken into the look-ahead
+  logic [31:0] reach_left_m1;
 
   // PIPELINE VALIDS
   logic        valid_a;
@@ -100,7 +126,9 @@ module gate_walker
   assign after_c = {1'b0, left_m1} - {1'b0, interval_c};
   assign last_c  = (index_c == last_index);
   assign cut_c   = after_c[32] | last_c;
-  assign redirect = valid_c & cut_c & ~last_c;
+  assign zero_c   = (interval_c == '0) & ~last_c;
+  assign jump_c   = valid_c & (front == 2'd1) & ~zero_c;
+  assign redirect = (valid_c & cut_c & ~last_c) | jump_c;
 
   logic [NUM_QUEUES-1:0] mask_d;
   logic [31:0]           interval_d;
@@ -138,6 +166,7 @@ module gate_walker
   assign zero_e      = (length_e == '0);
   assign beyond      = offset > HORIZON;
   assign closing     = open_run & ~mask_e;
+  assign pin_next    = mask_e & (pinned | ~next_mask);
   assign still_open  = open_run & mask_e;
   assign offset_sum  = {1'b0, offset} + {1'b0, length_e[12:0]};
   assign offset_next = (length_e[31:13] != '0 || offset_sum[13]) ? FAR : offset_sum[12:0];
@@ -146,6 +175,12 @@ module gate_walker
   logic finish;
   assign finish = valid_e & ~zero_e & ~seeking & ~first & (beyond | (still_open == '0));
   assign kill   = start | abort | finish;
+
+  logic deep;
+  assign deep      = (offset != FAR) & (peek_length[31:13] == '0) & (offset > peek_length[12:0]);
+  // lists of longer entries pin no close, and start a new walk after a finished one
+  assign carry_now = start & carry & carry_ok & (carry_exact | short_seen) &
+                     (~walk_done | carried | short_seen) & ~(walk_done & (pinned != '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +193,16 @@ module gate_walker
       seek_m1    <= '0;
       read_index <= '0;
       left_m1    <= '0;
+      carried    <= 1'b0;
+      carry_ok   <= 1'b0;
+      carry_exact <= 1'b0;
+      short_seen <= 1'b0;
+      front      <= '0;
+      reach_load <= 1'b0;
+      recount    <= 1'b0;
     end else begin
+      carry_ok    <= ~start & ~abort & ~seeking & peek_ready & deep;
+      carry_exact <= (peek_mask & ~next_mask) == '0;
       if (start) begin
         active     <= 1'b1;
         seeking    <= locate;
@@ -169,19 +213,36 @@ module gate_walker
         seek_m1    <= target_m1;
         read_index <= start_index;
         left_m1    <= locate ? cycle - 32'd1 : start_left_m1;
+        carried    <= carry_now;
+        short_seen <= carry_now & short_seen;
+        front      <= carry_now ? 2'd2 : 2'd0;
+        reach_load <= 1'b0;
+        recount    <= carry_now;
       end else begin
         if (abort || finish)
           active <= 1'b0;
+
         if (redirect)
-          read_index <= '0;
+          read_index <= jump_c ? reach_index : 7'd0;
         else if (active && read_grant)
           read_index <= (read_index == last_index) ? 7'd0 : read_index + 7'd1;
+
         if (valid_c)
           left_m1 <= cut_c ? cycle_m1 : after_c[31:0];
+        else if (reach_load)
+          left_m1 <= reach_left_m1;
+        reach_load <= jump_c;
+        if (valid_c && !zero_c && front != 2'd0)
+          front <= front - 2'd1;
+
         if (valid_d && seeking && hit_d)
           seeking <= 1'b0;
         if (valid_e && !seeking && !zero_e)
           first <= 1'b0;
+        if (valid_e && !seeking && !zero_e && !first)
+          recount <= 1'b0;
+        if (valid_e && !seeking && !zero_e && length_e < 32'(MIN_INTERVAL_NS))
+          short_seen <= 1'b1;
       end
     end
   end
@@ -282,10 +343,15 @@ module gate_walker
       open_run      <= '0;
       offset        <= '0;
       rel           <= {NUM_QUEUES{FAR}};
+      reach_index   <= '0;
+      reach_left_m1 <= '0;
+      pinned        <= '0;
     end else if (start) begin
       next_ready <= 1'b0;
       walk_done  <= 1'b0;
       peek_ready <= 1'b0;
+      if (!carry_now)
+        pinned <= '0;
     end else if (valid_e && !zero_e && !seeking) begin
       if (first) begin
         next_ready    <= 1'b1;
@@ -293,9 +359,23 @@ module gate_walker
         next_length   <= length_e;
         after_index   <= next_index_e;
         after_left_m1 <= next_left_e;
-        open_run      <= mask_e;
-        offset        <= '0;
-        rel           <= {NUM_QUEUES{FAR}};
+        if (carried) begin
+          // the previous walk's closes, from the end of this entry
+          open_run <= open_run & mask_e;
+          offset   <= offset - length_e[12:0];
+          pinned   <= pin_next;
+          for (int q = 0; q < NUM_QUEUES; q++)
+            if (pin_next[q])
+              rel[q] <= '0;
+            else if (mask_e[q] && !open_run[q])
+              rel[q] <= rel[q] - length_e[12:0];
+            else
+              rel[q] <= FAR;
+        end else begin
+          open_run <= mask_e;
+          offset   <= '0;
+          rel      <= {NUM_QUEUES{FAR}};
+        end
       end else begin
         if (!peek_ready) begin
           peek_ready  <= 1'b1;
@@ -304,13 +384,17 @@ module gate_walker
         end
         if (beyond) begin
           walk_done <= 1'b1;
+        end else if (recount) begin
+          walk_done <= (still_open == '0);
         end else begin
           for (int q = 0; q < NUM_QUEUES; q++)
             if (closing[q])
               rel[q] <= offset;
-          open_run  <= still_open;
-          offset    <= offset_next;
-          walk_done <= (still_open == '0);
+          open_run      <= still_open;
+          offset        <= offset_next;
+          walk_done     <= (still_open == '0);
+          reach_index   <= next_index_e;
+          reach_left_m1 <= next_left_e;
         end
       end
     end

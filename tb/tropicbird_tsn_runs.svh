@@ -864,8 +864,38 @@
         reg_write(port, 'h010, 1);
       end
     end
+    far_close_short_entries(port);
     reg_write(-1, 'h010, 0);
     reg_write(-1, 'h014, 1522);
+  endtask
+
+  // A frame 1 ns too long for a window of one hundred 24 ns entries, which
+  // queue 7 keeps open before a closed entry of 200 ns. Queue 5 opens in
+  // every fourth entry, so the walks started inside the window are carried
+  // at the next boundary with a close that they have not followed. The
+  // frame must stay queued through two cycles of the list. The enable is
+  // cleared afterwards to let it out, so the gate state is not judged
+  // around that write.
+  task automatic far_close_short_entries(input int port);
+    int length = 2976;
+    longint base;
+    entry_t list[$];
+    for (int k = 0; k < 100; k++)
+      list.push_back('{(k % 4 == 2) ? 20'h000A0 : 20'h00080, 24});
+    list.push_back('{20'h00000, 200});
+    load_list(port, 0, list);
+    base = copy_now() + 600;
+    change_list(port, 0, base, 2600, list.size());
+    wait_time(base + 100);
+    push_enqueue(port, 7, 0, length);
+    wait_time(base + 2 * 2600 + 100);
+    if (DECISION_NS + wire_ns(length + 20) != 2401)
+      fail($sformatf("far close: frame of %0d bytes needs %0d ns", length, DECISION_NS + wire_ns(length + 20)));
+    if (model[port].fifo[7].size() != 1)
+      fail($sformatf("port %0d queue 7 sent a frame 1 ns too long for its window of short entries", port));
+    model[port].unsure(cyc);
+    reg_write(port, 'h010, 0);
+    drain(8'h04);
   endtask
 
   // RUNS OF 5 NS OR LESS
