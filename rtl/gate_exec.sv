@@ -361,18 +361,18 @@ module gate_exec
   // SPARE ENTRY
   // A walk started at a boundary delivers its first entry about eight cycles
   // later, so the entry after a shorter one is taken from the previous walk,
-  // which read it as its look-ahead entry. That entry is then applied with
-  // its closes at its own end, and follows the walk in progress once it
-  // delivers, until that walk is done or the entry is about to end.
+  // which read it as its look-ahead entry. The walker keeps that entry in its
+  // peek registers until the new walk reads its second entry, which comes
+  // after its first. The spare is applied with its closes at its own end, and
+  // follows the walk in progress once it delivers, until that walk is done or
+  // the entry is about to end.
   logic          spare_valid;
-  logic [NQ-1:0] spare_mask;
-  logic [31:0]   spare_length;
   logic          ahead_valid;    // the entry after the applied one is known
   logic [NQ-1:0] ahead_mask;
   logic [31:0]   ahead_length;
   assign ahead_valid  = ~behind & (next_ready | spare_valid);
-  assign ahead_mask   = next_ready ? next_mask : spare_mask;
-  assign ahead_length = next_ready ? next_length : spare_length;
+  assign ahead_mask   = next_ready ? next_mask : peek_mask;
+  assign ahead_length = next_ready ? next_length : peek_length;
 
   // APPLIED ENTRY, TWO NS AHEAD OF now_last
   // While a position calculation waits for its target time P, the located entry stands at P
@@ -712,8 +712,6 @@ module gate_exec
       next_held       <= 1'b0;
       behind          <= 1'b0;
       spare_valid     <= 1'b0;
-      spare_mask      <= '0;
-      spare_length    <= '0;
       g_live          <= 1'b1;
       g_placed        <= 1'b1;
       g_hold          <= 1'b1;
@@ -757,9 +755,7 @@ module gate_exec
       if (restart) begin
         spare_valid <= 1'b0;
       end else if (walk_start) begin
-        spare_valid  <= peek_ready & ~prepare & (pc_state != PC_LOCATE);
-        spare_mask   <= peek_mask;
-        spare_length <= peek_length;
+        spare_valid <= peek_ready & ~prepare & (pc_state != PC_LOCATE);
       end else if (late_step) begin
         spare_valid <= 1'b0;
       end
