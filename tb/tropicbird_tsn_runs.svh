@@ -289,6 +289,44 @@
     core_cycles(3000);
     reg_expect(p, 'h004, 32'h7, 32'h7);
     reg_expect(p, 'h02C, 1000);
+    gates_short_entries();
+  endtask
+
+  // SHORT ENTRIES IN THE GATES RUN
+  // Port 2 keeps a frame 1 ns too long for a window of 24 ns entries, whose
+  // walks are carried across the boundaries. Port 6 then sends minimum
+  // frames from queue 1 through a list with a 3 ns entry, whose successor
+  // must come from the previous walk, every 84 cycles.
+  task automatic gates_short_entries();
+    int port = 6;
+    int side;
+    logic [31:0] status;
+    longint base;
+    entry_t list[$];
+    enable_ports(8'h47);
+    reg_write(-1, 'h014, 4095);
+    queue_setup(2, 7, 0, 16);
+    reg_write(2, 'h010, 1);
+    far_close_short_entries(2);
+    reg_write(-1, 'h014, 1522);
+
+    reg_read(port, 'h004, status);
+    side = status[0] ? 0 : 1;
+    list = '{'{20'h00002, 600}, '{20'h00002, 3}, '{20'h00002, 700}};
+    load_list(port, side, list);
+    base = copy_now() + 600;
+    change_list(port, side, base, 1303, list.size());
+    fill_enable[port][1] = 1;
+    fill_depth = 2;
+    wait_time(base + 200);
+    fork
+      watch_gaps(port, 84);
+    join_none
+    wait_time(base + 200 + 4 * 1303);
+    gap_watch = 0;
+    fill_depth = 0;
+    fill_enable[port][1] = 0;
+    drain(8'h40);
   endtask
 
   // Refilled heads at exact windows on ports 0 and 6. Each of two queues

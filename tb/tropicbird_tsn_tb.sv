@@ -122,6 +122,7 @@ module tropicbird_tsn_tb;
       "workload": watchdog_us = 120;
       "resets":   watchdog_us = 120;
       "replace_at_change": watchdog_us = 200;
+      "gates":    watchdog_us = 120;
       default:    watchdog_us = 100;
     endcase
     #(real'(watchdog_us) * 1000.0);
