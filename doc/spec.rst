@@ -73,6 +73,12 @@ the glue between them.
   reads one entry a cycle until it is one horizon (4096 ns) ahead of the
   current time, keeps the walked entries, and derives for each queue whether
   its gate is open and when it next closes, starting from the applied entry.
+  A walk starts at each entry boundary from the entry after the applied one.
+  Where entries are shorter than a walk, the new walk continues the one in
+  progress from the first entry that it had not read, with its closes moved
+  to the new start. A walk delivers its first entry about eight cycles after
+  it starts, so the entry after a shorter run is taken from the previous
+  walk's look-ahead entry.
   A position calculation (a divider and a walk) finds the place in a list
   after a reload, a time step or a change that is too close or already past.
   Its rules are given in the interface specification under Gate lists.
@@ -716,8 +722,8 @@ clock from the north centre:
      - 28,980 of its own, 556,764 with the partitions
      -
 
-Release 1.2's mended RTL, with a carry of the walker's look-ahead that was
-later withdrawn, synthesized to 60,072 cells in the partition. With the scan
+Release 1.2's mended RTL, with the first version of the walker's carry,
+synthesized to 60,072 cells in the partition. With the scan
 swap, the buffers to come, taps and SRAMs that was 14,695 um², and at 63%
 its outline would have grown to a die of 24,014 um², over the limits'
 23,700 um². From release 1.2 the flow therefore holds the partition's core
@@ -728,8 +734,8 @@ exactly, the tree builder gave the top's registers a tree of 32 levels and
 845 to 913 ps, and the top missed setup by 597 ps (record r19). The
 floorplan still reports the core that 63% would need, and fails if the
 netlist's estimate on the held core exceeds 64%. The RTL as it stands
-synthesizes to 58,243 cells, and its final layout is at 62.6% (record
-r19).
+synthesizes to 59,602 cells, 63.7% of the held core by that estimate
+(record r20).
 
 The limits set a ceiling of 64,000 cells for a partition and 48,000 for the
 top, twice the planned estimates of 32,000 and 24,000. The partition at 8

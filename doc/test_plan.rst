@@ -18,9 +18,8 @@ Bench runs
 ==========
 
 Each run is selected with ``+test=NAME``. The twelve runs of sign-off's
-bench check took 53 seconds there, and the twenty-two runs of the bench
-1 min 45 s in Verilator, one after the other, on the RTL that still had the
-walker's carry (record r19). Every run checks
+bench check took 55 seconds there at the top on commit 3394bc7, and every
+one of the twenty-three runs passes in the bench (record r20). Every run checks
 each grant at the MAC pins and the MAC rule, and ends by comparing the
 counters with the model. Most runs
 load their registers with a 4 ns APB clock to save simulated time. The
@@ -190,7 +189,19 @@ specified 10 ns.
        entries of 40 ns, CAN XL frames of 1,522 bytes with an overhead of 60
        through 32 ns entries and 700-byte frames through 24 ns entries,
        every mask open. A free port may hold a frame for at most two walks
-       to the horizon and 64 cycles (270 to 406 cycles).
+       to the horizon and 64 cycles (270 to 406 cycles). Last, a frame that
+       needs 2,401 ns in a window of one hundred 24 ns entries open for
+       queue 7 (queue 5 open in every fourth) before a closed 200 ns entry
+       must stay queued through two cycles of the list.
+     -
+     -
+   * - ``short_run``
+     - Port 3 with every queue backlogged by minimum frames on open lists
+       with one run of 1, 3 or 5 ns: a short interval, an entry truncated by
+       the cycle end to 5 ns, a last entry of interval 0 running 3 ns to the
+       cycle end, and a 2 ns entry 0. Decisions must follow every 84 cycles.
+       Then a change requested 976 ns ahead, 332 ns after the start of a
+       5 ns run, must be made at its time without a block.
      -
      -
    * - ``full_queue_pop``
@@ -216,15 +227,13 @@ specified 10 ns.
      -
      -
 
-The last ten runs check cases at the ports in which release 1.2's RTL
-before its mends broke the interface specification. Each failed on that RTL
-(commit 29fd416) with the case's symptom, and nine pass on the mended RTL
-(record r19). Sign-off's bench check takes at most twelve runs, so it runs
+The last eleven runs check cases at the ports in which release 1.2's RTL
+before its mends broke the interface specification. Each failed on the RTL
+before its mend with the case's symptom (commit 29fd416, and for
+``short_run`` commit 2484b17), and each passes on the mended RTL (records
+r19 and r20). Sign-off's bench check takes at most twelve runs, so it runs
 the first twelve, which the design descriptions list; CI runs the others
-with ``make bench``. ``short_entries`` still fails, since the mend of the
-gate walker's look-ahead was withdrawn, and it is the one listed miss of
-``tb/misses.txt`` (expected text ``left frames waiting``), which ``make
-bench-misses`` holds to its failure.
+with ``make bench``. ``tb/misses.txt`` lists no miss.
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
@@ -364,6 +373,9 @@ Not covered yet
 * For entries shorter than 64 ns we check that no frame overruns its close
   and that a frame on a free port goes within the bound of
   ``short_entries``, not which frames are held back.
+* Two runs of 5 ns or less in a row still start a position calculation
+  when both end before the walk started at the first delivers (1 and 2 ns
+  in a probe of record r20). No run of the bench holds such a pair.
 * A configuration fault held in a copy's registers, a read and the clearing
   of ``UNCORRECTABLE`` before a release, two corrections in one copy in the
   same cycle, and counters reaching saturation are not forced by any run.

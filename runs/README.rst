@@ -339,3 +339,23 @@ before and after.
      - 0 (router)
      -
      - 26,548
+   * - Release 1.2 with short runs and the walker's carry (commit f0da724; record r20)
+     - tsn_port
+     - routed ECO (flow's summary); sign-off slack in the run of commit 3394bc7
+     - +13.8 (sign-off +19.5)
+     - 0
+     - +10.2 (sign-off +5.6)
+     -
+     - 0 (router)
+     - 10,428
+     - 67,005
+   * - Release 1.2 with short runs and the walker's carry (commit f0da724; record r20)
+     - tropicbird_tsn
+     - port path trim (flow's summary); sign-off slack with ``--only``
+     - +1.3 (sign-off +2.7)
+     -
+     - +1.0 (sign-off +1.5)
+     -
+     - 0 (router)
+     - 3,591
+     - 27,638

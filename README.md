@@ -12,9 +12,10 @@ copies disagree.
 
 <img src="doc/figures/tropicbird_tsn_routed.png" width="640" alt="Routed top: two rows of four partitions, the top row mirrored, the middle band with the clock hub, the west band and the bands north and south">
 
-The routed top of release 1.1, 819.3 um by 303.8 um, as laid out by its release run
-(`make pictures` on its final DEF; the partition, the placed layouts and the
-bump map are in `doc/figures/`).
+The routed top of release 1.2, 820.0 um by 303.8 um, as laid out from the
+RTL of commit f0da724 (record r20; `make pictures` on its final DEF; the
+partition and the placed layouts are in `doc/figures/`, and the bump map
+there is release 1.1's).
 
 ## Release 1.1, and release 1.2 from the RTL
 
@@ -28,35 +29,41 @@ views were built and every own check passed.
 Release 1.2 corrects the two places where release 1.1 departs from the
 interface specification (the APB answer is held at 0 in test mode, and a
 shaped queue transmits in cycles e + 1 to e + wire_bytes after its
-decision) and eight of nine cases at the top's ports in which the RTL broke
-the specification with legal inputs: the APB bridge under a core reset and
+decision) and every case at the top's ports in which the RTL broke the
+specification with legal inputs: the APB bridge under a core reset and
 under an APB reset alone, the gate executor around position calculations,
-replacements and steps back before `OPER_BASE`, and the queue manager's
-full check. Each mend has a run of the bench that failed on commit 29fd416
-and passes now. The ninth case, long frames never granted through entries
-under 64 ns, is open again: its mend (the gate walker carrying its
-look-ahead across entry boundaries) granted a frame past its close in a
-probe of record r19 and was withdrawn, and its run `short_entries` is the
-one listed miss of `tb/misses.txt`. **Release 1.2 is not yet signed off:
-`make signoff` has not run on it.**
+replacements, steps back before `OPER_BASE` and runs of 5 ns or less, the
+gate walker with long frames through entries under 64 ns, and the queue
+manager's full check. Each mend has a run of the bench that failed on the
+RTL before it and passes now (records r19 and r20), and `tb/misses.txt`
+lists no miss. The RTL, the testbench and the sign-off record of release
+1.2 stand at commit 7c8e1f5.
+
+**Release 1.2 is not yet signed off.** The first `make signoff` on a clean
+checkout (commit 3394bc7) passed every check of `tsn_port-func` but
+`record`, whose partition figures the RTL had moved by more than 2%
+(record r20); it was stopped there, the record was renewed (commit
+7c8e1f5), and `make signoff` was started again on a clean checkout of
+commit 7c8e1f5. Its result is not in this README.
 
 Release 1.2's layouts are built from the RTL by the flow that built release
-1.1. The flow now holds the partition's core at 192.024 um by 119.880 um
+1.1. The flow holds the partition's core at 192.024 um by 119.880 um
 instead of deriving it (record r19; the specification, section Outlines at
-RTL freeze). Figures of the development layouts, both levels built from the
-RTL at 8 threads (record r19):
+RTL freeze). Figures of release 1.2's layouts, both levels built from the
+RTL at 8 threads (record r20; the layouts of the sign-off runs gave the
+same flow figures):
 
 | figure | limit | measured | run |
 |---|---|---|---|
-| partition setup / hold after the routed ECO (flow, extracted wires) | >= 0 | +13.4 ps / +10.1 ps | r19, commit 6ae5f85 |
-| top setup / hold after the port path trim (flow) | >= 0 | +10.3 ps / +1.5 ps | r19, commit 6ae5f85 |
-| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,698 um2 (194.184 x 122.040 um); 249,088 um2 (820.044 x 303.750 um) | r19, commit 6ae5f85 |
-| cells | partition ceiling 64,000 | partition 58,243 synthesized, 65,244 placed and routed; top 13,984 and 26,548 | r19, commit 6ae5f85 |
-| partition utilization | 63 % | 62.6 % | r19, `make targets` on commit 6ae5f85 |
-| mutants caught | 85 %, 70 % of control mutants | top 28 of 30 and 14 of 20; partition 28 of 30 and 20 of 20 | r19, sign-off mutants on commit 6ae5f85 |
-| MAC ready to compared grant; mean grant gap | at most 7 cycles; 84.0 to 84.4 | 6 cycles; 84.00 | r19, sign-off's bench check on commit 6ae5f85 |
-| sign-off's placement, size, routing, bench, slack, exceptions, constrained, power and goals checks | pass | partition: pass in func and shift (setup +15.7 ps, hold +10.1 ps); top: pass in func and shift (setup +9.1 ps, hold +0.6 ps), with the walker's carry | r19, `signoff run --only`, layouts of commit b6cf89d |
-| sign-off's crossings and structure checks, top | pass | 10 of 10, 7 of 7 items | r19, `signoff run --only`, layout of commit b6cf89d |
+| partition setup / hold after the routed ECO (flow, extracted wires) | >= 0 | +13.8 ps / +10.2 ps | r20, RTL of commit f0da724 |
+| top setup / hold after the port path trim (flow) | >= 0 | +1.3 ps / +1.0 ps | r20, RTL of commit f0da724 |
+| partition core clock (sign-off, func) | setup and hold >= 0 | setup +19.5 ps (SS), hold +19.4 ps (SS), +14.8 ps (TT), +5.6 ps (FF) | r20, tsn_port-func of the first `make signoff` on commit 3394bc7 |
+| top core clock (sign-off slack check, func) | setup and hold >= 0 | setup +2.7 ps (SS), hold +1.5 ps (FF) | r20, `signoff run --only slack,exceptions,constrained` on the layout of commit f0da724 |
+| die area | partition 23,000 to 23,700 um2; top at most 258,000 um2 | 23,698 um2 (194.184 x 122.040 um); 249,088 um2 (820.044 x 303.750 um) | r20 |
+| cells | partition ceiling 64,000; top 48,000 | partition 59,602 synthesized, 67,005 placed and routed; top 13,984 and 27,638 | r20 |
+| partition utilization (sign-off) | 63 % (62 to 64 % in `make targets`) | 63.9 % | r20, tsn_port-func on commit 3394bc7 |
+| mutants caught | 85 %, 70 % of control mutants | top 28 of 30 and 15 of 20; partition 27 of 30 and 18 of 20 | r20, sign-off mutants: top with `--only` on commit 3394bc7, partition in tsn_port-func on commit 3394bc7 |
+| MAC ready to compared grant; mean grant gap | at most 7 cycles; 84.0 to 84.4 | 6 cycles; 84.00 | r20, sign-off's bench check on commit 3394bc7 |
 
 - The functional ECO of release 1.1's layouts that first carried the two
   changes (record r17: the ECO'd partition passed `signoff run --release` in
@@ -112,13 +119,13 @@ items says otherwise:
 - specification, interface, integration notes, design review and test plan
   in `doc/`;
 - the whole RTL at full size, frozen for release 1.1 at commit ded8b12,
-  with release 1.2's two changes from commit 29fd416 and the mends of eight
-  cases at the ports (APB bridge, gate executor, queue manager) merged
-  after it, each with a run that failed before its mend;
+  with release 1.2's two changes from commit 29fd416 and the mends of the
+  cases at the ports (APB bridge, gate executor, gate walker, queue
+  manager) merged after it, each with a run that failed before its mend;
 - the self-checking testbench with the reference model of a port: twelve
   runs in sign-off's bench check at both levels (release 1.1's ten runs also
-  on its final netlists, gatesim), and nine more for the mended cases at the
-  ports, which `make bench` runs with the twelve in CI; the four-state check after
+  on its final netlists, gatesim), and eleven more for the mended cases at
+  the ports, which `make bench` runs with the twelve in CI; the four-state check after
   reset passes at both levels and fails when a reset is never asserted;
 - both levels routed to GDS by the flow of one script per stage, with a
   scripted ECO stage on the routed database and, at the top, the port path
@@ -130,8 +137,8 @@ items says otherwise:
   SPEF for each corner and SDC for each mode, and the check that each model
   stands for its layout within 10 ps, which fails on a stale model;
 - the scan chain map traced from the final netlists (`scan/chain_map.txt`,
-  traced again from the layouts of release 1.2's mended RTL, commit
-  6ae5f85), and the shift
+  traced again from the layouts of release 1.2's RTL of commit f0da724,
+  3,415 registers in each partition chain), and the shift
   simulation of all 36 chains on the final top netlist with the group
   stagger and the tester's timing applied;
 - the IR table of both levels and workloads, and the current of every bump
@@ -145,31 +152,21 @@ Open (`signoff/pending` is empty; each item stands below):
   with the layouts built from the RTL, the sign-off of both levels in both
   workloads, the hand-off views, the IR table, the bump currents, the flat
   timing and the model check;
-- long frames through entries under 64 ns (the run `short_entries`, listed
-  miss): a frame whose gate stays open long enough is never granted where
-  no walk reaches the horizon before the next entry boundary. The mend that
-  carried the walker's look-ahead across boundaries (commit ac050db) was
-  withdrawn (revert in the commit after b6cf89d): a probe on port 2, one
-  hundred 24 ns entries open for queue 7 (queue 5 open in every fourth)
-  then a closed entry of 200 ns, saw a 2,397 ns frame granted 2,289 ns
-  before its close. A mend for both is open (record r19);
-- the mutant draw at the top catches 14 of 20 control mutants on commit
-  6ae5f85, exactly the bar; with the walker's carry it caught 13. The
-  survivors 90, 94 and 108 in the gate executor and walker and 97, 101 and
-  106 in the APB bridge and the global registers have no better test yet
-  (record r19);
-- the top's MAC ready inputs stay the tightest paths: sign-off read -0.03 ps
-  of setup at SS on `mac_grant_ready[3]` before the trim's hold margin went
-  from 3 ps to 1.5 ps, and +9.1 ps after it (layouts with the carry, record
-  r19); the layouts of commit 6ae5f85 have the flow's figures only;
-- the crossing entries of `u_apb_bridge.answer_*` and `u_apb_bridge.hold_*`
-  are rewritten for the mended bridge, and sign-off's crossings and
-  structure checks pass on the top's final netlist of a development layout
-  (10 of 10 and 7 of 7 items, run with `--only`, record r19), but not yet in
-  a whole sign-off run;
-- sign-off's rtl check at the partition rests 27 of 41,108 compare points
-  on 20,000 random cycles instead of a proof, all in the gate walker (24 at
-  release 1.1);
+- two runs of 5 ns or less in a row that both end before the walk started
+  at the first of them delivers still start a position calculation (1 and
+  2 ns in a probe, record r20); a single run of any length does not;
+- the mutant draw at the top catches 15 of 20 control mutants on commit
+  3394bc7, one over the bar (record r20). The survivors 90 and 98 in the
+  gate executor and walker and 99, 103 and 108 in the APB bridge and the
+  global registers have no better test yet;
+- the top's setup margin is thin: sign-off's slack check read +2.7 ps at SS
+  (an enqueue data path from `u_enq_ingress` to a band register through
+  sixteen buffers) and +1.5 ps of hold at FF on the layout of commit
+  f0da724 (record r20);
+- sign-off's rtl check at the partition rests 14 of 41,540 compare points
+  on 20,000 random cycles instead of a proof (among them credits of the
+  shapers and the gate list's write code), in tsn_port-func of the first
+  `make signoff` on commit 3394bc7 (24 at release 1.1);
 - the top's timing models are compared with its layout in func only, since
   its shift clocks are generated on gates inside it;
 - capture (`test_mode` 1, `scan_en` 0) is neither timed nor signed off, no
@@ -214,7 +211,7 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since; on commit 6ae5f85 its sign-off checks of both levels passed (record r19), the layouts of both levels, `make targets` and the chain map were built and checked outside CI, and on it `make bench-misses` passed (`short_entries` fails as listed) and `make bench` passed all twenty-one runs in 104 s of run time (record r19). A CI run on a clean clone of commit 65fca16 had passed both levels' sign-off checks when this README was written; the rest was still running.
+CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since. On commit 3394bc7 its sign-off checks of the top passed (mutants 28 of 30 and 15 of 20), and the partition's passed inside the first `make signoff` run; the layouts of both levels and the chain map were built and checked outside CI, and every run of `tb/runs.txt` passed in a development build of the bench (record r20).
 Excerpts of release 1.1's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
 functional ECO's partition sign-off (record r17) in
