@@ -11,7 +11,7 @@ tropicbird_tsn-func,exceptions,11
 tropicbird_tsn-func,hold_slack_ns,0.003908
 tropicbird_tsn-func,max_delays_ns,2.4
 tropicbird_tsn-func,period_ns,0.8
-tropicbird_tsn-func,power_mw,424.997
+tropicbird_tsn-func,power_mw,429.373
 tropicbird_tsn-func,setup_slack_ns,0.011447
 tropicbird_tsn-func,synth_cells,13984
 tropicbird_tsn-func,timed_endpoints,20385
@@ -28,7 +28,7 @@ tropicbird_tsn-shift,exceptions,11
 tropicbird_tsn-shift,hold_slack_ns,0.003908
 tropicbird_tsn-shift,max_delays_ns,2.4
 tropicbird_tsn-shift,period_ns,0.8
-tropicbird_tsn-shift,power_mw,247.438
+tropicbird_tsn-shift,power_mw,254.458
 tropicbird_tsn-shift,setup_slack_ns,0.011447
 tropicbird_tsn-shift,synth_cells,13984
 tropicbird_tsn-shift,timed_endpoints,20385
@@ -60,7 +60,7 @@ tsn_port-shift,excepted_endpoints,0
 tsn_port-shift,exceptions,4
 tsn_port-shift,hold_slack_ns,0.010342
 tsn_port-shift,period_ns,0.8
-tsn_port-shift,power_mw,29.199
+tsn_port-shift,power_mw,30.0637
 tsn_port-shift,setup_slack_ns,0.015634
 tsn_port-shift,synth_cells,59602
 tsn_port-shift,timed_endpoints,54718
