@@ -6,7 +6,7 @@ tropicbird_tsn-func,bench_steady_to_ns,14604
 tropicbird_tsn-func,cell_area_um2,3591.11
 tropicbird_tsn-func,core_area_um2,246666
 tropicbird_tsn-func,die_area_um2,249088
-tropicbird_tsn-func,excepted_endpoints,516
+tropicbird_tsn-func,excepted_endpoints,624
 tropicbird_tsn-func,exceptions,11
 tropicbird_tsn-func,hold_slack_ns,0.003908
 tropicbird_tsn-func,max_delays_ns,2.4
@@ -23,7 +23,7 @@ tropicbird_tsn-shift,bench_steady_to_ns,14604
 tropicbird_tsn-shift,cell_area_um2,3591.11
 tropicbird_tsn-shift,core_area_um2,246666
 tropicbird_tsn-shift,die_area_um2,249088
-tropicbird_tsn-shift,excepted_endpoints,516
+tropicbird_tsn-shift,excepted_endpoints,624
 tropicbird_tsn-shift,exceptions,11
 tropicbird_tsn-shift,hold_slack_ns,0.003908
 tropicbird_tsn-shift,max_delays_ns,2.4
