@@ -36,15 +36,31 @@ replacements, steps back before `OPER_BASE` and runs of 5 ns or less, the
 gate walker with long frames through entries under 64 ns, and the queue
 manager's full check. Each mend has a run of the bench that failed on the
 RTL before it and passes now (records r19 and r20), and `tb/misses.txt`
-lists no miss. The RTL, the testbench and the sign-off record of release
-1.2 stand at commit 7c8e1f5.
+lists no miss. The RTL and the testbench of release 1.2 are those of
+commit 3394bc7, unchanged since.
 
 **Release 1.2 is not yet signed off.** The first `make signoff` on a clean
 checkout (commit 3394bc7) passed every check of `tsn_port-func` but
-`record`, whose partition figures the RTL had moved by more than 2%
-(record r20); it was stopped there, the record was renewed (commit
-7c8e1f5), and `make signoff` was started again on a clean checkout of
-commit 7c8e1f5. Its result is not in this README.
+`record`, whose partition figures the RTL had moved by more than 2%, and
+was stopped; the size, placement and routing figures were renewed (commit
+7c8e1f5). `make signoff THREADS=8 SIGNOFF_JOBS=10` on a clean checkout of
+commit 7c8e1f5 then gave (record r20):
+
+- `tsn_port-func`: SIGNOFF PASS, 29 checks;
+- `tsn_port-shift`: 28 checks passed, `record` failed on power alone
+  (30.06 mW against the recorded 29.20);
+- `tropicbird_tsn-func`: 28 checks passed (slack +2.7 ps setup at SS and
+  +1.5 ps hold at FF, crossings 10 of 10, IR drop 1.544% of at most 1.8%,
+  mutants 28 of 30 and 15 of 20); `drc` failed with 200 markers of M4
+  spacing and width (M4.S.2, M4.W.3) near (176, 276 to 282) um in the
+  top's own wiring, and `record` on its excepted endpoints (624 against the
+  recorded 516);
+- `tropicbird_tsn-shift`, the views and the signed checks were still
+  running when this README was written.
+
+The power and excepted-endpoint figures of the record were renewed after
+it from that run's layouts (commits after 04b0716). The DRC markers at the
+top are open, and release 1.2 needs one more `make signoff`.
 
 Release 1.2's layouts are built from the RTL by the flow that built release
 1.1. The flow holds the partition's core at 192.024 um by 119.880 um
@@ -148,10 +164,13 @@ items says otherwise:
 
 Open (`signoff/pending` is empty; each item stands below):
 
-- release 1.2 itself: the one-command `make signoff` from a clean checkout,
-  with the layouts built from the RTL, the sign-off of both levels in both
-  workloads, the hand-off views, the IR table, the bump currents, the flat
-  timing and the model check;
+- release 1.2 itself: the one-command `make signoff` from a clean checkout
+  that passes at both levels in both workloads, with the hand-off views,
+  the IR table, the bump currents, the flat timing and the model check. On
+  commit 7c8e1f5 the partition passed in func, and failed only the record
+  in shift (since renewed); the top failed sign-off's DRC with 200 M4
+  spacing and width markers in its own wiring near (176, 276 to 282) um,
+  not yet diagnosed (record r20);
 - two runs of 5 ns or less in a row that both end before the walk started
   at the first of them delivers still start a position calculation (1 and
   2 ns in a probe, record r20); a single run of any length does not;
@@ -211,7 +230,7 @@ committed.
 | `make drc-seeds-LEVEL`, `make drc-windows-LEVEL` | sign-off's DRC on other draws of the level's windows (`DRC_SEEDS`), and the count of the windows judged over every draw |
 | `make pictures` | the layout pictures, placed and routed |
 
-CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since. On commit 3394bc7 its sign-off checks of the top passed (mutants 28 of 30 and 15 of 20), and the partition's passed inside the first `make signoff` run; the layouts of both levels and the chain map were built and checked outside CI, and every run of `tb/runs.txt` passed in a development build of the bench (record r20).
+CI is `.ci/run`, which installs what it uses (make and Python among them), shows the build folder's free space before and after, and calls `make ci`. On a clean clone of commit a23a11e it ended `19 passed, 0 failed` in 68 min 7 s at 8 threads, with an empty HOME, beside other runs. CI has not run end to end on the commits since. On commit 3394bc7 its sign-off checks of the top passed (mutants 28 of 30 and 15 of 20), and the partition's passed inside the first `make signoff` run; the layouts of both levels and the chain map were built and checked outside CI, and `make bench-misses` (no listed miss) and `make bench` (all twenty-three runs, 131 s of run time) passed on the RTL and testbench of commit 3394bc7 (record r20).
 Excerpts of release 1.1's sign-off reports are in
 [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and those of the
 functional ECO's partition sign-off (record r17) in
