@@ -333,6 +333,63 @@ proc finish_grid {} {
     }
   }
   puts "M4-M5 vias made again with one row of cuts: $count"
+
+  # An M5 strap that crosses an SRAM at its pin edge gets vias onto the
+  # SRAM's M4 supply stripes right beside the signal pins, 0.024 um from
+  # them (M4.S.2 wants 0.040). The stripes are joined by the straps that
+  # cross the SRAM further in, so those vias are removed.
+  global sram_master
+  set keepout 0.2
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set rect [$iterm getBBox]
+      if {$pins eq {}} {
+        set pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        set pins [list [expr {min([lindex $pins 0], [$rect xMin])}] [expr {min([lindex $pins 1], [$rect yMin])}] \
+          [expr {max([lindex $pins 2], [$rect xMax])}] [expr {max([lindex $pins 3], [$rect yMax])}]]
+      }
+    }
+    set bloat [ord::microns_to_dbu $keepout]
+    lappend edges [list [expr {[lindex $pins 0] - $bloat}] [lindex $pins 1] [expr {[lindex $pins 2] + $bloat}] [lindex $pins 3]]
+  }
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        foreach edge $edges {
+          lassign $edge x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "M4-M5 vias removed beside SRAM signal pins: $removed"
 }
 
 # PLACEMENT
