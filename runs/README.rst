@@ -359,3 +359,23 @@ before and after.
      - 0 (router)
      - 3,591
      - 27,638
+   * - Release 1.2, the grid without vias beside an SRAM's pins (commit 86ee560; record r21)
+     - tsn_port
+     - release run, sign-off (flow's summary after the routed ECO +13.8 / +10.2)
+     - +19.5
+     - 0
+     - +5.6
+     -
+     - 0 (52 of 260 windows)
+     - 10,428
+     - 67,005
+   * - Release 1.2, the grid without vias beside an SRAM's pins (commit 86ee560; record r21)
+     - tropicbird_tsn
+     - release run, sign-off (flow's summary after the port path trim +1.3 / +1.0)
+     - +2.7
+     - 0
+     - +1.5
+     -
+     - 0 (515 of 2,573 windows)
+     - 3,591
+     - 27,638
