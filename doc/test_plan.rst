@@ -19,7 +19,8 @@ Bench runs
 
 Each run is selected with ``+test=NAME``. The twelve runs of sign-off's
 bench check took 55 seconds there at the top on commit 3394bc7, and every
-one of the twenty-three runs passes in the bench (record r20). Every run checks
+one of the twenty-three runs of ``tb/runs.txt`` passes in the bench (record
+r20). Every run checks
 each grant at the MAC pins and the MAC rule, and ends by comparing the
 counters with the model. Most runs
 load their registers with a 4 ns APB clock to save simulated time. The
@@ -204,6 +205,19 @@ specified 10 ns.
        5 ns run, must be made at its time without a block.
      -
      -
+   * - ``short_run_pair``
+     - Port 3 as in ``short_run``, with two runs in a row: 1 and 2, 2 and 1,
+       3 and 3, and 1 and 5 ns between entries of 600 and 700 ns, and a last
+       entry of 2 ns before an entry 0 of 1 ns. Decisions must follow every
+       84 cycles through five passes of each list. Then fifteen changes of a
+       600, t, 700 ns list (t of 1, 3 or 5) to another of that form,
+       requested 1 us ahead of a change time 1 to 5 ns after the t ns run,
+       must be made at their time without a block. A frame that does not fit
+       before the change time may wait for it, so one gap there may reach
+       174 cycles. ``+form=first``, ``lists`` or ``change`` runs one part.
+       It is a listed miss.
+     -
+     -
    * - ``full_queue_pop``
      - A queue of ``Q_SIZE`` 1 to 4 filled to its size, and one more
        descriptor judged by the copies from two cycles before to four after
@@ -233,7 +247,9 @@ before its mend with the case's symptom (commit 29fd416, and for
 ``short_run`` commit 2484b17), and each passes on the mended RTL (records
 r19 and r20). Sign-off's bench check takes at most twelve runs, so it runs
 the first twelve, which the design descriptions list; CI runs the others
-with ``make bench``. ``tb/misses.txt`` lists no miss.
+with ``make bench``. ``short_run_pair`` was written from the specification
+after them and fails on the present RTL in each of its parts (record r22),
+so ``tb/misses.txt`` lists it as the one miss.
 
 In the RTL the scan outputs are tied low, because the chains are stitched
 after placement. On the RTL the ``shift`` run therefore checks the ring's
@@ -373,9 +389,8 @@ Not covered yet
 * For entries shorter than 64 ns we check that no frame overruns its close
   and that a frame on a free port goes within the bound of
   ``short_entries``, not which frames are held back.
-* Two runs of 5 ns or less in a row still start a position calculation
-  when both end before the walk started at the first delivers (1 and 2 ns
-  in a probe of record r20). No run of the bench holds such a pair.
+* Three or more runs of 5 ns or less in a row are held by no run of the
+  bench. Pairs are held by ``short_run_pair``, a listed miss.
 * A configuration fault held in a copy's registers, a read and the clearing
   of ``UNCORRECTABLE`` before a release, two corrections in one copy in the
   same cycle, and counters reaching saturation are not forced by any run.

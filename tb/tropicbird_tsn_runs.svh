@@ -1027,6 +1027,186 @@
     drain(8'h08);
   endtask
 
+  // PAIRS OF RUNS OF 5 NS OR LESS
+  // Port 3 keeps every queue backlogged with minimum frames on lists whose
+  // gates never close, each with two runs of 1 to 5 ns in a row. Five lists
+  // hold the pair: 1 and 2 ns between entries of 600 and 700 ns, the same
+  // with 2 and 1, 3 and 3, and 1 and 5 ns, and a last entry of 2 ns before
+  // an entry 0 of 1 ns. Each is requested 300 ns ahead, and decisions must
+  // follow each other every 84 cycles through five passes of it. Then a list
+  // of 600, t and 700 ns (t of 1, 3 or 5) is changed to another of the same
+  // form, requested about 1 us ahead of a change time 1 to 5 ns after its t ns
+  // run ends, so that the cut 700 ns entry makes the second run. The change
+  // must be made at its time without a block. A frame that does not fit
+  // before the change time waits for it, which adds up to 90 cycles to one
+  // gap, while a position calculation adds about 480.
+  // +form=first, +form=lists or +form=change runs the first list, the other
+  // four lists or the changes alone.
+  task automatic run_short_run_pair();
+    int p = 3;
+    int pairs[5][4] = '{'{600, 1, 2, 700}, '{600, 2, 1, 700}, '{600, 3, 3, 700},
+                        '{600, 1, 5, 700}, '{1, 600, 700, 2}};
+    int runs[3] = '{1, 3, 5};
+    string form = "all";
+    string label;
+    int side = 1;
+    int run_ns;
+    int cycle_ns;
+    int running_ns = 0;
+    longint base = 0;
+    longint change;
+    entry_t list[$];
+    void'($value$plusargs("form=%s", form));
+    if (form != "all" && form != "first" && form != "lists" && form != "change") begin
+      fail($sformatf("unknown form %s", form));
+      return;
+    end
+    start_up();
+    apb_fast(1);
+    for (int q = 0; q < 8; q++) begin
+      queue_setup(p, q, q * 16, 16);
+      fill_enable[p][q] = 1;
+    end
+    enable_ports(8'h08);
+    reg_write(p, 'h010, 1);
+    fill_depth = 2;
+    liveness = 0;
+
+    // Pairs within a list
+    for (int i = 0; i < 5; i++) begin
+      if (form == "change" || form == "first" && i > 0 || form == "lists" && i == 0)
+        continue;
+      list.delete();
+      cycle_ns = 0;
+      for (int k = 0; k < 4; k++) begin
+        list.push_back(entry_t'{20'h000FF, pairs[i][k]});
+        cycle_ns += pairs[i][k];
+      end
+      label = $sformatf("list %0d %0d %0d %0d ns, cycle %0d ns",
+                        pairs[i][0], pairs[i][1], pairs[i][2], pairs[i][3], cycle_ns);
+      side = 1 - side;
+      load_list(p, side, list);
+      base = pair_base(base, running_ns);
+      running_ns = cycle_ns;
+      request_ahead(p, side, base, cycle_ns, 4, 300);
+      wait_time(base + 200);
+      if (debug)
+        $display("short run pair %s cycle %0d base %0d", label, cyc, base);
+      fork
+        watch_pair_gaps(p, 84, label);
+      join_none
+      wait_time(base + 500 + 5 * cycle_ns);
+      gap_watch = 0;
+      core_cycles(2);
+    end
+
+    // Pairs cut by a change
+    if (form == "all" || form == "change") begin
+      foreach (runs[j]) begin
+        run_ns = runs[j];
+        list = '{'{20'h000FF, 600}, '{20'h000FF, run_ns}, '{20'h000FF, 700}};
+        side = 1 - side;
+        load_list(p, side, list);
+        cycle_ns = 1300 + run_ns;
+        base = pair_base(base, running_ns);
+        running_ns = cycle_ns;
+        request_ahead(p, side, base, cycle_ns, 3, 300);
+        wait_time(base + 200);
+        load_list(p, 1 - side, list);
+
+        for (int offset = 1; offset <= 5; offset++) begin
+          change = base + 600 + run_ns + offset;
+          while (change < copy_now() + 1200)
+            change += cycle_ns;
+          label = $sformatf("list 600 %0d 700 ns changed %0d ns after its %0d ns run",
+                            run_ns, offset, run_ns);
+          if (debug)
+            $display("short run pair %s cycle %0d change %0d", label, cyc, change);
+          fork
+            watch_pair_gaps(p, 84 + 90, label);
+          join_none
+          side = 1 - side;
+          request_ahead(p, side, change, cycle_ns, 3, 1000);
+          wait_time(change + 600);
+          gap_watch = 0;
+          core_cycles(2);
+          reg_expect(p, 'h004, side, 32'h3);
+          reg_expect(p, 'h024, change[31:0]);
+          reg_expect(p, 'h028, change[63:32]);
+          base = change;
+        end
+      end
+    end
+
+    liveness = 1;
+    fill_depth = 0;
+    drain(8'h08);
+  endtask
+
+  // Change time 300 ns into a cycle of the list running from base, at least
+  // 450 ns ahead. Every list of the pair run has an entry of 600 ns or more
+  // there, so the cut leaves no short run.
+  function automatic longint pair_base(input longint base, input int cycle_ns);
+    longint start = copy_now() + 450;
+    if (cycle_ns == 0)
+      return start;
+    return base + cycle_ns * ((start - base) / cycle_ns + 1) + 300;
+  endfunction
+
+  // Requests list side with its change time at base, lead_ns ahead
+  task automatic request_ahead(input int p, input int side, input longint base, input int cycle_ns,
+                               input int length, input int lead_ns);
+    reg_write(p, 'h014, base[31:0]);
+    reg_write(p, 'h018, base[63:32]);
+    reg_write(p, 'h01C, cycle_ns);
+    reg_write(p, 'h020, length);
+    wait_time(base - lead_ns);
+    reg_write(p, 'h010, 32'h101 | (side << 1));
+  endtask
+
+  // Counts the decisions of port p that come later than limit cycles after
+  // the one before, while gap_watch is set, and fails once at the end with
+  // their number and range. A gap still open at the end counts too.
+  task automatic watch_pair_gaps(input int p, input int limit, input string label);
+    longint seen = model[p].grant_count;
+    longint previous = -1;
+    longint gap;
+    longint shortest = NEVER;
+    longint longest = 0;
+    int count = 0;
+    gap_watch = 1;
+    while (gap_watch) begin
+      @(posedge clk_core);
+      if (model[p].grant_count != seen) begin
+        seen = model[p].grant_count;
+        gap = model[p].last_eval - previous;
+        if (previous >= 0 && gap > limit) begin
+          count++;
+          shortest = gap < shortest ? gap : shortest;
+          longest = gap > longest ? gap : longest;
+        end
+        previous = model[p].last_eval;
+      end
+    end
+
+    gap = cyc - DECISION_TO_PIN - previous;
+    if (previous < 0) begin
+      fail($sformatf("short run pair on port %0d, %s: no decision", p, label));
+      return;
+    end
+    if (gap > limit) begin
+      count++;
+      shortest = gap < shortest ? gap : shortest;
+      longest = gap > longest ? gap : longest;
+    end
+    if (count == 1)
+      fail($sformatf("short run pair on port %0d, %s: a gap of %0d cycles between decisions, at most %0d expected",
+                     p, label, longest, limit));
+    else if (count > 1)
+      fail($sformatf("short run pair on port %0d, %s: %0d gaps of %0d to %0d cycles between decisions, at most %0d expected",
+                     p, label, count, shortest, longest, limit));
+  endtask
+
   // Waits until the port's queues are empty, or until the port has been free
   // for more than bound cycles while a frame was held for certain
   task automatic wait_frames_out(input int port, input int bound, output bit stalled);

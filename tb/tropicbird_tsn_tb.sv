@@ -123,6 +123,7 @@ module tropicbird_tsn_tb;
       "resets":   watchdog_us = 120;
       "replace_at_change": watchdog_us = 200;
       "gates":    watchdog_us = 120;
+      "short_run_pair": watchdog_us = 200;
       default:    watchdog_us = 100;
     endcase
     #(real'(watchdog_us) * 1000.0);
@@ -755,6 +756,7 @@ module tropicbird_tsn_tb;
       "step_back_before_base": run_step_back_before_base();
       "short_entries": run_short_entries();
       "short_run":     run_short_run();
+      "short_run_pair": run_short_run_pair();
       "replace_at_change": run_replace_at_change();
       default:    fail($sformatf("unknown test %s", test));
     endcase
