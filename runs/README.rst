@@ -379,3 +379,13 @@ before and after.
      - 0 (515 of 2,573 windows)
      - 3,591
      - 27,638
+   * - Two short runs in a row, candidate mend of the gate executor held in registers of its own (record r22)
+     - tsn_port
+     - synthesis and floorplan estimate, 65.0% of the held core (refused)
+     -
+     -
+     -
+     -
+     -
+     - 9,015.5 (synthesized)
+     - 61,867 (synthesized)

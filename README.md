@@ -41,9 +41,9 @@ under an APB reset alone, the gate executor around position calculations,
 replacements, steps back before `OPER_BASE` and runs of 5 ns or less, the
 gate walker with long frames through entries under 64 ns, and the queue
 manager's full check. Each mend has a run of the bench that failed on the
-RTL before it and passes now (records r19 and r20), and `tb/misses.txt`
-lists no miss. The RTL and the testbench are those of commit 3394bc7,
-unchanged since.
+RTL before it and passes now (records r19 and r20). The RTL is that of
+commit 3394bc7, unchanged since. The testbench has one run more,
+`short_run_pair`, the one listed miss of `tb/misses.txt` (below).
 
 Release 1.2's layouts are built from the RTL by the flow that built release
 1.1. The flow holds the partition's core at 192.024 um by 119.880 um
@@ -132,9 +132,17 @@ Closed at release 1.2 (commit 86ee560, record r21):
 
 Open (`signoff/pending` is empty; each item stands below):
 
-- two runs of 5 ns or less in a row that both end before the walk started
-  at the first of them delivers still start a position calculation (1 and
-  2 ns in a probe, record r20); a single run of any length does not;
+- two runs of 5 ns or less in a row that together last less than about
+  7 ns still start a position calculation: the run `short_run_pair` fails
+  on every list with such a pair, across the cycle end and at a change
+  time that cuts the second run (gaps of 511 to 634 cycles, record r22). A
+  single run of any length does not. Two candidate mends of the gate
+  executor pass the run (one of them all but its change form) and the
+  whole bench, but their netlists need 64.1% and 65.0% of the partition's
+  held core, over the flow's 64%, so neither is in the RTL; a one-line
+  change of the executor moved the same estimate by 0.9% (record r22,
+  patches in `runs/`). The partition needs area recovered before any change
+  of its RTL can be laid out;
 - the mutant draw at the top catches 15 of 20 control mutants (record r21),
   one over the bar. The survivors 90 and 98 in the gate executor and walker
   and 99, 103 and 108 in the APB bridge and the global registers have no
