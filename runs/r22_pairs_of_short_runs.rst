@@ -116,7 +116,10 @@ the floorplan estimate at 4 threads gave:
      - 64.6%
 
 The last row adds no register and only widens one compare, yet moves the
-estimate by 0.9%. Synthesis maps the partition for timing, and its area
+estimate by 0.9%. Two other settings of synthesis were tried in a scratch
+folder, outside the flow. Keeping the best of four draws gave 64.3% for the
+held entry and 63.8% for commit 86ee560, and a build aimed at area gave
+65.0% and 63.9%, so neither setting makes room. Synthesis maps the partition for timing, and its area
 moves by that much with small changes, so release 1.2's netlist sits near
 the low end of that spread. No change of the partition's RTL can be laid
 out reliably until area is recovered in the partition or synthesis lands
